@@ -1,0 +1,403 @@
+Etowah-TDI specification
+========================
+
+Etowah-TDI is the time-delay-integration core of one detector readout chip for
+multi-beam wafer inspection. Each chip serves an 8 x 4 sub-array of beamlets.
+On every cycle of the sample clock the block takes 32 eight-bit samples,
+corrects each for its beamlet's gain and offset, and adds the samples of each
+wafer point as the point passes under the eight rows. The stage position tells
+the block when a point has moved by one row pitch. Four 11-bit column sums
+leave the block on every valid cycle once the ring of partial sums is full.
+
+The block is one flat level, ``etowah_tdi``, on sky130hd. The base revision is
+closed at 75.0 MHz. A second revision at 78.0 MHz is derived from its routed
+database by a timing ECO that keeps the RTL, floorplan, macros, pins, power
+grid and clock tree.
+
+The ports, registers, handshake and resets are specified in the interface
+description (``doc/interface.rst``). This document covers the function, the
+pipeline, the memories, the slip controller, the floorplan and the clocking.
+
+Parameters
+----------
+
+============ ======= ==============================================================
+name         value   meaning
+============ ======= ==============================================================
+``COLUMNS``  4       beamlet columns per block; 3 is also accepted
+``ROWS``     8       beamlet rows; fixed
+``D``        12      lookahead distance of the position stream, in entries
+============ ======= ==============================================================
+
+At ``COLUMNS`` = 4 the block has 32 correction lanes and nine ring macros. At
+``COLUMNS`` = 3 it has 24 lanes and seven ring macros.
+
+Function
+--------
+
+Sample sets and positions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sample set is captured on every rising edge of ``clk_smp`` at which
+``adc_valid`` is high. Sample ``adc_data[8*(COLUMNS*row+column) +: 8]`` belongs
+to row ``row`` (0 to 7) and column ``column``. Row 0 sees a wafer point first.
+
+The block keeps a 32-bit position register. It is loaded from ``enc_pos`` on
+every edge at which ``enc_valid`` is high, whether ``adc_valid`` is high or not,
+and is cleared by the sample-domain reset. A set's position is the value of
+this register after the edge that captures the set, so a set captured together
+with a valid encoder word takes that word.
+
+Correction
+~~~~~~~~~~
+
+Lane ``l = COLUMNS*row + column`` corrects its sample ``x`` with its own offset
+``o`` (8 bits, unsigned) and gain ``g`` (16 bits, unsigned, 0x1000 is unity)::
+
+    d = x - o                          (signed, -255 to 255)
+    y = floor((d * g + 2048) / 4096)   (arithmetic shift right by 12)
+    c = min(max(y, 0), 255)
+
+``c`` is the corrected sample. Every set uses one pair of values per lane: a
+register write takes effect for the sets captured after it
+(see `Register writes and whole sets`_).
+
+Charge-transfer emulation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each valid set written into the ring is an entry, numbered in order. The write
+pointer ``W`` is the number of the entry being written, and the read pointer
+``R`` is the entry read for it. An entry holds seven running sums per column.
+Sum ``k`` of an entry holds rows 0 to ``k`` of one wafer point::
+
+    sum0(W)   = c(row 0, W)
+    sumk(W)   = sum(k-1)(R) + c(row k, W)        for k = 1 to 6
+    column    = sum6(R)     + c(row 7, W)
+
+The widths of sums 0 to 6 are 8, 9, 10, 10, 11, 11 and 11 bits, which is 70
+bits per column, and the column sum is 11 bits. None of them can overflow.
+The slip controller chooses ``R`` so that the stage has moved by one row
+pitch between the entry ``R`` and the set being written.
+
+Slip controller
+~~~~~~~~~~~~~~~
+
+Let ``s(n)`` be the position of set ``n`` and ``P`` the programmed pitch. Within
+one fill the positions are unwrapped: ``u(n) = u(n-1) + delta(n)``, where
+``delta(n) = (s(n) - s(n-1)) mod 2^32`` is at most 127 (a larger step is a
+gap violation, below). At set ``n`` entry ``e`` is due when::
+
+    u(n) - u(e) >= P
+
+The controller advances ``R`` over due entries, by at most two per set. With
+``r = R(n-1)`` the read pointer of the previous set:
+
+* ``R(n) = r + 2`` if entry ``r+2`` is due,
+* ``R(n) = r + 1`` if entry ``r+1`` is due and ``r+2`` is not,
+* ``R(n) = r`` otherwise.
+
+The decision is made only for valid sets. The travel ``u(n) - u(R(n))`` is
+kept in a register, which is the only state of the decision besides ``R``.
+The compare, the travel update and the pointer update form one cycle and
+cannot be spread over more.
+
+Fill and restart
+~~~~~~~~~~~~~~~~
+
+A fill starts at a set ``F`` when the host enables the block, when the host
+writes the pitch while the block is enabled, or when a set violates the
+operating range. For the set ``F`` the read pointer is ``F-1``, whose position
+is taken as ``s(F)`` and whose sums read as zero. The travel therefore starts
+at zero and the first entries of a fill are one row deep.
+
+The depth of an entry is the number of rows in its sums. Entry ``F-1`` has
+depth 0 and an entry ``e`` written with read pointer ``R(e)`` has depth
+``min(7, depth(R(e)) + 1)``. A set's column sums are valid, and ``sum_valid``
+is high for it, when the entry ``R(n)`` has depth 7, the block is enabled and
+the set is not the first of a fill. Because ``R`` never moves back, seven
+boundary registers (the first entry of each depth) replace per-entry flags.
+
+Operating range
+~~~~~~~~~~~~~~~
+
+====================== ===================================================================
+limit                  value
+====================== ===================================================================
+window ``W - R``       32 to 496 entries
+step                   ``P/496`` to the smaller of 63 and ``P/32`` counts per set
+gap                    at most 127 counts between consecutive valid sets, never negative
+rate                   at most two entries become due at one set
+pitch                  32 to 31248 counts (the step and window limits together)
+====================== ===================================================================
+
+In steady motion the rate limit allows ``adc_valid`` or ``enc_valid`` to be low
+for one cycle at a time. A longer gap while the stage moves makes three or more
+entries due at once.
+
+Each valid set of a fill except its first is checked in this order, and the
+first check that fails sets its sticky bit in ``STATUS``, drops ``sum_valid``
+for that set and restarts the fill at that set (``F = n``):
+
+===== ================================================================================
+bit   check at set ``n``, with ``r = R(n-1)``
+===== ================================================================================
+GAP   ``delta(n) > 127`` (this includes a position that moved back)
+SHORT entry ``r+1`` is due and ``n - (r+1) < 32``
+RATE  entry ``r+3`` is due (three or more entries due at once)
+LONG  ``n - R(n) >= 504``
+===== ================================================================================
+
+The 504-entry restart limit lies eight entries past the 496-entry operating
+limit, so a stage at the slowest legal step (window of exactly 496 entries) runs
+without restarts. The 512-entry ring still has room for it. The first set of a
+fill that the host started is not checked. The set that failed a check becomes
+the first entry of the new fill and is checked again only through the sets
+that follow it.
+
+Register writes and whole sets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file performs each access at one rising edge of ``clk_smp``, the
+access edge. Every set captured at a later edge uses the new value of the
+written register, in every pipeline stage, and no earlier set does. This holds
+for gains, offsets, the pitch and the enable. A pitch write while the block is
+enabled starts a fill at the first set captured after the access edge, so no
+valid column sum mixes two pitches.
+
+Implementation
+--------------
+
+Pipeline
+~~~~~~~~
+
+We number the edges of ``clk_smp`` from the edge that captures a set at the
+pins (E0). Each set carries a valid bit through E0 to E7 in flops without a
+clock gate, and every stage's clock gate opens on the valid bit of the set that
+the stage captures. A set therefore moves one stage on every cycle whatever
+``adc_valid`` does later, and the pipeline drains at the end of a swath.
+
+====== ================================== ==============================================
+edge   correction lane                    slip controller and ring
+====== ================================== ==============================================
+E0     input registers by the pins        position register by the west pins
+E1     ``x - o``, 9 bits signed           position step, gap check, table load
+E2     multiplier, partial products       decision: travel, compare, pointer update
+E3     multiplier, sum and rounding       pointer copies registered beside the macros
+E4     saturate to 8 bits                 macros capture the read address, data out
+                                          after the falling edge
+E5     corrected row at its ring stage    read data captured beside each macro
+E6                                        stage adders: new sums and column sums
+E7                                        macros capture the write data
+====== ================================== ==============================================
+
+The column sums and ``sum_valid`` of a set captured at edge E0 leave the output
+registers at E6, so the latency from the last row's sample at the pins to its
+column sum at the pins is exactly six cycles, against the limit of eight.
+``sum_data`` changes only with ``sum_valid`` high and holds its value
+otherwise.
+
+A ring entry is written at E7 and read no earlier than the E4 of a set 32
+entries later, so reads never meet writes of the same entry.
+
+Memories
+~~~~~~~~
+
+The ring uses ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Port 0 writes entry
+``W`` and port 1 reads entry ``R``. An entry's 288 bits are laid out in stage
+order:
+
+============ ========= ===========================================
+bits         width     content
+============ ========= ===========================================
+7:0          8         position copy byte (see `Lookahead table`_)
+39:8         4 x 8     sum 0, columns 0 to 3
+75:40        4 x 9     sum 1
+115:76       4 x 10    sum 2
+155:116      4 x 10    sum 3
+199:156      4 x 11    sum 4
+243:200      4 x 11    sum 5
+287:244      4 x 11    sum 6
+============ ========= ===========================================
+
+Column ``column`` of sum ``k`` sits at the sum's base plus ``width*column``.
+Macro ``m`` holds bits ``32*m+31`` to ``32*m``. At ``COLUMNS`` = 3 the 218 bits
+fill seven macros and the top six bits are unused.
+
+The low byte of every entry's position is also written to a
+``sky130_sram_1kbyte_1rw1r_8x1024_8`` macro. The kit has no 8-bit macro with
+512 words, so address bit 9 is tied low and half of it is unused.
+
+All ring macros and the position macro are read at the same pointer ``R``, on
+valid sets only, one cycle after the decision. The read data leaves the macro
+after the falling edge and is captured at the next rising edge beside the
+macro. In test mode every chip select is held off.
+
+Lookahead table
+~~~~~~~~~~~~~~~
+
+The decision at a set needs the position bytes of entries ``r+1``, ``r+2`` and
+``r+3`` in the cycle in which it is made. The memories return data four cycles
+after the pointer changes, and ``R`` can move two entries in each of them, so
+the controller keeps a 16-entry table of position bytes indexed by entry
+number modulo 16. The unsigned difference of two low bytes is exact because
+consecutive entries of a fill lie at most 127 counts apart.
+
+Two read streams fill the table at the shared pointer ``R``:
+
+* the position macro is written at address ``W-D`` with the current set's
+  position byte, so reading it at ``R`` gives the byte of entry ``R+D``,
+* the copy byte of ring macro 0 is written ``D+1`` entries late: macro 0 is
+  written at address ``W-D-1`` with the current position byte and with the
+  sum bits of entry ``W-D-1``, which wait ``D+1`` valid sets in a delay line.
+  Reading it at ``R`` gives the sum bits of entry ``R`` and the byte of entry
+  ``R+D+1``.
+
+Together the two streams deliver every entry ahead of ``R`` even when ``R``
+advances by two on every set. With up to five reads in flight, ``R`` lies at
+most ten entries past the pointer of the last read that has returned, so entry
+``r+3`` lies at most 13 entries past it, which ``D + 1 = 13`` just covers.
+
+At the start of a fill the write side loads the table with the bytes of the
+first 16 entries (``F`` to ``F+15``) as they arrive. After that only the read
+streams fill it. A stream result is used only if its read was issued in the
+current fill with ``R >= F``. Reads in flight when a fill starts, and reads at
+``F-1``, are discarded, so a restart cannot load bytes of an older fill into
+slots that now belong to the new one. While ``R = F-1``, no entry of the new
+fill has been due, and the SHORT check restarts the fill if one falls due
+before the write side has loaded it.
+
+Correction lanes
+~~~~~~~~~~~~~~~~
+
+The 9 x 16 multiplier takes two stages because a full adder takes about
+1.2 ns at the slow corner. The first stage forms the two 9 x 8 partial
+products of the gain's low and high bytes, and the second adds them with the
+rounding constant. Each lane and its gain and offset registers are placed
+together. The gain register is read only in the first multiplier stage, one
+cycle after the offset, so the register file loads a gain one cycle later than
+an offset to keep writes aligned to whole sets.
+
+Register port
+~~~~~~~~~~~~~
+
+A front end in the ``clk_reg`` domain registers the request and holds the
+address, direction and write data in flops without reset. The request level
+crosses to ``clk_smp`` through a two-flop synchronizer. The register file in
+the ``clk_smp`` domain performs the access, holds the read data in flops without
+reset, and raises its acknowledge, which returns through a two-flop
+synchronizer. The read data is therefore a qualified crossing. The front end
+owns ``reg_ack`` and ``reg_rdata``. Its behaviour at resets is given in the
+interface description.
+
+Modes, scan and clock gating
+----------------------------
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both are
+1 and both clocks run at 20 MHz. Every flop is scanned, in nine chains split by
+clock domain (eight on ``clk_smp``, one on ``clk_reg``) and ordered by
+placement. No chain ends on a synchronizer's first stage. ``test_mode``
+bypasses the reset synchronizers, opens every clock gate and holds every
+macro's chip selects off.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind a wrapper. They gate
+each pipeline stage on the valid bit of the set that it captures, the delay
+line of macro 0 on valid sets, and each register of the register file on its
+own write. Status flags and valid bits are held in flops without a gate.
+
+Floorplan
+---------
+
+The outline is an L whose bounding box is near square, with the south-east
+fifth notched out for the chip's bias and reference generator. The free area is
+the core of the L less the macros and a 15 um halo around each. Standard cells
+fill 45% of it, so the outline follows from the first synthesis. The notch
+carries no rows, cells, pins or metal of ours.
+
+* The north arm holds the nine ring macros in three columns of three, in stage
+  order as a serpentine. The west and east columns run north in R0 and the
+  centre column runs south in MX. Each macro's read edge faces the next
+  macro's write edge across a channel that holds the capture registers, stage
+  adders and write registers for the bits that pass.
+* A strip along the north edge carries the turn between the first two columns
+  and the output registers by the ``sum_*`` pins. A strip along the notch
+  carries the turn between the last two columns.
+* The west arm holds the ADC input registers along the south edge, the
+  correction lanes of rows 0 to 3 above them, and the slip controller,
+  position macro and register port along the west edge by their pins. Ring
+  macro 0 sits at the foot of the west column beside the slip controller.
+* The lanes of rows 4 to 7 sit in the north arm beside their stage channels,
+  so raw samples, not corrected ones, cross the inside corner. Without this
+  the west arm would be filled to about 66% and the north arm to about 13%.
+
+The flow's floorplan script derives the sizes and margins from the macro sizes,
+the pin pitch and the synthesized area, and reports the fill of each arm and
+of the inside corner.
+
+Pins
+~~~~
+
+The ADC bus is on the south edge west of the notch, the column sums on the
+north edge, and the encoder, register port, clocks, resets and scan ports on
+the west edge. No pin lies on the notch or on the east edge. Signals use met1
+to met4.
+
+Clocks
+------
+
+``clk_smp`` enters on the west edge and is built as one tree over both arms.
+The SRAM clock pins are hung on the register tree after the tree is built and
+balanced against the registers that they talk to, because the read data is
+captured half a cycle after the falling edge. ``clk_reg`` has a small tree in
+the west arm. The two clocks are asynchronous. Every crossing between them is a
+two-flop synchronizer or data qualified by one, and keeps a bounded delay in
+the constraints.
+
+The level is flat, so sign-off's timing is the flat timing of the block.
+
+Power
+-----
+
+Rails are on met1. Straps run north on met4 in the standard-cell regions and
+east on met5 across the whole block, over the macros, where they reach each
+macro's met4 supply pins. The block's supply pins are on met5, where the
+chip's straps cross.
+
+The static IR drop stays within 3% per rail. Sign-off adds 3 mW per ring macro
+and 1.5 mW for the position macro to the Liberty power of the macros, which
+charges about 14 pJ on each clock edge of each port (about 4.1 mW per ring
+macro at 75 MHz). The ring macros therefore draw about 9 x (3 + 4.1) = 64 mW
+and all macros about 69 mW. The grid is frozen for the 78 MHz revision, so it
+is sized for 78 MHz power and keeps the drop at or below 2.9% at 75 MHz.
+
+Timing budget
+-------------
+
+Paths are timed at the slow corner (ss, 1.60 V, 100 C) with 5% OCV, 0.4 ns
+setup uncertainty, and the SRAMs' typical view with a 10% derate. Hold is also
+timed at the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
+
+======================================= ================================================
+path                                    budget
+======================================= ================================================
+slip decision loop                      one cycle, 12.9 ns after uncertainty
+pointer copy to the farthest macro      one cycle
+macro read data to capture register     half a cycle less the macro's output delay
+ADC pins to input registers             13.333 - 4.8 ns
+encoder pins to input registers         13.333 - 6.0 ns
+output registers to ``sum_*`` pins      13.333 - 6.4 ns
+register port in and out                100 - 40 ns, 3 ns uncertainty
+======================================= ================================================
+
+The 78 MHz revision loses 0.51 ns on every path and may only resize, add or
+move standard cells, touching at most 5% of the instances. The slip loop, the
+pointer copies to the macros and the read capture cannot be shortened there, so
+they keep at least 0.51 ns of slack at 13.333 ns after placement. The base flow
+repairs setup with a margin of about 0.3 ns, so that few endpoints lie between
+the two periods.
+
+Size
+----
+
+We plan about 36,000 cells at four columns, most of them in the 32
+multipliers. The count is taken at the first synthesis, and ``COLUMNS`` is then
+set within 3 to 4 to come nearest that size.
