@@ -107,7 +107,7 @@ mode the synchronizers are bypassed.
 =============== ===================== ==========================================================
 reset           minimum length        clears
 =============== ===================== ==========================================================
-``rst_smp_n``   4 ``clk_smp`` cycles  register file, status, position register, slip
+``rst_smp_n``   32 ``clk_smp``        register file, status, position register, slip
                                       controller, pipeline valid bits, ``sum_data``,
                                       ``sum_valid``, the sample side of the handshake
 ``rst_reg_n``   4 ``clk_reg`` cycles  the front end's request and acknowledge, ``reg_ack``,
@@ -117,7 +117,13 @@ reset           minimum length        clears
 The minimum of ``rst_reg_n`` lets the sample side see the request fall and
 lower its acknowledge (three ``clk_smp`` edges) before the front end leaves
 reset, given that ``clk_smp`` is at least as fast as ``clk_reg``, which holds in
-both modes. The memories' contents are not cleared, because every fill starts
+both modes. The minimum of ``rst_smp_n`` is set by the other clock. An
+acknowledge that rose just before the reset can still reach the front end up to
+three ``clk_reg`` edges later, and the front end then loads ``reg_rdata`` from
+the sample side's read-data hold. The sample side repeats a pending access only
+after its reset ends, so the hold must not change before that load. 32 cycles
+of ``clk_smp`` are at least four cycles of ``clk_reg`` at the clock ratios of
+both modes, including the 78 MHz revision. The memories' contents are not cleared, because every fill starts
 with its read pointer on an entry that reads as zero.
 
 The sample-domain reset alone:
@@ -130,9 +136,12 @@ The sample-domain reset alone:
   performed after the reset ends. A request that is already acknowledged
   keeps ``reg_ack`` and ``reg_rdata`` unchanged until ``reg_req`` falls.
 * An access that was performed before the reset is undone by it, with the rest
-  of the register file. If the front end had not yet seen that access's
-  acknowledge, the sample side performs it again once the reset ends. A host
-  must rewrite the configuration after a sample-domain reset.
+  of the register file. The sample side performs an access again after its
+  reset whenever ``reg_req`` is still high when the reset ends, whether or not
+  ``reg_ack`` has risen. A host that lowers ``reg_req`` within a few cycles of
+  ``reg_ack`` therefore finds an acknowledged write undone, and one that was
+  not yet acknowledged performed. A host must rewrite the configuration after
+  a sample-domain reset.
 
 The register-domain reset alone:
 
@@ -189,7 +198,11 @@ Operating range
 
 The stage must advance by ``P/496`` to the smaller of 63 and ``P/32`` counts per
 set, no more than 127 counts between consecutive valid sets, never backwards,
-and so that at most two entries become due at one set. In steady motion
-``adc_valid`` or ``enc_valid`` may then be low for one cycle at a time. The
-pitch ``P`` lies between 32 and 31248 counts. Outside this range the block
-flags the event and restarts its fill, as above.
+and so that at most two entries become due at one set. The pitch ``P`` lies
+between 32 and 31248 counts. Outside this range the block flags the event and
+restarts its fill, as above.
+
+In steady motion a single cycle with ``adc_valid`` or ``enc_valid`` low makes two
+entries due at one set, which is legal. Two such cycles less than one window
+apart can make three entries due (RATE). An ``adc_valid`` gap also shortens the
+window by one entry, so at the shortest window of 32 entries it sets SHORT.

@@ -130,9 +130,9 @@ rate                   at most two entries become due at one set
 pitch                  32 to 31248 counts (the step and window limits together)
 ====================== ===================================================================
 
-In steady motion the rate limit allows ``adc_valid`` or ``enc_valid`` to be low
-for one cycle at a time. A longer gap while the stage moves makes three or more
-entries due at once.
+In steady motion the rate limit allows single cycles with ``adc_valid`` or
+``enc_valid`` low, one per window. A longer gap while the stage moves makes three
+or more entries due at once.
 
 Each valid set of a fill except its first is checked in this order, and the
 first check that fails sets its sticky bit in ``STATUS``, drops ``sum_valid``

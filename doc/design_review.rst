@@ -1,0 +1,77 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, by working concrete
+cases through it. Each finding below gives the failing case, its severity,
+the fix that the specification now carries (or the reason for none), and the
+test or run that covers it. Bench runs are named by their plusargs. The
+results of each run are in ``runs/``.
+
+First review
+------------
+
+===== ======== ================================================ ================================================ ==================================
+id    severity failing case                                     fix                                              covered by
+===== ======== ================================================ ================================================ ==================================
+DR1   high     After an enable, R stood on the first written    R starts one entry behind the first written      bench ``test=review`` (fill after
+               entry, which sets 0 to 2 read before its write;  entry, with the first set's position and sums    an enable), ``test=slip``
+               about 33 sets were flagged valid one window      read as zero
+               early with a row missing
+DR2   high     At pitch 640 and step 20 the write side kept     The write side loads only the first 16 entries   bench ``test=review``
+               loading the 16-entry table during the fill, so   of a fill; the SHORT check covers an entry that
+               differences wrapped and the travel stayed 64     falls due before they are in
+               counts off
+DR3   high     Clock gates on ``adc_valid`` froze the pipeline  A valid bit per set through E0 to E7 in ungated  bench ``test=slip`` (gaps),
+               in gaps; a set followed by five invalid cycles   flops; each stage's gate opens on its own set's  ``test=workload`` (latency)
+               left after 11 cycles                             valid bit
+DR4   high     At step 63 with one invalid cycle, a signed      Byte differences are unsigned; a step over 127   bench ``test=range``,
+               8-bit difference read 189 as -67 and the travel  counts sets GAP and restarts the fill            ``test=slip``
+               stayed 256 counts off
+DR5   high     A slow stage grew the window past 496 entries;   LONG check at 504 entries: flag, ``sum_valid``   bench ``test=range``
+               W overwrote R and the travel was 3072 counts     low, restart
+               high with ``sum_valid`` asserted
+DR6   high     With all lanes in the west arm, that arm was     Lanes of rows 4 to 7 sit beside their stage      floorplan check in CI (fill per
+               filled to 66% and the north arm to 13%           channels in the north arm                        arm and at the inside corner)
+DR7   medium   The sticky status bit sat behind the status      Status flags are held in ungated flops           bench ``test=range`` (flags read
+               register's gate, which opened only on a write                                                     back)
+DR8   medium   ``rst_smp_n`` during a read with ``reg_ack``     The front end owns ``reg_ack`` and ``reg_rdata``  bench ``test=reset_smp``
+               high changed ``reg_rdata`` under ``reg_ack``     and holds them until ``reg_req`` falls; the
+                                                                sample-side hold has no reset
+DR9   medium   ``rst_reg_n`` just after the sample side took a  Held address and data have no reset              bench ``test=reset_reg``
+               write cleared the held address and data, so a
+               partly cleared address could be written
+DR10  medium   The macros draw about 42 mW with the stated      Grid sized for 78 MHz power, drop at or below    sign-off ``ir`` at 75 MHz and in
+               power added, not 28.5 mW, and the grid is        2.9% at 75 MHz                                   the 78 MHz configuration
+               frozen for 78 MHz
+DR11  medium   Placed WNS of -0.67 ns is -1.18 ns at 12.82 ns;  The slip loop, pointer copies and read capture   placement report of the three
+               a resize-only ECO cannot close a slip loop that  keep 0.51 ns of placed slack at 13.333 ns        path groups (``runs/``)
+               far out
+DR12  medium   In shift mode with ``scan_en`` free, the         Shift mode holds ``scan_en`` and ``test_mode``    sign-off ``timing`` in ``shift``
+               register port's 40 ns delays met neither hold    at 1, so the port's delays apply only in func
+               nor setup in a 50 ns cycle
+DR13  low      The offset applied at E1 and the gain at E2, so  A write applies to whole sets: the gain is        bench ``test=whole_sets``
+               a gain write reached one set earlier than an     loaded one cycle after the offset
+               offset write
+===== ======== ================================================ ================================================ ==================================
+
+Second review
+-------------
+
+===== ======== ================================================ ================================================ ==================================
+id    severity failing case                                     fix                                              covered by
+===== ======== ================================================ ================================================ ==================================
+DR14  high     Pitch 590, step 10, a 200-count jump restarts    Stream results are used only from reads issued   bench ``test=review``
+               the fill at F; the read issued for F-1 returns   in the current fill at ``R >= F``; a fill start
+               bytes of F-48 and F-47, which land in the slots  discards every read in flight
+               of F and F+1, and the travel stays 256 counts
+               off
+DR15  high     Pitch 2000, step 20, ``adc_valid`` low for three RATE check: three or more entries due at one     bench ``test=review``,
+               cycles: four entries fall due, R moves two, and  set sets the flag, drops ``sum_valid`` and        ``test=range``
+               two misaligned sums go out marked valid          restarts the fill
+DR16  medium   The macro power total omitted the specified      Macro power taken as about 69 mW at 75 MHz in    sign-off ``ir`` (same as DR10)
+               3 mW per macro, so the grid would be undersized  the grid's sizing
+DR17  medium   A pitch write while enabled gave sums of mixed   A pitch write while enabled starts a fill; no    bench ``test=whole_sets``
+               pitch for about 840 sets with no flag            valid sum mixes two pitches
+DR18  medium   Pitch 4960, step 10 (window of exactly 496): the The restart limit is 504 entries, eight past     bench ``test=review``
+               fill restarted forever and no sum was output     the 496-entry operating limit
+===== ======== ================================================ ================================================ ==================================

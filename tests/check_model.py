@@ -1,0 +1,245 @@
+#!/usr/bin/env python3
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tests"))
+
+import etowah_tdi as tdi  # noqa: E402
+import gen_cases  # noqa: E402
+
+FLAT = [row + 1 for row in range(tdi.ROWS) for _ in range(tdi.COLUMNS)]
+
+
+def machine(pitch):
+    model = tdi.EtowahTdi()
+    model.write(tdi.ADDR_PITCH, pitch)
+    model.write(tdi.ADDR_CONTROL, 1)
+    return model
+
+
+def drive(model, sets, step, position=0, adc_valid=1):
+    """Run sets at a constant step; return the list of (cycle, sum_valid, sum_data) seen."""
+    seen = []
+    for _ in range(sets):
+        position = (position + step) & 0xFFFFFFFF
+        seen.append(model.step(adc_valid, FLAT, 1, position))
+    return seen, position
+
+
+def first_valid(seen):
+    return next(index for index, (valid, _) in enumerate(seen) if valid)
+
+
+def check_correction():
+    assert tdi.correct(100, 0, 0x1000) == 100
+    assert tdi.correct(10, 20, 0x1000) == 0
+    assert tdi.correct(200, 0, 0x2000) == 255
+    assert tdi.correct(3, 0, 0x0800) == 2
+    assert tdi.correct(5, 0, 0x0800) == 3
+    assert tdi.correct(0, 1, 0x0800) == 0
+    assert tdi.correct(255, 0, 0xFFFF) == 255
+    assert tdi.correct(130, 2, 0x1800) == 192
+
+
+def check_registers():
+    model = tdi.EtowahTdi()
+    assert model.read(tdi.ADDR_ID) == 0xE714
+    assert model.read(tdi.ADDR_PITCH) == 2000
+    model.write(tdi.ADDR_OFFSET + 5, 0xAB12)
+    assert model.read(tdi.ADDR_OFFSET + 5) == 0x12
+    model.write(tdi.ADDR_CONTROL, 0xFFFE)
+    assert model.read(tdi.ADDR_CONTROL) == 0
+    model.status = tdi.GAP | tdi.RATE
+    model.write(tdi.ADDR_STATUS, tdi.GAP | tdi.SHORT)
+    assert model.read(tdi.ADDR_STATUS) == tdi.RATE
+    assert model.read(0x60) == 0
+
+
+def check_fill():
+    # Pitch 64 at 2 counts a set: a window of 32, so entry F+32k has depth k+1 and R reaches depth 7 at F+224.
+    model = machine(64)
+    seen, _ = drive(model, 300, 2)
+    assert first_valid(seen) == 224 + tdi.LATENCY
+    assert seen[first_valid(seen)][1] == tdi.pack_sums([36] * tdi.COLUMNS)
+    assert model.window() == 32 and model.status == 0
+
+
+def check_range():
+    # SHORT: 3 counts a set at pitch 64 makes entry F due at F+22.
+    model = machine(64)
+    drive(model, 23, 3)
+    assert model.status == tdi.SHORT and model.restarts == [0, 22]
+
+    # RATE: three cycles without sets at a window of 32 make four entries due.
+    model = machine(64)
+    _, position = drive(model, 100, 2)
+    _, position = drive(model, 3, 2, position, adc_valid=0)
+    drive(model, 1, 2, position)
+    assert model.status == tdi.RATE and model.restarts == [0, 100]
+
+    # GAP: a step back by one count wraps to 2^32 - 1.
+    model = machine(64)
+    _, position = drive(model, 50, 2)
+    drive(model, 1, -1, position)
+    assert model.status == tdi.GAP
+
+    # LONG: the stage stops with R on entry 67, so the check fails at entry 67 + 504.
+    model = machine(64)
+    _, position = drive(model, 100, 2)
+    assert model.read_pointer == 67
+    drive(model, 600, 0, position)
+    assert model.status == tdi.LONG and model.restarts[1] == 67 + 504
+
+
+# MODEL FAULTS
+
+
+class LateFirstEntry(tdi.EtowahTdi):
+    """R starts on the first written entry, whose sums count as one row."""
+
+    def _start_fill(self, entry, position):
+        travel = super()._start_fill(entry, position)
+        self.entries[entry - 1].depth = 1
+        return travel
+
+
+class SignedStep(tdi.EtowahTdi):
+    """Differences of position bytes are read as signed 8 bits, so 189 counts read as -67."""
+
+    def _check(self, entry, position):
+        flag, travel, pointer = super()._check(entry, position)
+        if flag:
+            return flag, travel, pointer
+        previous = self.read_pointer
+        base = self.entries[previous].travel
+
+        def due(offset):
+            known = self.entries.get(previous + offset)
+            if known is None or previous + offset >= entry:
+                return False
+            difference = known.travel - base
+            if 128 <= difference < 256:
+                difference -= 256
+            return travel - base - difference >= self.pitch
+
+        wrong = previous + 2 if due(2) else previous + 1 if due(1) else previous
+        if wrong != pointer:
+            travel += 256
+            pointer = wrong
+        return 0, travel, pointer
+
+
+class NoLongCheck(tdi.EtowahTdi):
+    """LONG is never raised."""
+
+    def _check(self, entry, position):
+        saved = tdi.LONG_LIMIT
+        tdi.LONG_LIMIT = 1 << 30
+        try:
+            return super()._check(entry, position)
+        finally:
+            tdi.LONG_LIMIT = saved
+
+
+class LongAt496(tdi.EtowahTdi):
+    """LONG is raised at the operating limit instead of eight entries past it."""
+
+    def _check(self, entry, position):
+        saved = tdi.LONG_LIMIT
+        tdi.LONG_LIMIT = 496
+        try:
+            return super()._check(entry, position)
+        finally:
+            tdi.LONG_LIMIT = saved
+
+
+class StatusNotStored(tdi.EtowahTdi):
+    """Flags restart the fill but never reach STATUS."""
+
+    def read(self, address):
+        return 0 if address == tdi.ADDR_STATUS else super().read(address)
+
+
+class PitchWithoutRestart(tdi.EtowahTdi):
+    """A pitch write while enabled keeps the fill."""
+
+    def write(self, address, data):
+        pending = self.fill_pending
+        super().write(address, data)
+        if address == tdi.ADDR_PITCH:
+            self.fill_pending = pending
+
+
+class ValidOnViolation(tdi.EtowahTdi):
+    """A set that fails a check keeps sum_valid when its entry is full depth."""
+
+    def _capture(self, samples, position):
+        depth_before = self.entries[self.read_pointer].depth if self.read_pointer in self.entries else 0
+        restarts = len(self.restarts)
+        valid, data = super()._capture(samples, position)
+        if len(self.restarts) > restarts and self.fill_start != restarts and depth_before == 7:
+            return 1, data
+        return valid, data
+
+
+class DriftedTravel(tdi.EtowahTdi):
+    """The travel is 64 counts off once the first 16 entries of a fill are past."""
+
+    def _check(self, entry, position):
+        flag, travel, pointer = super()._check(entry, position)
+        if not flag and entry - self.fill_start == 16:
+            travel += 64
+        return flag, travel, pointer
+
+
+FAULTS = {
+    "DR1": (LateFirstEntry, "review"),
+    "DR2": (DriftedTravel, "review"),
+    "DR4": (SignedStep, "review"),
+    "DR5": (NoLongCheck, "review"),
+    "DR7": (StatusNotStored, "range"),
+    "case 2": (ValidOnViolation, "review"),
+    "case 4": (PitchWithoutRestart, "review"),
+    "case 5": (LongAt496, "review"),
+}
+
+
+def streams(test, model_class):
+    saved = tdi.EtowahTdi
+    gen_cases.tdi.EtowahTdi = model_class
+    try:
+        program = gen_cases.Program(test)
+        gen_cases.TESTS[test](program)
+    except AssertionError:
+        return None
+    finally:
+        gen_cases.tdi.EtowahTdi = saved
+    return program.stimulus, program.expected
+
+
+def check_faults():
+    reference = {}
+    for name, (model_class, test) in FAULTS.items():
+        if test not in reference:
+            reference[test] = streams(test, tdi.EtowahTdi)
+        faulty = streams(test, model_class)
+        assert faulty != reference[test], f"{name}: the {test} case does not expose {model_class.__doc__}"
+
+
+def main():
+    checks = [check_correction, check_registers, check_fill, check_range, check_faults]
+    failed = 0
+    for check in checks:
+        try:
+            check()
+        except AssertionError as error:
+            failed += 1
+            print(f"FAIL {check.__name__}: {error}")
+    print(f"{len(checks) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
