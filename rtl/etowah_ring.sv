@@ -42,32 +42,20 @@ module etowah_ring #(
   endfunction
 
   // SHARED PIPELINE E3 TO E5
+  // Only the output flag and the position byte travel in one chain. Every bank keeps its own
+  // copy of the write and read flags and the write pointer (below), so that no single flop
+  // drives all the macros across the block.
 
-  logic       write_e3, write_e4, write_e5;
-  logic       read_e3, read_e4, read_e5;
   logic       sum_valid_e3, sum_valid_e4, sum_valid_e5;
   logic       e3_clk, e4_clk, e5_clk;
-  logic [8:0] write_pointer_e3, write_pointer_e4, write_pointer_e5;
   logic [7:0] position_byte_e3, position_byte_e4, position_byte_e5;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      write_e3     <= 1'b0;
-      write_e4     <= 1'b0;
-      write_e5     <= 1'b0;
-      read_e3      <= 1'b0;
-      read_e4      <= 1'b0;
-      read_e5      <= 1'b0;
       sum_valid_e3 <= 1'b0;
       sum_valid_e4 <= 1'b0;
       sum_valid_e5 <= 1'b0;
     end else begin
-      write_e3     <= dec_write;
-      write_e4     <= write_e3;
-      write_e5     <= write_e4;
-      read_e3      <= dec_write && dec_read;
-      read_e4      <= read_e3;
-      read_e5      <= read_e4;
       sum_valid_e3 <= dec_sum_valid;
       sum_valid_e4 <= sum_valid_e3;
       sum_valid_e5 <= sum_valid_e4;
@@ -94,20 +82,11 @@ module etowah_ring #(
     .gated_clk (e5_clk)
   );
 
-  always_ff @(posedge e3_clk) begin
-    write_pointer_e3 <= dec_write_pointer;
-    position_byte_e3 <= dec_position_byte;
-  end
+  always_ff @(posedge e3_clk) position_byte_e3 <= dec_position_byte;
 
-  always_ff @(posedge e4_clk) begin
-    write_pointer_e4 <= write_pointer_e3;
-    position_byte_e4 <= position_byte_e3;
-  end
+  always_ff @(posedge e4_clk) position_byte_e4 <= position_byte_e3;
 
-  always_ff @(posedge e5_clk) begin
-    write_pointer_e5 <= write_pointer_e4;
-    position_byte_e5 <= position_byte_e4;
-  end
+  always_ff @(posedge e5_clk) position_byte_e5 <= position_byte_e4;
 
   // E5 STAGE CHANNEL REGISTERS
 
@@ -129,14 +108,12 @@ module etowah_ring #(
 
   // E6 STAGE ADDERS
 
-  wire  [RING_BITS-1:0]   captured;           // read data as captured at E5
-  wire  [RING_BITS-1:0]   read_entry;         // zero when the set made no read
+  wire  [RING_BITS-1:0]   read_entry;         // read data as captured at E5, zero without a read
   wire  [RING_BITS-1:0]   new_entry;
   wire  [11*COLUMNS-1:0]  column_sum;
 
-  assign read_entry       = read_e5 ? captured : '0;
   assign new_entry[7:0]   = position_byte_e5;
-  assign copy_byte        = captured[7:0];
+  assign copy_byte        = read_entry[7:0];
 
   for (genvar column = 0; column < COLUMNS; column++) begin : gen_column
     assign new_entry[sum_base(0) + 8*column +: 8] = row[0][8*column +: 8];
@@ -162,12 +139,12 @@ module etowah_ring #(
 
   // Macro 0 is written D+1 entries late, so its copy byte read at R belongs to entry R+D+1.
   // Its sum bits wait here for that many written sets.
-  logic        delay_clk;
+  logic        delay_clk, delay_advance;
   logic [DELAY-1:0][23:0] delay_line;
 
   etowah_clock_gate u_delay_gate (
     .clk       (clk),
-    .enable    (write_e5),
+    .enable    (delay_advance),
     .test_mode (test_mode),
     .gated_clk (delay_clk)
   );
@@ -178,14 +155,16 @@ module etowah_ring #(
   // MACROS
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_bank
-    logic        copy_clk, capture_clk, write_clk;
+    logic        copy_clk, pointer_e4_clk, pointer_e5_clk, capture_clk, write_clk;
+    logic        write_e3, write_e4, write_e5, read_e4;
     logic        read_enable, write_enable;
     logic [8:0]  read_address, write_address;
+    logic [8:0]  write_pointer_e3, write_pointer_e4, write_pointer_e5;
     logic [31:0] read_data, read_capture, write_data;
 
-    // Each macro has its own pointer copy behind its own gate, so the copies stay separate
-    // registers through synthesis and are placed beside their macros. The gate also opens
-    // to clear the read enable after the last read.
+    // Each macro has its own copies of the pointers and flags behind its own gates, so the
+    // copies stay separate registers through synthesis and are placed beside their macros.
+    // The gate also opens to clear the read enable after the last read.
     etowah_clock_gate u_copy_gate (
       .clk       (clk),
       .enable    (stage_valid[2] || read_enable),
@@ -197,21 +176,55 @@ module etowah_ring #(
       if (!rst_n) read_enable <= 1'b0;
       else        read_enable <= dec_write && dec_read;
 
-    always_ff @(posedge copy_clk)
-      read_address <= dec_read_pointer;
+    always_ff @(posedge copy_clk) begin
+      read_address     <= dec_read_pointer;
+      write_pointer_e3 <= dec_write_pointer;
+    end
 
-    // read capture
+    // flags
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        write_e3 <= 1'b0;
+        write_e4 <= 1'b0;
+        write_e5 <= 1'b0;
+        read_e4  <= 1'b0;
+      end else begin
+        write_e3 <= dec_write;
+        write_e4 <= write_e3;
+        write_e5 <= write_e4;
+        read_e4  <= read_enable;
+      end
+
+    etowah_clock_gate u_pointer_e4_gate (
+      .clk       (clk),
+      .enable    (write_e3),
+      .test_mode (test_mode),
+      .gated_clk (pointer_e4_clk)
+    );
+
+    etowah_clock_gate u_pointer_e5_gate (
+      .clk       (clk),
+      .enable    (write_e4),
+      .test_mode (test_mode),
+      .gated_clk (pointer_e5_clk)
+    );
+
+    always_ff @(posedge pointer_e4_clk) write_pointer_e4 <= write_pointer_e3;
+
+    always_ff @(posedge pointer_e5_clk) write_pointer_e5 <= write_pointer_e4;
+
+    // read capture, zero for a set that made no read
     etowah_clock_gate u_capture_gate (
       .clk       (clk),
-      .enable    (read_e4),
+      .enable    (stage_valid[4]),
       .test_mode (test_mode),
       .gated_clk (capture_clk)
     );
 
     always_ff @(posedge capture_clk)
-      read_capture <= read_data;
+      read_capture <= read_e4 ? read_data : '0;
 
-    assign captured[32*bank +: 32] = read_capture;
+    assign read_entry[32*bank +: 32] = read_capture;
 
     // write registers
     etowah_clock_gate u_write_gate (
@@ -226,6 +239,8 @@ module etowah_ring #(
       else        write_enable <= write_e5;
 
     if (bank == 0) begin : gen_delayed
+      assign delay_advance = write_e5;
+
       always_ff @(posedge write_clk) begin
         write_address <= write_pointer_e5 - 9'(DELAY);
         write_data    <= {delay_line[DELAY - 1], new_entry[7:0]};
