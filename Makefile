@@ -1,0 +1,40 @@
+# Etowah-TDI block: tests, flow and sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+SIGNOFF_CONFIG := signoff/etowah_tdi.toml
+SIGNOFF_CORES ?= 8
+
+include flow/flow.mk
+
+.PHONY: help test ci model-check cases bench function-signoff early signoff
+
+help:
+	@echo "make test      what CI runs: model checks, bench, sign-off function checks, flow to global placement"
+	@echo "make bench     the testbench on the RTL"
+	@echo "make place     the flow through detailed placement"
+	@echo "make signoff   every stage to GDS, then the sign-off command"
+
+# MODEL AND TEST CASES
+model-check:
+	python3 tests/check_model.py
+
+cases:
+	python3 tests/gen_cases.py --check
+
+# BENCH
+bench:
+	tb/run_bench.sh
+
+# SIGN-OFF CHECKS THAT NEED ONLY THE SOURCES
+function-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+
+# Constraints and taps on the globally placed database
+early: flow-ci
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/place_ci/global.odb --out build/signoff/early
+
+# CI
+test: ci
+
+ci: model-check cases bench function-signoff flow-ci early test-check-floorplan

@@ -1,0 +1,61 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_SETTINGS)
+read_db $::env(PDN_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock met3-[lindex $signal_layers end]
+read_sdc constraints/flow.sdc
+set_dont_use $dont_use_cells
+
+# GLOBAL PLACEMENT
+# A first pass without pins lets the pin placer see where the logic went.
+global_placement -skip_io -density $place_density
+source $::env(FLOW_DIR)/pins.tcl
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$pin_excludes
+global_placement -density $place_density
+
+# SCAN CHAINS
+source $::env(FLOW_DIR)/stitch.tcl
+
+# CI CHECKS
+# Resets have no input delay by design (a bounded asynchronous input), so that one check is left out.
+sta::redirect_file_begin $::env(STAGE_DIR)/check_setup.rpt
+check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
+sta::redirect_file_end
+if {[file size $::env(STAGE_DIR)/check_setup.rpt] > 0} {
+  puts [read [open $::env(STAGE_DIR)/check_setup.rpt]]
+  error "check_setup is not clean"
+}
+# Cells are not legal yet, so the supplies are checked by connection here; the grid itself
+# passed check_power_grid in its own stage.
+global_connect
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr floating }
+  }
+}
+if {$floating} { error "$floating supply pins are not connected" }
+write_db $::env(STAGE_DIR)/global.odb
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} { exit }
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+repair_design -slew_margin 20 -cap_margin 20
+
+# LEGALIZATION AND SETUP REPAIR
+# conb_1 next to some cells breaks npc.2, so it keeps a site free on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/report_loops.tcl
+write_db $::env(STAGE_DIR)/place.odb

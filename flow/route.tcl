@@ -1,0 +1,34 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_SETTINGS)
+read_db $::env(CTS_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+
+# GLOBAL ROUTE
+# Signals stay on met1 to met4, so met5 carries only the supply straps.
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock met3-[lindex $signal_layers end]
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+
+# ANTENNAS AND TIMING AFTER GLOBAL ROUTE
+repair_antennas -iterations 5 -ratio_margin 30
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
+write_db $::env(STAGE_DIR)/route.odb

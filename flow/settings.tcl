@@ -1,0 +1,74 @@
+# ROUTING
+set signal_layers {met1 met2 met3 met4}
+set supply_layers {met4 met5}
+set supply_pin_layer met5
+
+# CELLS
+set dont_use_cells {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
+}
+
+# FLOORPLAN
+set target_utilization 0.45
+set macro_halo 15.0
+set notch_fraction 0.2
+set notch_aspect [expr {1.3 / 0.8}]
+set core_margin {5.52 5.44}
+set ring_master sky130_sram_2kbyte_1rw1r_32x512_8
+set position_master sky130_sram_1kbyte_1rw1r_8x1024_8
+
+# Ring macros by column, listed south to north. The serpentine runs up the west column,
+# down the centre column and up the east column, so each read edge faces the next write edge.
+set ring_columns {
+  west   {orient R0 macros {0 1 2}}
+  centre {orient MX macros {5 4 3}}
+  east   {orient R0 macros {6 7 8}}
+}
+
+# Correction lanes of rows 4 to 7 beside the ring macros whose stages they feed
+set lane_rows_north {
+  4 {3 4}
+  5 {5}
+  6 {6 7}
+  7 {8}
+}
+set lanes_per_row 4
+
+# PINS
+set pin_edges {
+  adc_data south adc_valid south
+  sum_data north sum_valid north
+  enc_pos west enc_valid west
+  reg_req west reg_we west reg_addr west reg_wdata west reg_ack west reg_rdata west
+  clk_smp west clk_reg west rst_smp_n west rst_reg_n west
+  scan_en west test_mode west scan_in west scan_out west
+}
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# POWER GRID
+set met4_strap_width 1.6
+set met4_strap_pitch 27.14
+set met5_strap_width 1.6
+set met5_strap_pitch 27.2
+
+# PLACEMENT
+set place_density 0.55
+set setup_margin 0.3
+
+# SCAN
+set scan_chains {clk_smp 8 clk_reg 1}
+set synchronizer_pattern {*stage_q*}
+
+# CLOCK TREE
+set hold_margin 0.05
+
+# TIMING GROUPS
+set slip_cells {u_slip*}
+set loop_margin 0.51
+
+# FLOORPLAN CHECK
+set max_utilization 0.60
+set max_local_utilization 0.65
+set corner_window 150.0

@@ -1,0 +1,5 @@
+source flow/settings.tcl
+
+# Column sums moved to the east edge, which the floorplan reserves for the chip's neighbour
+dict set pin_edges sum_data east
+dict set pin_edges sum_valid east
