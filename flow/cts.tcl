@@ -6,9 +6,46 @@ set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
 read_sdc constraints/flow.sdc
 set_dont_use $dont_use_cells
 
+# SRAM CLOCK PINS
+# The macros' clock pins leave the clock net while the tree is built and are hung on it
+# afterwards, beside the gates of the pointer copies that feed them. The tree builder would
+# otherwise give them a macro tree of their own, clocked well before the registers that
+# exchange data with them.
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {gen_bank\[([0-9]+)\][./]} $name -> bank]} {
+    set gate_pattern "u_ring?gen_bank\\\[$bank\\\]?u_copy_gate?u_cell"
+  } elseif {[string match "u_slip?u_pos_mem?u_macro" $name]} {
+    set gate_pattern "u_slip?u_copy_gate?u_cell"
+  } else {
+    error "no clock gate known for macro $name"
+  }
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "$name/$pin is not connected" }
+    lappend macro_clock_pins [list $iterm $gate_pattern]
+    $iterm disconnect
+  }
+}
+
 # CLOCK TREES
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -apply_ndr none
+
+foreach entry $macro_clock_pins {
+  lassign $entry iterm gate_pattern
+  set leaf ""
+  foreach inst [$block getInsts] {
+    if {[string match $gate_pattern [string map {\\ {}} [$inst getName]]]} { set leaf [[$inst findITerm CLK] getNet] }
+  }
+  if {$leaf eq "" || $leaf eq "NULL"} { error "no clock leaf for [[$iterm getInst] getName]" }
+  $iterm connect $leaf
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins hung on the register tree"
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 

@@ -1,10 +1,22 @@
 include = "signoff/etowah_tdi.limits.toml"
 design = "design.json"
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth/synth.v"
-odb = "build/flow/final/final.odb"
+odb = "build/flow/$stage/$stage.odb"
 gds = "build/flow/final/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
 
 # MACROS
 [[macro]]
@@ -12,3 +24,49 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+
+[[timing.macro_pin]]
+name = ["u_ring.gen_bank*.u_mem.u_macro/addr0*", "u_ring.gen_bank*.u_mem.u_macro/addr1*",
+        "u_ring.gen_bank*.u_mem.u_macro/wmask0*", "u_slip.u_pos_mem.u_macro/addr0*",
+        "u_slip.u_pos_mem.u_macro/addr1*", "u_slip.u_pos_mem.u_macro/wmask0*"]
+reason = "the SRAMs' 0.04 ns limit on address and mask pins is met by no cell at the slow corner; their setup and hold tables do not depend on slew, and the SDC holds these pins to 0.75 ns"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_smp_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed, so the tester drives the resets directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a two-flop reset synchronizer on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request"]
+reason = "request level of the register port, into clk_smp"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.acknowledge"]
+reason = "acknowledge level of the register file, back into clk_reg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_address", "u_reg_port.hold_write", "u_reg_port.hold_wdata"]
+reason = "held by the front end for the whole handshake and read only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.read_data"]
+reason = "held by the register file from its acknowledge to its next access, and loaded by the front end when the synchronized acknowledge rises"

@@ -200,9 +200,9 @@ FAULTS = {
     "DR4": (SignedStep, "review"),
     "DR5": (NoLongCheck, "review"),
     "DR7": (StatusNotStored, "range"),
-    "case 2": (ValidOnViolation, "review"),
-    "case 4": (PitchWithoutRestart, "review"),
-    "case 5": (LongAt496, "review"),
+    "DR15": (ValidOnViolation, "review"),
+    "DR17": (PitchWithoutRestart, "review"),
+    "DR18": (LongAt496, "review"),
 }
 
 

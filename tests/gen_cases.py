@@ -613,7 +613,7 @@ def test_review(program):
     program.run(7 * 64 + 40, 50)
     program.read(tdi.ADDR_STATUS)
 
-    program.mark("case 1: pitch 590 and step 10, a jump of 200 between two sets")
+    program.mark("DR14: pitch 590 and step 10, a jump of 200 between two sets")
     program.configure(pitch=590)
     program.run(7 * 59 + 20, 10)
     program.cycle(1, 1, 200)
@@ -621,7 +621,7 @@ def test_review(program):
     program.read(tdi.ADDR_STATUS)
     program.write(tdi.ADDR_STATUS, 0xF)
 
-    program.mark("case 2: pitch 2000 and step 20, three cycles without sets")
+    program.mark("DR15: pitch 2000 and step 20, three cycles without sets")
     program.configure(pitch=2000)
     program.run(7 * 100 + 40, 20)
     program.run(3, 20, adc_valid=0)
@@ -629,11 +629,11 @@ def test_review(program):
     program.read(tdi.ADDR_STATUS)
     program.write(tdi.ADDR_STATUS, 0xF)
 
-    program.mark("case 4: pitch 2400 written while valid sums flow")
+    program.mark("DR17: pitch 2400 written while valid sums flow")
     program.write(tdi.ADDR_PITCH, 2400)
     program.run(7 * 120 + 60, 20)
 
-    program.mark("case 5: pitch 4960 at step 10, a window of exactly 496 entries")
+    program.mark("DR18: pitch 4960 at step 10, a window of exactly 496 entries")
     program.configure(pitch=4960)
     program.run(7 * 496 + 60, 10)
     program.read(tdi.ADDR_STATUS)
