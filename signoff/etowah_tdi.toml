@@ -32,6 +32,14 @@ name = ["u_ring.gen_bank*.u_mem.u_macro/addr0*", "u_ring.gen_bank*.u_mem.u_macro
 reason = "the SRAMs' 0.04 ns limit on address and mask pins is met by no cell at the slow corner; their setup and hold tables do not depend on slew, and the SDC holds these pins to 0.75 ns"
 
 # SCAN
+# In functional mode the chain ends still drive scan_out and scan_in still reaches the scan
+# flops, so they keep the tester's 10 ns budget of the shift mode.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
