@@ -78,3 +78,21 @@ reason = "held by the front end for the whole handshake and read only while the 
 scheme = "qualified"
 from = ["u_reg_file.read_data"]
 reason = "held by the register file from its acknowledge to its next access, and loaded by the front end when the synchronized acknowledge rises"
+
+# FAULTS
+# Each removes the fix of one design-review finding; the bench must catch it.
+[[fault]]
+patch = "tests/faults/dr14_stale_stream.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr15_no_rate_check.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr17_pitch_without_restart.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr18_long_at_496.patch"
+fails = "bench"
