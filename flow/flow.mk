@@ -35,7 +35,7 @@ STAGE = $(FLOW_DIR)/stage.sh
 SETTINGS = NUM_THREADS=$(NUM_THREADS) CLK_SMP_PERIOD=$(CLK_SMP_PERIOD) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 COMMON_TCL := $(FLOW_DIR)/load.tcl $(FLOW_SETTINGS)
 
-.PHONY: synth scan floorplan pdn place cts route finish gds flow-ci check-floorplan test-check-floorplan flow-clean
+.PHONY: synth scan floorplan pdn place cts route finish gds flow-ci check-floorplan test-check-floorplan flow-clean picture
 
 # SRAM VIEWS
 # The run-time Liberty copies drop the 0.04 ns pin limit that no cell meets at the slow corner.
@@ -127,3 +127,15 @@ test-check-floorplan: flow-ci
 
 flow-clean:
 	rm -rf $(FLOW_OUT)
+
+# LAYOUT PICTURE
+# The GUI renders off screen; the picture is written where the run records keep it.
+PICTURE_ODB ?= $(FLOW_OUT)/place/place.odb
+PICTURE_PNG ?= runs/layout.png
+picture:
+	@test -f $(PICTURE_ODB) || { echo "picture: $(PICTURE_ODB) not found" >&2; exit 1; }
+	@rm -f $(PICTURE_PNG)
+	@PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(abspath $(PICTURE_PNG)) PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	  timeout 600 $(OPENROAD) -gui -no_splash $(FLOW_DIR)/picture.tcl > $(FLOW_OUT)/picture.log 2>&1
+	@test -s $(PICTURE_PNG) || { tail -5 $(FLOW_OUT)/picture.log >&2; echo "picture: no image written" >&2; exit 1; }
+	@echo "picture: $(PICTURE_PNG) from $(PICTURE_ODB)"

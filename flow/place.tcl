@@ -11,7 +11,9 @@ set_dont_use $dont_use_cells
 global_placement -skip_io -density $place_density
 source $::env(FLOW_DIR)/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$pin_excludes
-global_placement -density $place_density
+# Timing-driven, so that a register of the slip loop is not pulled away from the loop toward
+# the distant macros that it feeds.
+global_placement -density $place_density -timing_driven
 
 # SCAN CHAINS
 source $::env(FLOW_DIR)/stitch.tcl

@@ -24,9 +24,9 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
-# Lanes stay apart until the netlist is mapped, so that their cells carry the lane's name for
-# the placement regions, and no register is shared between lanes.
-setattr -set keep_hierarchy 1 $top/c:gen_lane*
+# Lanes and the slip controller stay apart until the netlist is mapped, so that their cells
+# carry the instance name for the placement regions, and no register is shared between lanes.
+setattr -set keep_hierarchy 1 $top/c:gen_lane* $top/c:u_slip
 
 # GENERIC SYNTHESIS
 # Multipliers are Booth coded, no adder cells are mapped and ABC runs once, for area, after
@@ -55,7 +55,7 @@ close $constr
 abc -script $::env(FLOW_DIR)/abc.script -liberty $slow_lib {*}$dont_use_args \
   -constr $out/abc.constr -D [expr {$::env(CLK_SMP_PERIOD) * 1000}]
 yosys rename -enumerate -pattern g% c:*
-setattr -unset keep_hierarchy $top/c:gen_lane*
+setattr -unset keep_hierarchy $top/c:gen_lane* $top/c:u_slip
 flatten
 splitnets
 opt_clean -purge

@@ -14,7 +14,7 @@ module etowah_ring #(
   input  logic                    dec_read,
   input  logic [8:0]              dec_read_pointer,
   input  logic [8:0]              dec_write_pointer,
-  input  logic                    dec_sum_valid,
+  input  logic                    sum_valid_e5,     // the set's column sums are valid, at E5
   input  logic [7:0]              dec_position_byte,
 
   // Corrected samples at E4, lane COLUMNS*row+column
@@ -42,24 +42,12 @@ module etowah_ring #(
   endfunction
 
   // SHARED PIPELINE E3 TO E5
-  // Only the output flag and the position byte travel in one chain. Every bank keeps its own
-  // copy of the write and read flags and the write pointer (below), so that no single flop
-  // drives all the macros across the block.
+  // Only the position byte travels in one chain, to bank 0. Every bank keeps its own copy of
+  // the write and read flags and the write pointer (below), so that no single flop drives all
+  // the macros across the block. The output flag comes from the slip controller at E5.
 
-  logic       sum_valid_e3, sum_valid_e4, sum_valid_e5;
   logic       e3_clk, e4_clk, e5_clk;
   logic [7:0] position_byte_e3, position_byte_e4, position_byte_e5;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      sum_valid_e3 <= 1'b0;
-      sum_valid_e4 <= 1'b0;
-      sum_valid_e5 <= 1'b0;
-    end else begin
-      sum_valid_e3 <= dec_sum_valid;
-      sum_valid_e4 <= sum_valid_e3;
-      sum_valid_e5 <= sum_valid_e4;
-    end
 
   etowah_clock_gate u_e3_gate (
     .clk       (clk),

@@ -24,7 +24,7 @@ module etowah_slip_controller #(
   output logic        dec_read,
   output logic [8:0]  dec_read_pointer,
   output logic [8:0]  dec_write_pointer,
-  output logic        dec_sum_valid,
+  output logic        sum_valid_e5,
   output logic [7:0]  dec_position_byte,
 
   input  logic [7:0]  copy_byte,
@@ -325,6 +325,7 @@ module etowah_slip_controller #(
   logic       e2_clk;
   logic       load_e2;
   logic       tag_e3, tag_e5;
+  logic       dec_sum_valid, sum_valid_e3, sum_valid_e4;
   logic [3:0] slot_e3, slot_e4, slot_e5;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -332,6 +333,9 @@ module etowah_slip_controller #(
       dec_write     <= 1'b0;
       dec_read      <= 1'b0;
       dec_sum_valid <= 1'b0;
+      sum_valid_e3  <= 1'b0;
+      sum_valid_e4  <= 1'b0;
+      sum_valid_e5  <= 1'b0;
       flag_set      <= '0;
       load_e2       <= 1'b0;
       tag_e3        <= 1'b0;
@@ -341,6 +345,9 @@ module etowah_slip_controller #(
       dec_write     <= written_e1;
       dec_read      <= written_e1 && !at_base_next;
       dec_sum_valid <= written_e1 && !fill_start && full_next;
+      sum_valid_e3  <= dec_sum_valid;
+      sum_valid_e4  <= sum_valid_e3;
+      sum_valid_e5  <= sum_valid_e4;
       flag_set[0]   <= written_e1 && !start_e1 && check_gap;
       flag_set[1]   <= written_e1 && !start_e1 && !check_gap && check_short;
       flag_set[2]   <= written_e1 && !start_e1 && !check_gap && !check_short && check_rate;

@@ -123,7 +123,7 @@ module etowah_tdi #(
   // SLIP CONTROLLER
 
   logic [7:0] stage_valid;
-  logic       dec_write, dec_read, dec_sum_valid;
+  logic       dec_write, dec_read, sum_valid_e5;
   logic [8:0] dec_read_pointer, dec_write_pointer;
   logic [7:0] dec_position_byte;
   logic [7:0] copy_byte;
@@ -143,7 +143,7 @@ module etowah_tdi #(
     .dec_read          (dec_read),
     .dec_read_pointer  (dec_read_pointer),
     .dec_write_pointer (dec_write_pointer),
-    .dec_sum_valid     (dec_sum_valid),
+    .sum_valid_e5      (sum_valid_e5),
     .dec_position_byte (dec_position_byte),
     .copy_byte         (copy_byte),
     .flag_set          (flag_set)
@@ -176,7 +176,7 @@ module etowah_tdi #(
     .dec_read          (dec_read),
     .dec_read_pointer  (dec_read_pointer),
     .dec_write_pointer (dec_write_pointer),
-    .dec_sum_valid     (dec_sum_valid),
+    .sum_valid_e5      (sum_valid_e5),
     .dec_position_byte (dec_position_byte),
     .corrected         (corrected),
     .copy_byte         (copy_byte),
