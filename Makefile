@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 
-.PHONY: help test ci model-check cases bench function-signoff early signoff
+.PHONY: help test ci model-check cases bench function-signoff early signoff own-checks
 
 help:
 	@echo "make test      what CI runs: model checks, bench, sign-off function checks, flow to global placement"
@@ -38,3 +38,12 @@ early: flow-ci
 test: ci
 
 ci: model-check cases bench function-signoff flow-ci early test-check-floorplan
+
+# FULL SIGN-OFF
+# Every stage to GDS, our own checks, then the sign-off command on the whole design.
+own-checks: gds check-floorplan
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FLOW_OUT)/final/final.odb
+	$(MAKE) --no-print-directory xcheck
+
+signoff: own-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

@@ -32,8 +32,11 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
+# The tree builder counts the 240 stage clock gates as macro sinks and would cluster them four
+# at a time over 1.4 mm, so their clusters are held to the register sinks' diameter.
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 100 -apply_ndr none
 
 foreach entry $macro_clock_pins {
   lassign $entry iterm gate_pattern
@@ -45,6 +48,20 @@ foreach entry $macro_clock_pins {
   $iterm connect $leaf
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins hung on the register tree"
+
+# CLOCK INPUTS
+# The neighbouring block drives each clock pin with a buf_2, which cannot drive the wire from
+# the west edge to the root of the tree (2 ns and a 2.7 ns slew in a trial), so a strong
+# buffer stands right inside each clock pin.
+set dbu [$block getDbUnitsPerMicron]
+foreach clock_port {clk_smp clk_reg} {
+  set bterm [$block findBTerm $clock_port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {[$box xMax] / double($dbu) + 3.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[$bterm getNet] getName] -location [list $x $y] \
+    -buffer_name ${clock_port}_input -net_name ${clock_port}_input
+}
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
