@@ -6,6 +6,7 @@ SIGNOFF_CONFIG := signoff/etowah_tdi.toml
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
+include tests/checks.mk
 
 .PHONY: help test ci model-check cases bench function-signoff early signoff own-checks
 

@@ -380,14 +380,16 @@ module etowah_slip_controller #(
   // LOOKAHEAD TABLE WRITE
 
   // The write side loads the first 16 entries of a fill one cycle after the decision. After
-  // that the two streams return entries R+D and R+D+1, and a fill start drops every read in
-  // flight, including the one returning at the same edge.
+  // that the two streams return entries R+D and R+D+1, and a fill start drops every read still
+  // in flight. A result returning at the very edge of the fill start is written, because the
+  // decision is too late to stop it; the write side reloads every slot over the first 16 sets
+  // of the fill, and until then only due(R+1) can act, which restarts the fill (SHORT).
   logic [3:0] stream_slot, copy_slot;
   logic       stream_write;
 
   assign stream_slot  = slot_e5 + 4'(LOOKAHEAD);
   assign copy_slot    = slot_e5 + 4'(LOOKAHEAD + 1);
-  assign stream_write = tag_e5 && !fill_now;
+  assign stream_write = tag_e5;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -1,10 +1,19 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
+import os
 import re
 import sys
 
 CHAIN_CLOCKS = ["clk_smp"] * 8 + ["clk_reg"]
 SCAN_ENABLE = "scan_en"
+
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
+LIBERTY = [
+    os.path.join(KIT, "sky130_fd_sc_hd", "lib", "sky130_fd_sc_hd__tt_025C_1v80.lib"),
+    os.path.join(KIT, "sky130_sram_macros", "lib", "sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"),
+    os.path.join(KIT, "sky130_sram_macros", "lib", "sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib"),
+]
 
 
 class TraceError(Exception):
@@ -28,9 +37,9 @@ def read_liberty(path, cells):
                     cells.setdefault(header.group(2), {})
                 line = line[header.end():]
             attribute = ATTRIBUTE.match(line)
-            if attribute and len(stack) == 2 and stack[0][0] == "cell" and stack[1][0] in ("pin", "bus"):
-                pins = cells[stack[0][1]]
-                pins.setdefault(stack[1][1], {})[attribute.group(1)] = attribute.group(2).strip()
+            if attribute and len(stack) == 3 and stack[1][0] == "cell" and stack[2][0] in ("pin", "bus"):
+                pins = cells[stack[1][1]]
+                pins.setdefault(stack[2][1], {})[attribute.group(1)] = attribute.group(2).strip()
             for char in line:
                 if char == "{":
                     stack.append(("", ""))
@@ -56,32 +65,35 @@ def cell_kind(pins):
 
 # NETLIST
 
-TOKEN = re.compile(r"\s*(?:(//[^\n]*|/\*.*?\*/)|(\\\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdD][0-9a-fA-FxXzZ_]+)|(\d+)|([()\[\]{},;.:=]))",
-                   re.S)
+TOKEN = re.compile(r"""\s*(?:(?P<comment>//[^\n]*|/\*.*?\*/)
+                           |(?P<escaped>\\\S+)
+                           |(?P<name>[A-Za-z_][A-Za-z0-9_$]*)
+                           |(?P<constant>\d+'[bB][01_]+)
+                           |(?P<number>\d+)
+                           |(?P<symbol>[()\[\]{},;.:=]))""", re.S | re.X)
 
 
 def tokenize(text):
+    line_starts = [0] + [match.end() for match in re.finditer("\n", text)]
     tokens = []
     position = 0
     end = len(text.rstrip())
     while position < end:
         match = TOKEN.match(text, position)
         if not match:
-            line = text.count("\n", 0, position) + 1
+            line = bisect.bisect_right(line_starts, position)
             raise TraceError(f"netlist line {line}: cannot read '{text[position:position + 40].strip()}'")
         position = match.end()
-        if match.group(1):
-            continue
-        kind = next(index for index in range(2, 7) if match.group(index))
-        tokens.append((kind, match.group(kind), text.count("\n", 0, match.start())))
-    return tokens
+        if match.lastgroup != "comment":
+            tokens.append((match.lastgroup, match.group(match.lastgroup), match.start(match.lastgroup)))
+    return tokens, line_starts
 
 
 class Netlist:
     def __init__(self, path, cells):
         with open(path) as handle:
             text = handle.read()
-        self.tokens = tokenize(text)
+        self.tokens, self.line_starts = tokenize(text)
         self.index = 0
         self.cells = cells
         self.ports = {}           # port bit -> direction
@@ -96,18 +108,26 @@ class Netlist:
     def take(self, expected=None):
         if self.index >= len(self.tokens):
             raise TraceError("netlist ends early")
-        kind, value, line = self.tokens[self.index]
+        value = self.tokens[self.index][1]
         if expected is not None and value != expected:
-            raise TraceError(f"netlist line {line + 1}: expected '{expected}', found '{value}'")
+            raise TraceError(f"netlist line {self.line()}: expected '{expected}', found '{value}'")
         self.index += 1
         return value
 
     def line(self):
-        return self.tokens[min(self.index, len(self.tokens) - 1)][2] + 1
+        offset = self.tokens[min(self.index, len(self.tokens) - 1)][2]
+        return bisect.bisect_right(self.line_starts, offset)
+
+    def number(self):
+        kind, value, _ = self.tokens[min(self.index, len(self.tokens) - 1)]
+        if kind != "number":
+            raise TraceError(f"netlist line {self.line()}: expected a number, found '{value}'")
+        self.index += 1
+        return int(value)
 
     def parse(self):
         self.take("module")
-        self.top = self.take()
+        self.name()
         self.take("(")
         while self.peek() != ")":
             self.take()
@@ -132,9 +152,9 @@ class Netlist:
         width = None
         if self.peek() == "[":
             self.take("[")
-            msb = int(self.take())
+            msb = self.number()
             self.take(":")
-            lsb = int(self.take())
+            lsb = self.number()
             self.take("]")
             width = (msb, lsb)
         names = [self.name()]
@@ -150,9 +170,9 @@ class Netlist:
                     self.ports[bit] = direction
 
     def name(self):
-        kind, value, line = self.tokens[self.index]
-        if kind not in (2, 3):
-            raise TraceError(f"netlist line {line + 1}: expected a name, found '{value}'")
+        kind, value, _ = self.tokens[min(self.index, len(self.tokens) - 1)]
+        if kind not in ("escaped", "name"):
+            raise TraceError(f"netlist line {self.line()}: expected a name, found '{value}'")
         self.index += 1
         return value
 
@@ -164,18 +184,22 @@ class Netlist:
         return [f"{name}[{bit}]" for bit in range(msb, lsb + step, step)]
 
     def reference(self):
-        kind, value, line = self.tokens[self.index]
-        if kind == 4:
+        kind, value, _ = self.tokens[min(self.index, len(self.tokens) - 1)]
+        if kind == "constant":
             self.index += 1
-            return ["1'b1" if value.endswith("1") else "1'b0"]
+            width, bits = value.split("'")
+            bits = bits[1:].replace("_", "").rjust(int(width), "0")
+            if len(bits) != int(width):
+                raise TraceError(f"netlist line {self.line()}: constant {value} is wider than stated")
+            return [f"1'b{bit}" for bit in bits]
         name = self.name()
         if self.peek() != "[":
             return self.expand(name)
         self.take("[")
-        msb = int(self.take())
+        msb = self.number()
         if self.peek() == ":":
             self.take(":")
-            lsb = int(self.take())
+            lsb = self.number()
             self.take("]")
             step = -1 if msb >= lsb else 1
             return [f"{name}[{bit}]" for bit in range(msb, lsb + step, step)]
@@ -289,7 +313,8 @@ class Graph:
             raise TraceError(f"buffer tree below {net} is deeper than 64 cells")
         for instance, pin in self.loads.get(net, []):
             if instance == "port":
-                found.append(("port", pin, inverted))
+                if pin.startswith("scan_out["):
+                    found.append(("port", pin, inverted))
                 continue
             kind, input_pin, output_pin = self.kind(instance)
             if kind and pin == input_pin:
@@ -303,14 +328,13 @@ class Graph:
     # Source of a net back through buffers and inverters, and through clock gates when asked
     def source(self, net, through_gates=False):
         inverted = False
-        path = []
         for _ in range(64):
             driver = self.drivers.get(net)
             if driver is None:
-                return None, inverted, path
+                return None, inverted
             instance, pin = driver
             if instance == "port":
-                return pin, inverted, path
+                return pin, inverted
             cell = self.netlist.instances[instance][0]
             kind, input_pin, _ = self.kind(instance)
             if kind:
@@ -319,10 +343,9 @@ class Graph:
             elif through_gates and pin == "GCLK" and "CLK" in self.netlist.cells[cell]:
                 net = self.pin_net(instance, "CLK")
             else:
-                return f"{cell} {instance}", inverted, path
-            path.append(instance)
+                return f"{cell} {instance}", inverted
             if net is None:
-                return f"open input of {instance}", inverted, path
+                return f"open input of {instance}", inverted
         raise TraceError(f"more than 64 cells behind net {net}")
 
 
@@ -353,7 +376,7 @@ def trace(netlist):
     # Scan enable of every flop
     for name in scan_flops:
         net = graph.pin_net(name, "SCE")
-        root, inverted, _ = graph.source(net) if net else (None, False, [])
+        root, inverted = graph.source(net) if net else (None, False)
         if root != SCAN_ENABLE or inverted:
             problems.append(f"flop {name}: SCE comes from {'inverted ' if inverted else ''}{root or 'nothing'}, not {SCAN_ENABLE}")
 
@@ -364,19 +387,17 @@ def trace(netlist):
         if port not in netlist.ports:
             problems.append(f"chain {chain}: port {port} is missing")
             continue
-        net = graph.net(port)
-        inverted = False
+        found = graph.scan_loads(graph.net(port), False, [])
+        where = f"at {port}"
         flops = []
         end = None
         while True:
-            found = graph.scan_loads(net, inverted, [])
-            if net.startswith("1'b") or not found:
-                where = f"after flop {flops[-1]}" if flops else f"at {port}"
-                problems.append(f"chain {chain}: broken {where}, net {net} reaches no scan input")
+            if not found:
+                problems.append(f"chain {chain}: broken {where}, no scan input follows")
                 break
             if len(found) > 1:
                 targets = ", ".join(target for _, target, _ in found[:4])
-                problems.append(f"chain {chain}: net {net} reaches {len(found)} scan inputs ({targets})")
+                problems.append(f"chain {chain}: {len(found)} scan inputs follow {where} ({targets})")
                 break
             kind, target, inverted = found[0]
             if kind == "port":
@@ -390,10 +411,12 @@ def trace(netlist):
                 break
             owner[target] = chain
             flops.append(target)
-            net = graph.pin_net(target, "Q")
-            if net is None:
-                problems.append(f"chain {chain}: flop {target} has no Q net")
-                break
+            found = []
+            for pin, flip in (("Q", False), ("Q_N", True)):
+                output = graph.pin_net(target, pin)
+                if output is not None:
+                    graph.scan_loads(output, inverted ^ flip, found)
+            where = f"after flop {target}"
         if end is None:
             continue
         if not flops:
@@ -404,7 +427,7 @@ def trace(netlist):
         for name in flops:
             cell = netlist.instances[name][0]
             net = graph.pin_net(name, "CLK") or graph.pin_net(name, "CLK_N")
-            root, clock_inverted, _ = graph.source(net, through_gates=True) if net else (None, False, [])
+            root, clock_inverted = graph.source(net, through_gates=True) if net else (None, False)
             if root != CHAIN_CLOCKS[chain]:
                 problems.append(f"chain {chain}: flop {name} is clocked from {root or 'nothing'}, expected {CHAIN_CLOCKS[chain]}")
             elif clock_inverted != falling_edge_cell(cell):
@@ -412,28 +435,28 @@ def trace(netlist):
         chains.append({"chain": chain, "clock": CHAIN_CLOCKS[chain], "length": len(flops),
                        "inverted": int(inverted), "flops": flops})
 
-    for name in scan_flops:
-        if name not in owner:
-            problems.append(f"flop {name} is on no chain")
-    return chains, scan_flops, problems
+    unchained = [name for name in scan_flops if name not in owner]
+    if unchained:
+        problems.append(f"{len(unchained)} scan flops are on no chain, the first is {unchained[0]}")
+    return chains, scan_flops, problems, unchained
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--liberty", action="append", help="pin directions and functions (default: the kit's)")
     parser.add_argument("--chains", required=True, help="chain table for the testbench")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
     try:
         cells = {}
-        for path in arguments.liberty:
+        for path in arguments.liberty or LIBERTY:
             read_liberty(path, cells)
         netlist = Netlist(arguments.netlist, cells)
-        chains, scan_flops, problems = trace(netlist)
+        chains, scan_flops, problems, unchained = trace(netlist)
     except (TraceError, OSError) as error:
-        print(f"scan-shift: FAIL, cannot trace the chains: {error}")
+        print(f"scan-shift: cannot trace the chains: {error}")
         return 1
 
     with open(arguments.report, "w") as report:
@@ -443,6 +466,8 @@ def main():
                          f"inverted {chain['inverted']} first {chain['flops'][0]} last {chain['flops'][-1]}\n")
         for problem in problems:
             report.write(f"problem {problem}\n")
+        for name in unchained:
+            report.write(f"unchained {name}\n")
         for chain in chains:
             report.write(f"\nchain {chain['chain']}\n")
             for position, name in enumerate(chain["flops"]):
@@ -450,8 +475,9 @@ def main():
 
     for problem in problems[:20]:
         print(f"scan-shift: {problem}")
+    if len(problems) > 20:
+        print(f"scan-shift: {len(problems) - 20} more problems in {arguments.report}")
     if problems:
-        print(f"scan-shift: FAIL, {len(problems)} problems in the chain structure")
         return 1
 
     with open(arguments.chains, "w") as table:
