@@ -138,4 +138,6 @@ picture:
 	@PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(abspath $(PICTURE_PNG)) PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	  timeout 600 $(OPENROAD) -gui -no_splash $(FLOW_DIR)/picture.tcl > $(FLOW_OUT)/picture.log 2>&1
 	@test -s $(PICTURE_PNG) || { tail -5 $(FLOW_OUT)/picture.log >&2; echo "picture: no image written" >&2; exit 1; }
+	@# A palette of 24 colours keeps the committed picture near 50 kB.
+	@convert $(PICTURE_PNG) -colors 24 -strip $(PICTURE_PNG).small 2>/dev/null && mv $(PICTURE_PNG).small $(PICTURE_PNG) || rm -f $(PICTURE_PNG).small
 	@echo "picture: $(PICTURE_PNG) from $(PICTURE_ODB)"

@@ -10,5 +10,7 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Misc/Regions" visible false
+gui::set_display_controls "Heat Maps/Placement Density" visible true
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 exit

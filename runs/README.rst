@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the flow at the slow corner (ss, 1.60 V, 100 C) with
+5% OCV. Slack is in ns at 13.333 ns. Before the clock tree, clocks are ideal
+and hold is not judged. Overflow and DRC count global-route overflow and
+detailed-route violations. Area is the placed standard-cell area without
+taps, where it was measured. The record of each run that decided
+something is the numbered file beside this one.
+
+====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
+record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2  outcome
+====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
+01     f28d2e4  synthesis       2.96                                               recipe G of seven (no wires)
+02     f28d2e4  placement       -0.933  -7.778                                     one read flag drove nine banks
+03     049c7d4  placement       -1.957  -2.113                                     slip register pulled to the ring
+03     de52391  placement       -1.668  -15.314                                    same, with the gates in the region
+04     f51a5b8  placement       0.300   0.000                            420,552   met; slip loop 0.418, short of 0.51
+====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
