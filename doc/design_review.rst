@@ -4,8 +4,10 @@ Design review
 The plan was reviewed twice before the RTL was written, by working concrete
 cases through it. Each finding below gives the failing case, its severity,
 the fix that the specification now carries (or the reason for none), and the
-test or run that covers it. Bench runs are named by their plusargs. The
-results of each run are in ``runs/``.
+test or run that covers it. Bench runs are named by their plusargs. A fault
+is a patch under ``tests/faults/`` that undoes the fix; sign-off's faults check
+plants it and expects the bench to fail, and each one did fail the bench when
+applied by hand (commit 36408e6). The results of each run are in ``runs/``.
 
 First review
 ------------
@@ -60,18 +62,18 @@ Second review
 ===== ======== ================================================ ================================================ ==================================
 id    severity failing case                                     fix                                              covered by
 ===== ======== ================================================ ================================================ ==================================
-DR14  high     Pitch 590, step 10, a 200-count jump restarts    Stream results are used only from reads issued   bench ``test=review``
+DR14  high     Pitch 590, step 10, a 200-count jump restarts    Stream results are used only from reads issued   bench ``test=review``, fault ``dr14``
                the fill at F; the read issued for F-1 returns   in the current fill at ``R >= F``; a fill start
                bytes of F-48 and F-47, which land in the slots  discards every read in flight
                of F and F+1, and the travel stays 256 counts
                off
-DR15  high     Pitch 2000, step 20, ``adc_valid`` low for three RATE check: three or more entries due at one     bench ``test=review``,
+DR15  high     Pitch 2000, step 20, ``adc_valid`` low for three RATE check: three or more entries due at one     bench ``test=review``, fault ``dr15``,
                cycles: four entries fall due, R moves two, and  set sets the flag, drops ``sum_valid`` and        ``test=range``
                two misaligned sums go out marked valid          restarts the fill
 DR16  medium   The macro power total omitted the specified      Macro power taken as about 69 mW at 75 MHz in    sign-off ``ir`` (same as DR10)
                3 mW per macro, so the grid would be undersized  the grid's sizing
-DR17  medium   A pitch write while enabled gave sums of mixed   A pitch write while enabled starts a fill; no    bench ``test=whole_sets``
+DR17  medium   A pitch write while enabled gave sums of mixed   A pitch write while enabled starts a fill; no    bench ``test=whole_sets``, ``test=review``, fault ``dr17``
                pitch for about 840 sets with no flag            valid sum mixes two pitches
-DR18  medium   Pitch 4960, step 10 (window of exactly 496): the The restart limit is 504 entries, eight past     bench ``test=review``
+DR18  medium   Pitch 4960, step 10 (window of exactly 496): the The restart limit is 504 entries, eight past     bench ``test=review``, fault ``dr18``
                fill restarted forever and no sum was output     the 496-entry operating limit
 ===== ======== ================================================ ================================================ ==================================

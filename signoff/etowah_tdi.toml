@@ -19,11 +19,15 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # MACROS
+# The layout was made with run-time copies of the kit's LEFs that give each input pin an
+# antenna gate area (flow/flow.mk).
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/flow/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_ring.gen_bank*.u_mem.u_macro/addr0*", "u_ring.gen_bank*.u_mem.u_macro/addr1*",
