@@ -83,4 +83,5 @@ check_placement -verbose
 
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/report_loops.tcl
+source $::env(FLOW_DIR)/report_clocks.tcl
 write_db $::env(STAGE_DIR)/cts.odb

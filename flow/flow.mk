@@ -82,7 +82,7 @@ place: pdn
 	  $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl
 
 cts: place
-	@PLACE_ODB=$(FLOW_OUT)/place/place.odb $(STAGE) cts $(FLOW_OUT)/place.stamp "$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report_loops.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
+	@PLACE_ODB=$(FLOW_OUT)/place/place.odb $(STAGE) cts $(FLOW_OUT)/place.stamp "$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report_loops.tcl $(FLOW_DIR)/report_clocks.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/cts.tcl
 
 route: cts

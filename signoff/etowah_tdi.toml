@@ -1,5 +1,7 @@
 include = "signoff/etowah_tdi.limits.toml"
 design = "design.json"
+# About 50,000 cells and ten macros: every tool gets three times its usual time.
+patience = 3
 
 [vars]
 stage = "final"
