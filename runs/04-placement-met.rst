@@ -46,3 +46,21 @@ The density map (``runs/layout.png``) shows why: the lanes of rows 4 to 7 stay
 inside their regions but gather on the region edge nearest their raw samples,
 in the gap between the west and centre columns above the inside corner, and
 the north channels stay nearly empty. Hold before the clock tree is not judged.
+
+Run after the fix
+-----------------
+
+Run on commit 36408e6 with the flow constraints of commit 2383215 (test_mode
+held at 0 in the flow, see record 05), ``make place`` with 8 threads, 12
+minutes::
+
+    wns_ns 0.309
+    tns_ns 0.000
+    hold_wns_ns -2.835
+    slip_loop_slack_ns 1.411 met
+    pointer_copies_slack_ns 9.467 met
+    read_capture_slack_ns 3.215 met
+
+All three groups now keep more than 0.51 ns. Fill by area: total 35.0%, west
+arm 50.2%, north arm 21.8%, inside corner 53.4%. Placed cells 49,669 without
+taps, 419,084 um2.

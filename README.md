@@ -9,21 +9,21 @@ is added exactly one row pitch after the one before. Four 11-bit column sums
 leave the block on every valid cycle. The block is one flat level on sky130hd
 with about 44,000 cells, nine 512x32 ring macros and one 1024x8 position macro.
 
-![Placement density of the base revision (commit f51a5b8): ring macros in the north arm, the logic gathered in the west arm and the gap above the inside corner, the notch at the south-east](runs/layout.png)
+![Placement density of the base revision (commit 2383215): ring macros in the north arm, the logic gathered in the west arm and the gap above the inside corner, the notch at the south-east](runs/layout.png)
 
 The design is **not signed off**. The table gives the targets against what has
 been measured so far, with the run that measured each figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV | placed WNS +0.300 ns, TNS 0 at 13.333 ns (ideal clocks); not yet routed | `make place`, commit f51a5b8 |
-| slip loop, pointer copies, read capture | 0.51 ns of placed slack each | 0.418 (short), 5.111, 3.961 ns | `make place`, commit f51a5b8 |
+| sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV | placed WNS +0.309 ns, TNS 0 at 13.333 ns (ideal clocks); not yet routed | `make place`, commit 2383215 |
+| slip loop, pointer copies, read capture | 0.51 ns of placed slack each | 1.411, 9.467, 3.215 ns | `make place`, commit 2383215 |
 | 78.0 MHz by ECO | 12.82 ns | not run | |
 | latency | at most 8 cycles | 6 cycles | bench, commit f28d2e4 |
 | throughput | one set per cycle | 100% | bench, commit f28d2e4 |
-| cells | about 36,000 | 43,958 synthesized, 49,789 placed (33,795 synthesized at three columns) | `make synth` and `make place`, commit f51a5b8 |
-| utilization | 45% of the free area | 30.0% synthesized, 35.2% placed (west arm 50.2%, north arm 22.0%); the macro stack sets the outline | `make floorplan` and `make check-floorplan`, commit f51a5b8 |
-| outline | near-square L, south-east fifth notched | core 2320.2 x 2320.2 um, notch 1323.4 x 813.3 um (20.0%) | `make floorplan`, commit f51a5b8 |
+| cells | about 36,000 | 43,922 synthesized, 49,669 placed (33,795 synthesized at three columns) | `make synth` and `make place`, commit 2383215 |
+| utilization | 45% of the free area | 30.0% synthesized, 35.0% placed (west arm 50.2%, north arm 21.8%); the macro stack sets the outline | `make floorplan` and `make check-floorplan`, commit 2383215 |
+| outline | near-square L, south-east fifth notched | core 2320.2 x 2320.2 um, notch 1323.4 x 813.3 um (20.0%) | `make floorplan`, commit 2383215 |
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | `signoff --only coverage,mutants`, commit f28d2e4 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | same run |
 | static IR drop | at most 3% per rail | not run | |
