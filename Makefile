@@ -33,7 +33,7 @@ function-signoff:
 
 # Constraints and taps on the globally placed database
 early: flow-ci
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/place_ci/global.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/legal_ci/legal.odb --out build/signoff/early
 
 # CI
 test: ci

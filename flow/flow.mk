@@ -106,12 +106,14 @@ gds: finish $(FLOW_OUT)/gds/klayout.lyt
 	    -r $(FLOW_HOME)/util/def2stream.py
 
 # CI
-# Through global placement only; the stage fails on unconstrained endpoints, constraints that
+# Through global placement and its legalization only; the stage fails on unconstrained endpoints, constraints that
 # match nothing, illegal macros and unconnected supplies.
 flow-ci: pdn
 	@PDN_ODB=$(FLOW_OUT)/pdn/pdn.odb $(STAGE) place_ci $(FLOW_OUT)/pdn.stamp "$(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/pins.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS) PLACE_STOP=global" \
 	  env PLACE_STOP=global $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl
-	@$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FLOW_OUT)/place_ci/global.odb
+	@GLOBAL_ODB=$(FLOW_OUT)/place_ci/global.odb $(STAGE) legal_ci $(FLOW_OUT)/place_ci.stamp "$(FLOW_DIR)/legalize.tcl $(COMMON_TCL)" "$(SETTINGS)" \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/legalize.tcl
+	@$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FLOW_OUT)/legal_ci/legal.odb
 
 CHECK_ODB ?= $(FLOW_OUT)/place/place.odb
 check-floorplan:
@@ -119,7 +121,7 @@ check-floorplan:
 
 # The check must reject a settings file that puts the column sums on the east edge.
 test-check-floorplan: flow-ci
-	@if CHECK_ODB=$(FLOW_OUT)/place_ci/global.odb FLOW_SETTINGS=tests/cases/east_pins.tcl timeout 600 $(OPENROAD_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(FLOW_OUT)/test_check_floorplan.log 2>&1; then \
+	@if CHECK_ODB=$(FLOW_OUT)/legal_ci/legal.odb FLOW_SETTINGS=tests/cases/east_pins.tcl timeout 600 $(OPENROAD_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(FLOW_OUT)/test_check_floorplan.log 2>&1; then \
 	  echo "check-floorplan accepted tests/cases/east_pins.tcl" >&2; exit 1; \
 	fi
 	@grep -q "FAIL pins: sum_data on the east edge" $(FLOW_OUT)/test_check_floorplan.log || { cat $(FLOW_OUT)/test_check_floorplan.log >&2; exit 1; }
