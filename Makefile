@@ -38,7 +38,9 @@ early: flow-ci
 # CI
 test: ci
 
-ci: model-check cases bench function-signoff flow-ci early test-check-floorplan
+CI_STEPS := model-check cases bench function-signoff flow-ci early test-check-floorplan
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # FULL SIGN-OFF
 # Every stage to GDS, our own checks, then the sign-off command on the whole design.
