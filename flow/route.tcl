@@ -4,6 +4,10 @@ read_db $::env(CTS_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
+# scan_en is constant in both sign-off modes, so its own paths to the 4,954 scan enables are
+# not repaired after placement (they failed the 10 ns bound between the clocks by 3.7 ns at
+# clk_reg flops); the shift paths through the scan inputs still are.
+set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
