@@ -13,7 +13,7 @@ source $::env(FLOW_DIR)/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$pin_excludes
 # Timing-driven, so that a register of the slip loop is not pulled away from the loop toward
 # the distant macros that it feeds.
-global_placement -density $place_density -timing_driven
+global_placement -density $place_density -timing_driven -routability_driven
 
 # SCAN CHAINS
 source $::env(FLOW_DIR)/stitch.tcl

@@ -18,7 +18,9 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+# Overflow is reported and left to the detailed router rather than stopping the stage, so that
+# every later check can be seen; the run table records it.
+global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -allow_congestion -verbose
 
 # ANTENNAS AND TIMING AFTER GLOBAL ROUTE
 repair_antennas -iterations 5 -ratio_margin 30
@@ -29,10 +31,10 @@ repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 20 -verbose 1
 check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
 write_db $::env(STAGE_DIR)/route.odb

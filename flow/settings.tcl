@@ -54,7 +54,9 @@ set met5_strap_width 1.6
 set met5_strap_pitch 27.2
 
 # PLACEMENT
-set place_density 0.55
+# The west arm and the gap above the inside corner overflowed global routing at 0.55 (total
+# overflow 40,844), so cells are spread further into the north channels.
+set place_density 0.40
 set setup_margin 0.3
 
 # SCAN
