@@ -17,4 +17,5 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 03     de52391  placement       -1.668  -15.314                                    same, with the gates in the region
 04     f51a5b8  placement       0.300   0.000                            420,552   met; slip loop 0.418, short of 0.51
 04     2383215  placement       0.309   0.000                            419,084   met; slip loop 1.411, all loops met
+06     ea44c6b  global route    -0.063  -0.063  0.050   40,844                     tree skew 4 ns; routing overflowed
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
