@@ -71,6 +71,10 @@ foreach index {0 1 3 4 6 7} {
 set horizontal_per_um [expr {1.0 / [[$tech findLayer met3] getPitchY] * $dbu + 0.5 / [[$tech findLayer met1] getPitchY] * $dbu}]
 set channel [expr {2 * $halo + ceil(double($facing) / $horizontal_per_um / $row_height) * $row_height}]
 
+# The channels also carry the lanes of the north rows and the traffic that crosses the arm, so
+# none is narrower than min_channel (global routing overflowed at 59 um).
+set channel [expr {max($channel, ceil($min_channel / $row_height) * $row_height)}]
+
 # Vertical gaps carry the side pins and the pointer copies of the six macros beside them.
 set side_pins [expr {[edge_pins [dict get $ring_macros 0] left] + [edge_pins [dict get $ring_macros 0] right]}]
 set vertical_per_um [expr {1.0 / [[$tech findLayer met2] getPitchX] * $dbu + 1.0 / [[$tech findLayer met4] getPitchX] * $dbu}]

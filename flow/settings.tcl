@@ -12,6 +12,7 @@ set dont_use_cells {
 # FLOORPLAN
 set target_utilization 0.45
 set macro_halo 15.0
+set min_channel 100.0
 set notch_fraction 0.2
 set notch_aspect [expr {1.3 / 0.8}]
 set core_margin {5.52 5.44}
