@@ -37,9 +37,10 @@ set_io_pin_constraint -pin_names [get_ports {adc_data[*] adc_valid}] -region [ed
 set_io_pin_constraint -pin_names [get_ports {sum_data[*] sum_valid}] -region [edge_region top $east_x [expr {$die_right - 20}]]
 set_io_pin_constraint -pin_names [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}] \
   -region [edge_region left [expr {$core_bottom + 40}] [expr {$position_bottom - 20}]]
-set_io_pin_constraint -pin_names [get_ports {enc_pos[*] enc_valid}] -region [edge_region left [expr {$position_bottom + 20}] $position_top]
-set_io_pin_constraint -pin_names [get_ports {clk_smp clk_reg rst_smp_n rst_reg_n scan_en test_mode}] \
-  -region [edge_region left $position_top $slip_top]
+# The position macro and the west ring column are flush with the west edge, so no pin stands
+# beside them: their wires would have to go round the macros (global routing overflowed there).
+set_io_pin_constraint -pin_names [get_ports {enc_pos[*] enc_valid clk_smp clk_reg rst_smp_n rst_reg_n scan_en test_mode}] \
+  -region [edge_region left [expr {$position_top + 20}] [expr {$slip_top - 20}]]
 
 # SCAN PINS
 # Chains on clk_smp run in horizontal bands, out east along the lower half and back west along
@@ -51,8 +52,42 @@ proc west_pin {name y} {
   set y [expr {round($y / $::track) * $::track + $::track / 2}]
   place_pin -pin_name $name -layer $::pin_layer_horizontal -location [list 0 $y] -pin_size {1.0 0.3} -force_to_die_boundary
 }
+# Each pair goes to the free stretch of the west edge nearest its band: below the position
+# macro, between it and ring macro 0, or in a channel of the west ring column.
+set free_west {}
+set macro_spans {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] <= [$core xMin]} { lappend macro_spans [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] }
+}
+set from [expr {$core_bottom + 20}]
+foreach span [lsort -real -index 0 $macro_spans] {
+  lassign $span bottom top
+  if {$bottom - 20 > $from + 20} { lappend free_west [list $from [expr {$bottom - 20}]] }
+  set from [expr {$top + 20}]
+}
+set core_top [expr {[$core yMax] / double($dbu)}]
+if {$core_top - 20 > $from + 20} { lappend free_west [list $from [expr {$core_top - 20}]] }
+proc nearest_free {y} {
+  set best ""
+  foreach span $::free_west {
+    lassign $span low high
+    set candidate [expr {max($low + 10, min($high - 10, $y))}]
+    if {$best eq "" || abs($candidate - $y) < abs($best - $y)} { set best $candidate }
+  }
+  return $best
+}
+set taken {}
 for {set chain 0} {$chain < 8} {incr chain} {
-  set middle [expr {$core_bottom + ($chain + 0.5) * $band_height + 30}]
+  set target [expr {$core_bottom + ($chain + 0.5) * $band_height + 30}]
+  set middle [nearest_free $target]
+  # Pairs that fall on the same place are set 12 um apart, alternately above and below.
+  for {set try 1} {[lsearch -exact $taken $middle] >= 0} {incr try} {
+    if {$try > 40} { error "no free place on the west edge for scan chain $chain" }
+    set middle [nearest_free [expr {[nearest_free $target] + 12 * (($try + 1) / 2) * ($try % 2 ? 1 : -1)}]]
+  }
+  lappend taken $middle
   west_pin "scan_in\[$chain\]" [expr {$middle - 3}]
   west_pin "scan_out\[$chain\]" [expr {$middle + 3}]
 }
