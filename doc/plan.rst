@@ -333,6 +333,29 @@ The flow's floorplan script derives the sizes and margins from the macro sizes,
 the pin pitch and the synthesized area, and reports the fill of each arm and
 of the inside corner.
 
+Sizes
+~~~~~
+
+A ring macro is 683.1 x 416.54 um and the position macro 455.3 x 446.46 um.
+The ten macros with their 15 um halos take 3.09 mm2. The first synthesis gives
+about 0.36 mm2 of cells after scan replacement, so 45% of the free area would
+need a core of 2203 um.
+
+The north arm must hold three macro rows and four horizontal channels or
+strips. A channel sized only for the facing macro pins (75 pins on met3 and
+half of met1) is 57.2 um, which gives a stack of 1531 um and, with a notch of
+1.3 to 0.8 that takes a fifth of the box, a core of 2320 um and 30% of the free
+area. That floorplan placed and met timing but did not route: global routing
+overflowed by 32,367 even at a placement density of 0.40, because the lanes of
+rows 4 to 7 and the traffic that crosses the arm do not fit in 29 um of rows
+between two halos. Each channel and strip is therefore at least 100 um, the
+stack is 1680 um, and the core is 2589.44 um square with a notch of
+1480.28 x 905.76 um. The free area is then 2.27 mm2 and the utilization 16%,
+well short of the 45% target, which stays open.
+
+Pins stand only on stretches of the west edge that no macro touches, since
+the position macro and the west ring column are flush with that edge.
+
 Pins
 ~~~~
 
