@@ -32,3 +32,34 @@ and those macros or place the west pins only beside the channels and below
 the position macro. The placement still gathers the lanes of rows 4 and 5 in
 the gap above the inside corner (``runs/layout.png`` shows the earlier run;
 the pattern is the same).
+
+West pins off the macros
+------------------------
+
+Run on commit cd00642, which keeps the west pins on free stretches of the edge
+(between the position macro and ring macro 0, below the position macro, and in
+the channels of the west ring column). Placement with 6 threads
+(``make place FLOW_OUT=build/flow_b NUM_THREADS=6``, 13 minutes), the clock
+tree the same way, then ``flow/route.tcl`` and ``flow/finish.tcl`` by hand with
+8 threads from that database:
+
+======================== ======= ======= ========= ========= ========= =======
+stage                    WNS     TNS     hold      slip      pointers  capture
+======================== ======= ======= ========= ========= ========= =======
+placement (ideal clocks) 0.304   0.000             1.462     9.099     2.968
+clock tree               -0.014  -0.014  0.050     1.234     7.759     3.948
+======================== ======= ======= ========= ========= ========= =======
+
+Global routing::
+
+    Layer    Resource  Demand   Usage   Total Overflow
+    met1     434496    125673   28.92%   523
+    met2     427519    154712   36.19%  1324
+    met3     465129     70574   15.17%   233
+    met4     291889     62645   21.46%   227
+    Total    1619033   413604   25.55%  2307
+
+The overflow halved again, to 2,307. It now lies over ring macro 0 and beside
+the slip controller (x below 520 um, y 650 to 1300 um), and at three places on
+the east edge level with the channels, where the east ring column is flush
+with the edge.
