@@ -114,8 +114,10 @@ The depth of an entry is the number of rows in its sums. Entry ``F-1`` has
 depth 0 and an entry ``e`` written with read pointer ``R(e)`` has depth
 ``min(7, depth(R(e)) + 1)``. A set's column sums are valid, and ``sum_valid``
 is high for it, when the entry ``R(n)`` has depth 7, the block is enabled and
-the set is not the first of a fill. Because ``R`` never moves back, seven
-boundary registers (the first entry of each depth) replace per-entry flags.
+the set is not the first of a fill. Because ``R`` never moves back and depth
+never falls along the ring, a counter of the depth of entry ``R`` and one
+boundary register (the first entry one row deeper than ``R``) replace
+per-entry flags.
 
 Operating range
 ~~~~~~~~~~~~~~~
