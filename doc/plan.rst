@@ -264,9 +264,12 @@ first 16 entries (``F`` to ``F+15``) as they arrive. After that only the read
 streams fill it. A stream result is used only if its read was issued in the
 current fill with ``R >= F``. Reads in flight when a fill starts, and reads at
 ``F-1``, are discarded, so a restart cannot load bytes of an older fill into
-slots that now belong to the new one. While ``R = F-1``, no entry of the new
-fill has been due, and the SHORT check restarts the fill if one falls due
-before the write side has loaded it.
+slots that now belong to the new one. The one result that returns at the very
+edge of the fill start is still written, because the decision comes too late
+to stop it. The write side reloads every slot during the first 16 sets of the
+fill, and until then only the byte of entry ``F`` decides anything. While
+``R = F-1``, no entry of the new fill has been due, and the SHORT check
+restarts the fill if one falls due before the write side has loaded it.
 
 Correction lanes
 ~~~~~~~~~~~~~~~~
