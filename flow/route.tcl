@@ -20,10 +20,12 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 # Overflow is reported and left to the detailed router rather than stopping the stage, so that
 # every later check can be seen; the run table records it.
-global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations 20 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -allow_congestion -verbose
 
 # ANTENNAS AND TIMING AFTER GLOBAL ROUTE
-repair_antennas -iterations 5 -ratio_margin 30
+# Each antenna round reroutes its nets through every congestion iteration, over 10 minutes a
+# round while overflow remains, so two rounds are run here and the rest is left to the router.
+repair_antennas -iterations 2 -ratio_margin 30
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -global_routing
