@@ -29,7 +29,8 @@ run that measured each figure. Records of the runs are in `runs/`.
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | `signoff --only coverage,mutants`, commit 36408e6 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | same run |
 | static IR drop | at most 3% per rail | not run | |
-| scan | eight chains on clk_smp, one on clk_reg | 613 to 614 flops on clk_smp, 51 on clk_reg; shift simulation passes | `make scan-shift` on the placed database, commit 36408e6 |
+| scan | eight chains on clk_smp, one on clk_reg | 613 to 614 flops on clk_smp, 51 on clk_reg; shift simulation passes from four start states | `make scan-shift` on the clock-tree database, commit cd00642 |
+| reset state | no control output unknown after reset | passes (Icarus, all-X start, both start orders) | `make xcheck`, commit cd00642 |
 
 What is open is listed in `signoff/pending`, with its figure and cause. The
 RTL is not frozen yet.
