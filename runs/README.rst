@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow at the slow corner (ss, 1.60 V, 100 C) with
-5% OCV. Slack is in ns at 13.333 ns. Before the clock tree, clocks are ideal
+5% OCV. Slack is in ns at 13.333 ns; for the global-route rows it is the
+flow's estimate after the clock tree, and hold is at the fast corner. Before the clock tree, clocks are ideal
 and hold is not judged. Overflow and DRC count global-route overflow and
 detailed-route violations. Area is the placed standard-cell area without
 taps, where it was measured. The record of each run that decided
@@ -18,4 +19,7 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 04     f51a5b8  placement       0.300   0.000                            420,552   met; slip loop 0.418, short of 0.51
 04     2383215  placement       0.309   0.000                            419,084   met; slip loop 1.411, all loops met
 06     ea44c6b  global route    -0.063  -0.063  0.050   40,844                     tree skew 4 ns; routing overflowed
+07     0000e0a  global route    0.328   0.000   -1.694  32,367                     placed at 0.40 density; still overflowed
+08     147615e  global route    0.594   0.000   0.050   4,537                      100 um channels; west-edge pins beside macros
+08     cd00642  global route    -0.014  -0.014  0.050   2,307                      west pins moved; 20 iterations gave 5,560
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
