@@ -21,5 +21,6 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 06     ea44c6b  global route    -0.063  -0.063  0.050   40,844                     tree skew 4 ns; routing overflowed
 07     0000e0a  global route    0.328   0.000   -1.694  32,367                     placed at 0.40 density; still overflowed
 08     147615e  global route    0.594   0.000   0.050   4,537                      100 um channels; west-edge pins beside macros
-08     cd00642  global route    -0.014  -0.014  0.050   2,307                      west pins moved; 20 iterations gave 5,560
+08     cd00642  global route    -0.014  -0.014  0.050   2,307                      west pins moved
+09     7d2541a  global route    -0.014  -0.014  0.050   5,560                      20 congestion iterations; detailed route running
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
