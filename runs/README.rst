@@ -24,3 +24,7 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 08     cd00642  global route    -0.014  -0.014  0.050   2,307                      west pins moved
 09     7d2541a  global route    -0.014  -0.014  0.050   5,560                      20 congestion iterations; detailed route running
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
+
+``layout.png`` is the placement density map of commit cd00642, written by
+``make picture PICTURE_ODB=...`` (``flow/picture.tcl``) from the placed
+database of record 08.
