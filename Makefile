@@ -1,4 +1,3 @@
-# Etowah-TDI block: tests, flow and sign-off
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 

@@ -1,6 +1,4 @@
 #!/bin/bash
-# Runs one flow stage when the hash of its inputs differs from its stamp.
-# Arguments: name, stamp of the stage before (or -), input files, settings, then the command.
 set -euo pipefail
 name=$1
 previous=$2
