@@ -20,14 +20,14 @@ run that measured each figure. Records of the runs are in `runs/`.
 | sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV | placed WNS +0.304 ns, TNS 0 at 13.333 ns (ideal clocks); -0.014 ns after the clock tree; not routed | `make place` and `make cts`, commit cd00642 |
 | slip loop, pointer copies, read capture | 0.51 ns of placed slack each | 1.462, 9.099, 2.968 ns | `make place`, commit cd00642 |
 | 78.0 MHz by ECO | 12.82 ns | not run | |
-| latency | at most 8 cycles | 6 cycles | bench, commit 36408e6 |
-| throughput | one set per cycle | 100% | bench, commit 36408e6 |
+| latency | at most 8 cycles | 6 cycles | same run |
+| throughput | one set per cycle | 100% | same run |
 | cells | about 36,000 | 43,922 synthesized (33,795 at three columns), 49,669 placed at the 2320 um core | `make synth`, commit 36408e6; `make place`, commit 2383215 |
 | utilization | 45% of the free area | 16.0% synthesized, 20.0% placed at the 2589 um core with 100 um channels; the 2320 um core (30.0%) did not route | `make floorplan` and `make check-floorplan`, commits 147615e and 2383215 |
 | outline | near-square L, south-east fifth notched | core 2589.4 um square, notch 1480.3 x 905.8 um (20.0%) | `make floorplan`, commit 147615e |
 | routing | no overflow, no violation | global route overflow 2,307; detailed route not finished | `flow/route.tcl`, commit cd00642 (runs/08) |
-| coverage | 90% of lines and branches | 100% lines, 99.3% branches | `signoff --only coverage,mutants`, commit 36408e6 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | same run |
+| coverage | 90% of lines and branches | 100% lines, 99.3% branches | `make test` (signoff --only lock,design,bench,coverage,mutants), commit 81d2022 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the four survivors change nothing at the ports (runs/10) | same run |
 | static IR drop | at most 3% per rail | not run | |
 | scan | eight chains on clk_smp, one on clk_reg | 613 to 614 flops on clk_smp, 51 on clk_reg; shift simulation passes from four start states | `make scan-shift` on the clock-tree database, commit cd00642 |
 | reset state | no control output unknown after reset | passes (Icarus, all-X start, both start orders) | `make xcheck`, commit cd00642 |
