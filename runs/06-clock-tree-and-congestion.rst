@@ -55,3 +55,17 @@ north channels, and the routing stage records overflow and goes on to
 detailed routing (20 iterations at most). Wider channels would cost outline
 and were left for later; the channels were sized for the facing macro pins
 alone, not for the traffic that crosses them.
+
+Trials on the tree settings
+---------------------------
+
+Clock-tree trials without the timing repair, on placed databases of commits
+f51a5b8 and cd00642, changed one setting at a time: macro clusters of 4
+within 1366 um (the builder's own) or 8 within 100 um, register clusters of
+10 within 40 um or 20 within 60 um, ``-balance_levels``,
+``-distance_between_buffers 100`` and ``-sink_clustering_levels 2``. The
+``clk_smp`` spread at the slow corner stayed between 2.9 and 4.6 ns in every
+trial, always from the macro clock pins (earliest) to registers behind a stage
+gate (latest). The spread is structural: each gated net gets its own tree
+behind a gate that the builder counts as a macro sink. The trials' scripts
+were scratch copies of ``flow/cts.tcl`` and are not kept.
