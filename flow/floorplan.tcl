@@ -87,7 +87,8 @@ set notch_height_ratio [expr {sqrt($notch_fraction / $notch_aspect)}]
 set side_by_area [expr {sqrt(($cell_area / $target_utilization + $macro_area) / (1.0 - $notch_fraction))}]
 set stack [expr {3 * $ring_height + 4 * $channel + 4 * 6.9}]
 set side_by_north_arm [expr {$stack / (1.0 - $notch_height_ratio)}]
-set side_by_width [expr {3 * $ring_width + 2 * $min_gap}]
+set corridor [snap $edge_corridor $site_width]
+set side_by_width [expr {3 * $ring_width + 2 * $min_gap + 2 * $corridor}]
 set side [expr {max($side_by_area, $side_by_north_arm, $side_by_width)}]
 set side [expr {ceil($side / $row_height) * $row_height}]
 set notch_height [expr {floor($side * $notch_height_ratio / $row_height) * $row_height}]
@@ -141,8 +142,8 @@ foreach layer [$tech getLayers] {
 # Top edges sit 0.8 um above a multiple of 6.9 um, which routes cleanly on sky130.
 proc align_top {top} { return [expr {floor(($top - 0.8) / 6.9) * 6.9 + 0.8}] }
 set column_x [dict create \
-  west $x0 \
-  east [expr {$x1 - $ring_width}] \
+  west [expr {$x0 + $corridor}] \
+  east [expr {$x1 - $corridor - $ring_width}] \
   centre [snap [expr {($x0 + $x1) / 2.0 - $ring_width / 2.0}] $site_width]]
 set top [align_top [expr {$y1 - $channel}]]
 set row_bottoms {}
@@ -163,14 +164,28 @@ dict for {column spec} $ring_columns {
 }
 
 # POSITION MACRO
-# Flush with the west edge below the slip controller, which sits under ring macro 0.
+# In line with the west column, below the slip controller, which sits under ring macro 0.
 set position_top [align_top [expr {[lindex $row_bottoms 0] - $channel - 2 * $halo}]]
 set position_y [expr {$position_top - $position_height}]
-place_macro -macro_name [$position_macro getName] -location [list $x0 $position_y] -orientation R0 -exact
+place_macro -macro_name [$position_macro getName] -location [list [expr {$x0 + $corridor}] $position_y] -orientation R0 -exact
 
 # TAPS
 # Rows under macros and halos are cut first, so that each short row still gets its taps.
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo -halo_width_y $halo
+
+# EDGE CORRIDORS
+# The strips between the outer macros and the core edge carry the macros' side pins and are
+# kept free of cells: cells placed there filled them (global routing overflow beside ring macro 0).
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] - [$core xMin] <= [um [expr {$corridor + 1.0}]]} {
+    odb::dbBlockage_create $block [$core xMin] [$box yMin] [$box xMin] [$box yMax]
+  }
+  if {[$core xMax] - [$box xMax] <= [um [expr {$corridor + 1.0}]]} {
+    odb::dbBlockage_create $block [$box xMax] [$box yMin] [$core xMax] [$box yMax]
+  }
+}
 
 # PINS
 source $::env(FLOW_DIR)/pins.tcl

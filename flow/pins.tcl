@@ -37,8 +37,8 @@ set_io_pin_constraint -pin_names [get_ports {adc_data[*] adc_valid}] -region [ed
 set_io_pin_constraint -pin_names [get_ports {sum_data[*] sum_valid}] -region [edge_region top $east_x [expr {$die_right - 20}]]
 set_io_pin_constraint -pin_names [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}] \
   -region [edge_region left [expr {$core_bottom + 40}] [expr {$position_bottom - 20}]]
-# The position macro and the west ring column are flush with the west edge, so no pin stands
-# beside them: their wires would have to go round the macros (global routing overflowed there).
+# No pin stands beside the position macro or the west ring column: the corridor between them and
+# the edge is kept for the macros' own side pins.
 set_io_pin_constraint -pin_names [get_ports {enc_pos[*] enc_valid clk_smp clk_reg rst_smp_n rst_reg_n scan_en test_mode}] \
   -region [edge_region left [expr {$position_top + 20}] [expr {$slip_top - 20}]]
 
@@ -59,7 +59,7 @@ set macro_spans {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  if {[$box xMin] <= [$core xMin]} { lappend macro_spans [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] }
+  if {[$box xMin] <= [$core xMin] + round(($edge_corridor + 1.0) * $dbu)} { lappend macro_spans [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] }
 }
 set from [expr {$core_bottom + 20}]
 foreach span [lsort -real -index 0 $macro_spans] {

@@ -13,6 +13,11 @@ set dont_use_cells {
 set target_utilization 0.45
 set macro_halo 15.0
 set min_channel 100.0
+# The macros' port-0 control and address pins face west and port 1's face east, so the outer
+# columns and the position macro stand this far in from the core edge: flush with it, those pins
+# could only be reached through gcells of no capacity (global routing overflow 2,307, nearly all
+# there). Each corridor carries about ten side pins a macro, plus the halo.
+set edge_corridor 50.0
 set notch_fraction 0.2
 set notch_aspect [expr {1.3 / 0.8}]
 set core_margin {5.52 5.44}
