@@ -35,7 +35,7 @@ STAGE = $(FLOW_DIR)/stage.sh
 SETTINGS = NUM_THREADS=$(NUM_THREADS) CLK_SMP_PERIOD=$(CLK_SMP_PERIOD) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 COMMON_TCL := $(FLOW_DIR)/load.tcl $(FLOW_SETTINGS)
 
-.PHONY: synth scan floorplan pdn place cts route finish gds flow-ci check-floorplan test-check-floorplan flow-clean picture
+.PHONY: synth scan floorplan pdn place cts grt route finish gds views eco78 eco78-gds flow-ci check-floorplan test-check-floorplan flow-clean picture
 
 # SRAM VIEWS
 # The run-time Liberty copies drop the 0.04 ns pin limit that no cell meets at the slow corner.
@@ -85,8 +85,13 @@ cts: place
 	@PLACE_ODB=$(FLOW_OUT)/place/place.odb $(STAGE) cts $(FLOW_OUT)/place.stamp "$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report_loops.tcl $(FLOW_DIR)/report_clocks.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/cts.tcl
 
-route: cts
-	@CTS_ODB=$(FLOW_OUT)/cts/cts.odb $(STAGE) route $(FLOW_OUT)/cts.stamp "$(FLOW_DIR)/route.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
+grt: cts
+	@CTS_ODB=$(FLOW_OUT)/cts/cts.odb $(STAGE) grt $(FLOW_OUT)/cts.stamp "$(FLOW_DIR)/grt.tcl $(FLOW_DIR)/report_loops.tcl $(FLOW_DIR)/report_clocks.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/grt.tcl
+	@grep -A6 "^Layer" $(FLOW_OUT)/grt/log | tail -7
+
+route: grt
+	@GRT_ODB=$(FLOW_OUT)/grt/grt.odb $(STAGE) route $(FLOW_OUT)/grt.stamp "$(FLOW_DIR)/route.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/route.tcl
 
 finish: route
@@ -103,6 +108,37 @@ gds: finish $(FLOW_OUT)/gds/klayout.lyt
 	  klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FLOW_OUT)/final/final.def \
 	    -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)" \
 	    -rd seal_file="" -rd out_file=$(FLOW_OUT)/final/final.gds -rd tech_file=$(FLOW_OUT)/gds/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py
+
+# HAND-OFF VIEWS
+# Abstract, timing models and parasitics at both corners, netlist and constraints, from the
+# final database.
+VIEW_DIR ?= build/views
+views: gds
+	@mkdir -p $(VIEW_DIR)
+	@for corner in slow fast; do \
+	  FINAL_ODB=$(FLOW_OUT)/final/final.odb VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner STAGE_DIR=$(VIEW_DIR) \
+	    $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
+	done
+	@cp $(FLOW_OUT)/final/final.gds $(VIEW_DIR)/etowah_tdi.gds
+	@ls $(VIEW_DIR)
+
+# 78 MHZ REVISION
+# Timing ECO rounds on the routed base database, with the sample clock at 12.82 ns.
+ECO_OUT ?= build/eco78
+ECO_ROUNDS ?= 4
+ECO_SETUP_MARGIN ?= 0.05
+eco78: gds
+	@FLOW_OUT=$(dir $(ECO_OUT)) BASE_ODB=$(FLOW_OUT)/final/final.odb CLK_SMP_PERIOD=12.82 ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  $(STAGE) $(notdir $(ECO_OUT)) $(FLOW_OUT)/gds.stamp "eco/eco_78.tcl $(COMMON_TCL) constraints/flow.sdc constraints/func.sdc" "$(SETTINGS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)" \
+	  $(OPENROAD_RUN) eco/eco_78.tcl
+	@cat $(ECO_OUT)/rounds.rpt
+
+eco78-gds: eco78 $(FLOW_OUT)/gds/klayout.lyt
+	@FLOW_OUT=$(dir $(ECO_OUT)) $(STAGE) $(notdir $(ECO_OUT))_gds $(ECO_OUT).stamp "$(FLOW_OUT)/gds/klayout.lyt" "$(SETTINGS)" \
+	  klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(ECO_OUT)/final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)" \
+	    -rd seal_file="" -rd out_file=$(ECO_OUT)/final.gds -rd tech_file=$(FLOW_OUT)/gds/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py
 
 # CI
