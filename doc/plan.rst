@@ -358,8 +358,16 @@ stack is 1680 um, and the core is 2589.44 um square with a notch of
 1480.28 x 905.76 um. The free area is then 2.27 mm2 and the utilization 16%,
 well short of the 45% target, which stays open.
 
-Pins stand only on stretches of the west edge that no macro touches, since
-the position macro and the west ring column are flush with that edge.
+Each macro has its port-0 control and address pins on its west side and
+port 1's on its east side. With the outer columns flush with the core edge,
+those pins could be reached only through gcells of no capacity, and that was
+nearly all of the 2,307 global-route overflow of the 100 um floorplan. The
+west column, the position macro and the east column therefore stand 49.68 um
+(50 um on the site grid) in from the core edge. Each corridor carries about
+ten side pins a macro on met2 and met4 beside the 15 um halo, and holds no
+cells. The gaps between the columns shrink from 270 um to 220 um, so the
+outline is unchanged. Pins stand only on stretches of the west edge beside no
+macro, to leave the corridor to the macros' own pins.
 
 Pins
 ~~~~

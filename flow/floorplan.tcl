@@ -174,18 +174,33 @@ place_macro -macro_name [$position_macro getName] -location [list [expr {$x0 + $
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo -halo_width_y $halo
 
 # EDGE CORRIDORS
-# The strips between the outer macros and the core edge carry the macros' side pins and are
-# kept free of cells: cells placed there filled them (global routing overflow beside ring macro 0).
+# The strips between the outer macros and the core edge carry the macros' side pins and hold
+# no rows: cells placed there filled them (global routing overflow beside ring macro 0).
+set strips {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  if {[$box xMin] - [$core xMin] <= [um [expr {$corridor + 1.0}]]} {
-    odb::dbBlockage_create $block [$core xMin] [$box yMin] [$box xMin] [$box yMax]
-  }
-  if {[$core xMax] - [$box xMax] <= [um [expr {$corridor + 1.0}]]} {
-    odb::dbBlockage_create $block [$box xMax] [$box yMin] [$core xMax] [$box yMax]
-  }
+  set low [expr {[$box yMin] - [um [expr {$halo + 1.0}]]}]
+  set high [expr {[$box yMax] + [um [expr {$halo + 1.0}]]}]
+  if {[$box xMin] - [$core xMin] <= [um [expr {$corridor + 1.0}]]} { lappend strips [list [$core xMin] $low [$box xMin] $high] }
+  if {[$core xMax] - [$box xMax] <= [um [expr {$corridor + 1.0}]]} { lappend strips [list [$box xMax] $low [$core xMax] $high] }
 }
+proc in_strip {box} {
+  foreach strip $::strips {
+    lassign $strip left bottom right top
+    if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] >= $bottom && [$box yMax] <= $top} { return 1 }
+  }
+  return 0
+}
+set cut 0
+foreach inst [$block getInsts] {
+  if {[string match "*tapvpwrvgnd*" [[$inst getMaster] getName]] && [in_strip [$inst getBBox]]} { odb::dbInst_destroy $inst }
+}
+foreach row [$block getRows] {
+  if {[in_strip [$row getBBox]]} { odb::dbRow_destroy $row; incr cut }
+}
+if {!$cut} { error "no rows found in the edge corridors" }
+puts "floorplan: $cut rows removed from the edge corridors"
 
 # PINS
 source $::env(FLOW_DIR)/pins.tcl
