@@ -115,7 +115,9 @@ source $::env(PLATFORM_DIR)/make_tracks.tcl
 # NOTCH
 # Rows stop at the notch, and placement and routing blockages on every layer keep it empty
 # for the chip's bias and reference generator. The row just above the notch stops there too,
-# because its lower rail would cross the routing blockage.
+# because its lower rail would cross the routing blockage. Rows end three sites short of the
+# notch, since pins of a cell at the very end stood within met1 spacing of the blockage.
+set notch_clearance [expr {3 * [$site getWidth]}]
 set notch_x [expr {$x1 - $notch_width}]
 set notch_top [expr {$y0 + $notch_height}]
 set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
@@ -123,7 +125,7 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] > [um $notch_top]} continue
   if {[$box xMax] <= [um $notch_x]} continue
-  set keep [expr {([um $notch_x] - [$box xMin]) / [$site getWidth]}]
+  set keep [expr {([um $notch_x] - $notch_clearance - [$box xMin]) / [$site getWidth]}]
   set name [$row getName]
   set origin [$row getOrigin]
   set orient [$row getOrient]
