@@ -35,7 +35,7 @@ STAGE = $(FLOW_DIR)/stage.sh
 SETTINGS = NUM_THREADS=$(NUM_THREADS) CLK_SMP_PERIOD=$(CLK_SMP_PERIOD) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 COMMON_TCL := $(FLOW_DIR)/load.tcl $(FLOW_SETTINGS)
 
-.PHONY: synth scan floorplan pdn place cts grt route antenna finish gds views eco78 eco78-gds flow-ci check-floorplan test-check-floorplan flow-clean picture
+.PHONY: synth scan floorplan pdn place cts grt route finish gds views eco78 eco78-gds flow-ci check-floorplan test-check-floorplan flow-clean picture
 
 # SRAM VIEWS
 # The run-time Liberty copies drop the 0.04 ns pin limit that no cell meets at the slow corner.
@@ -94,12 +94,8 @@ route: grt
 	@GRT_ODB=$(FLOW_OUT)/grt/grt.odb $(STAGE) route $(FLOW_OUT)/grt.stamp "$(FLOW_DIR)/route.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/route.tcl
 
-antenna: route
-	@ROUTE_ODB=$(FLOW_OUT)/route/route.odb $(STAGE) antenna $(FLOW_OUT)/route.stamp "$(FLOW_DIR)/antenna.tcl $(COMMON_TCL)" "$(SETTINGS)" \
-	  $(OPENROAD_RUN) $(FLOW_DIR)/antenna.tcl
-
-finish: antenna
-	@ROUTE_ODB=$(FLOW_OUT)/antenna/antenna.odb $(STAGE) final $(FLOW_OUT)/antenna.stamp "$(FLOW_DIR)/finish.tcl $(COMMON_TCL)" "$(SETTINGS)" \
+finish: route
+	@ROUTE_ODB=$(FLOW_OUT)/route/route.odb $(STAGE) final $(FLOW_OUT)/route.stamp "$(FLOW_DIR)/finish.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/finish.tcl
 
 # The kit's layer map reads the LEFs named in a run-time copy of its technology file.

@@ -4,12 +4,13 @@ design = "design.json"
 patience = 3
 
 [vars]
+flow = "build/flow"
 stage = "final"
 
 [files]
-synth = "build/flow/synth/synth.v"
-odb = "build/flow/$stage/$stage.odb"
-gds = "build/flow/final/final.gds"
+synth = "$flow/synth/synth.v"
+odb = "$flow/$stage/$stage.odb"
+gds = "$flow/final/final.gds"
 
 # MODES
 [[mode]]
@@ -25,11 +26,11 @@ sdc = ["constraints/shift.sdc"]
 # antenna gate area (flow/flow.mk).
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "build/flow/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lef = "$flow/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_ring.gen_bank*.u_mem.u_macro/addr0*", "u_ring.gen_bank*.u_mem.u_macro/addr1*",

@@ -4,8 +4,11 @@ design = "design.json"
 # About 50,000 cells and ten macros: every tool gets three times its usual time.
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/synth.v"
+synth = "$flow/synth/synth.v"
 odb = "build/eco78/final.odb"
 gds = "build/eco78/final.gds"
 
@@ -13,7 +16,7 @@ gds = "build/eco78/final.gds"
 # Timing ECO rounds on the routed base revision: cells may be resized, added or moved, and
 # nothing else changes.
 [frozen]
-start = "build/flow/final/final.odb"
+start = "$flow/final/final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["met5"]
 
@@ -32,11 +35,11 @@ sdc = ["constraints/shift.sdc"]
 # antenna gate area (flow/flow.mk).
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "build/flow/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lef = "$flow/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_ring.gen_bank*.u_mem.u_macro/addr0*", "u_ring.gen_bank*.u_mem.u_macro/addr1*",
