@@ -80,7 +80,43 @@ read_sdc constraints/flow.sdc
 set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets
+# Clock pins must see 150 ps at the typical corner, and a gated net of a few sinks spread over
+# the arm reached 718 ps (read_e4 of bank 8), so long clock wires are buffered.
+repair_clock_nets -max_wire_length $clock_wire_length
+
+# PORT REGISTERS
+# Port budgets count from the mean clock arrival of the registers on port paths, and each of
+# them must arrive within 0.5 ns of that mean. The column-sum registers behind the output gate
+# arrived about 1.2 ns after the ADC registers, so clock buffers are added ahead of the early
+# ones, one stage a pass, until all lie within port_window of the latest.
+set port_inputs [get_ports {adc_* enc_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set port_outputs [get_ports {sum_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set port_clock_pins {}
+foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells] [get_fanin -to $port_outputs -startpoints_only -only_cells]] {
+  if {![string match "*__*df*" [get_property $cell ref_name]]} continue
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$pin ne ""} { dict set port_clock_pins [get_full_name $pin] $pin }
+}
+puts "cts: [dict size $port_clock_pins] port registers"
+for {set pass 1} {$pass <= 10} {incr pass} {
+  estimate_parasitics -placement
+  set latest 0.0
+  dict for {name pin} $port_clock_pins { set latest [expr {max($latest, [get_property $pin arrival_max_rise])}] }
+  set early {}
+  dict for {name pin} $port_clock_pins {
+    if {[get_property $pin arrival_max_rise] < $latest - $port_window} {
+      dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  puts [format "cts: pass %d, latest port register at %.3f ns, %d nets with early ones" $pass $latest [dict size $early]]
+  if {![dict size $early]} break
+  set stage 0
+  dict for {net pins} $early {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net $net -load_pins [lmap pin $pins {get_full_name $pin}] \
+      -buffer_name port_delay_${pass}_$stage -net_name port_delay_${pass}_$stage
+    incr stage
+  }
+}
 
 # TIMING REPAIR
 estimate_parasitics -placement

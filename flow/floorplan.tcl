@@ -182,15 +182,16 @@ set strips {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set low [expr {[$box yMin] - [um [expr {$halo + 1.0}]]}]
-  set high [expr {[$box yMax] + [um [expr {$halo + 1.0}]]}]
+  set low [expr {[$box yMin] - [um $halo]}]
+  set high [expr {[$box yMax] + [um $halo]}]
   if {[$box xMin] - [$core xMin] <= [um [expr {$corridor + 1.0}]]} { lappend strips [list [$core xMin] $low [$box xMin] $high] }
   if {[$core xMax] - [$box xMax] <= [um [expr {$corridor + 1.0}]]} { lappend strips [list [$box xMax] $low [$core xMax] $high] }
 }
+# A row piece that reaches into the halo's height goes too, since the tap cell skipped it.
 proc in_strip {box} {
   foreach strip $::strips {
     lassign $strip left bottom right top
-    if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] >= $bottom && [$box yMax] <= $top} { return 1 }
+    if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMax] > $bottom && [$box yMin] < $top} { return 1 }
   }
   return 0
 }

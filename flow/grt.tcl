@@ -26,7 +26,8 @@ global_route -congestion_iterations 30 -congestion_report_file $::env(STAGE_DIR)
 # Antennas are repaired after detailed routing: the repair's own reroute stops on any
 # overflow (GRT-0232), and the global route leaves some for the detailed router.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.1
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -45,7 +45,11 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+# test_mode is constant in the flow's constraints, and the repair leaves a constant net alone,
+# so its net to the 240 clock gates and the macro selects is buffered with it free.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
 
 # LEGALIZATION AND SETUP REPAIR
 # conb_1 next to some cells breaks npc.2, so it keeps a site free on each side.

@@ -64,6 +64,8 @@ set met5_strap_pitch 27.2
 # overflow 40,844), so cells are spread further into the north channels.
 set place_density 0.40
 set setup_margin 0.3
+# Sign-off found 0.5 ns less setup slack on one scan-input path than the global-route estimate.
+set route_setup_margin 0.3
 
 # SCAN
 set scan_chains {clk_smp 8 clk_reg 1}
@@ -71,6 +73,8 @@ set synchronizer_pattern {*stage_q*}
 
 # CLOCK TREE
 set hold_margin 0.05
+set clock_wire_length 250
+set port_window 0.4
 
 # TIMING GROUPS
 set slip_cells {u_slip*}
