@@ -9,9 +9,13 @@ set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock met3-[lindex $signal_layers end]
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+source $::env(FLOW_DIR)/routing.tcl
 
 set block [ord::get_db_block]
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set max_rounds $::env(ECO_ROUNDS)
 set setup_target $::env(ECO_SETUP_MARGIN)
 
@@ -19,12 +23,11 @@ set setup_target $::env(ECO_SETUP_MARGIN)
 # Every instance of the frozen database with its master and place. The rounds may touch at
 # most 5% of the cells, taps and fill not counted.
 set base {}
-foreach inst [$block getInsts] {
-  dict set base [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
 set logic_cells 0
 foreach inst [$block getInsts] {
-  if {![string match "*tapvpwrvgnd*" [[$inst getMaster] getName]] && ![string match "*__fill*" [[$inst getMaster] getName]] && ![string match "*decap*" [[$inst getMaster] getName]]} { incr logic_cells }
+  set master [[$inst getMaster] getName]
+  dict set base [$inst getName] [list $master {*}[$inst getLocation]]
+  if {![string match "*tapvpwrvgnd*" $master] && ![string match "*__fill*" $master] && ![string match "*decap*" $master]} { incr logic_cells }
 }
 set touch_limit [expr {int(0.05 * $logic_cells)}]
 puts "eco: $logic_cells cells without taps and fill, at most $touch_limit may change"
@@ -41,24 +44,13 @@ foreach net [$block getNets] {
 if {!$clock_cells} { error "no clock tree found" }
 puts "eco: $clock_cells clock cells held"
 
-proc extract_corners {tag} {
-  foreach {corner rc} {slow max fast min} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::rules_dir/rules.openrcx.sky130A.$rc.calibre
-    write_spef $::env(STAGE_DIR)/${tag}_$corner.spef
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(STAGE_DIR)/${tag}_$corner.spef
-  }
-}
-
 proc touched_instances {} {
   set touched {}
   foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match "*__fill*" $master]} continue
     set name [$inst getName]
-    if {[string match "FILLER*" $name] || [string match "*fill*" [[$inst getMaster] getName]]} continue
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $::base $name] || [dict get $::base $name] ne $now} { lappend touched $inst }
+    if {![dict exists $::base $name] || [dict get $::base $name] ne [list $master {*}[$inst getLocation]]} { lappend touched $inst }
   }
   return $touched
 }
@@ -67,62 +59,52 @@ set record [open $::env(STAGE_DIR)/rounds.rpt w]
 puts $record "round setup_wns_ns setup_tns_ns hold_wns_ns touched_instances"
 
 for {set round 0} {1} {incr round} {
-  extract_corners round$round
+  extract_corners
   set setup_wns [sta::worst_slack -max -corner slow]
   set setup_tns [sta::total_negative_slack -max -corner slow]
   set hold_wns [sta::worst_slack -min -corner fast]
   set touched [llength [touched_instances]]
   puts $record [format "%d %.3f %.3f %.3f %d" $round $setup_wns $setup_tns $hold_wns $touched]
   flush $record
-  if {($setup_wns >= $setup_target && $hold_wns >= $hold_margin) || $round == $max_rounds} break
+  if {($setup_wns >= $setup_target && $hold_wns >= 0.0) || $round == $max_rounds} break
 
   # REPAIR
   remove_fillers
-  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_target -repair_tns 100 -skip_pin_swap
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $post_route_hold_margin
 
   # Only new and resized cells move in legalization.
-  set changed [touched_instances]
-  if {[llength $changed] > $touch_limit} { error "round $round touches [llength $changed] instances, over the limit of $touch_limit" }
   set still {}
   foreach inst [$block getInsts] {
-    if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend still $inst
+    set name [$inst getName]
+    if {[dict exists $base $name] && [dict get $base $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend still $inst }
     }
   }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
   foreach inst $still { $inst setPlacementStatus PLACED }
+  set changed [llength [touched_instances]]
+  if {$changed > $touch_limit} { error "round $round touches $changed instances, over the limit of $touch_limit" }
 
   # REROUTE
-  # Nets on a new, resized or moved cell lose their wires and are routed again.
-  set nets {}
-  foreach inst [touched_instances] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
-    }
+  # Every signal wire is routed again from a new global route: the detailed router read a
+  # routed database's own wires back as diagonal (DRT-1010) and stopped.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  foreach net [dict values $nets] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(STAGE_DIR)/drc_round$round.rpt -droute_end_iter 20 -verbose 1
-  if {[check_antennas]} {
-    repair_antennas -ratio_margin 10
-    detailed_route -output_drc $::env(STAGE_DIR)/drc_round$round.rpt -droute_end_iter 20 -verbose 1
-  }
+  global_route -congestion_iterations 30 -allow_congestion
+  route_with_antennas round$round
   filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
   global_connect
 }
 close $record
 puts [read [open $::env(STAGE_DIR)/rounds.rpt]]
-if {$setup_wns < 0 || $hold_wns < 0} { error "timing is not met after $round rounds" }
 
 # VIEWS
 check_placement -verbose
 write_db $::env(STAGE_DIR)/final.odb
 write_def $::env(STAGE_DIR)/final.def
 write_verilog $::env(STAGE_DIR)/final.v
+if {$setup_wns < 0 || $hold_wns < 0} { error "timing is not met after $round rounds" }

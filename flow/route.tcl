@@ -3,19 +3,56 @@ source $::env(FLOW_SETTINGS)
 read_db $::env(GRT_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {![grt::have_routes]} { error "the global-route database holds no routes" }
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+# scan_en is constant in both sign-off modes (as in the earlier stages).
+set_false_path -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+source $::env(FLOW_DIR)/routing.tcl
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 20 -verbose 1
+route_with_antennas first
 
-# ANTENNAS
-# The SRAM inputs state a gate area of their own (run-time LEF copies), at the end of wires that
-# cross a column of macros, so most violations are theirs. Each round adds diodes and routes
-# again, and leaves about a tenth of the nets before it (719, 78, then 4). The rounds stay in
-# this session: a new session's detailed route on the routed database stopped on a register
-# pin without access (DRT-1231).
-for {set round 1} {$round <= 6 && [check_antennas]} {incr round} {
-  repair_antennas -ratio_margin 10
-  detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 20 -verbose 1
+# POST-ROUTE REPAIR
+# Extracted with the kit's corner rules, one scan-input path had 0.5 ns less slack than the
+# global-route estimate. Only new and resized cells move, and only their nets are routed again.
+extract_corners
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]] }
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $post_route_hold_margin
+set changed 0
+set still {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr changed
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend still $inst
+  }
 }
+puts "route: post-route repair changed $changed instances"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $still { $inst setPlacementStatus PLACED }
+global_route -end_incremental -allow_congestion
+route_with_antennas repair
+
+# REPORTS
+extract_corners
+set report [open $::env(STAGE_DIR)/timing.rpt w]
+puts $report [format "wns_ns %.3f" [sta::worst_slack -max -corner slow]]
+puts $report [format "tns_ns %.3f" [sta::total_negative_slack -max -corner slow]]
+puts $report [format "hold_wns_ns %.3f" [sta::worst_slack -min -corner fast]]
+puts $report "changed_instances $changed"
+close $report
+puts [read [open $::env(STAGE_DIR)/timing.rpt]]
+file copy -force $::env(STAGE_DIR)/drc_repair.rpt $::env(STAGE_DIR)/drc.rpt
 check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
 write_db $::env(STAGE_DIR)/route.odb

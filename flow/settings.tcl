@@ -66,6 +66,8 @@ set place_density 0.40
 set setup_margin 0.3
 # Sign-off found 0.5 ns less setup slack on one scan-input path than the global-route estimate.
 set route_setup_margin 0.3
+set post_route_setup_margin 0.05
+set post_route_hold_margin 0.02
 
 # SCAN
 set scan_chains {clk_smp 8 clk_reg 1}
