@@ -7,7 +7,6 @@ read_sdc constraints/flow.sdc
 # scan_en is constant in both sign-off modes (as in the base flow).
 set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
-set_dont_use $dont_use_cells
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock met3-[lindex $signal_layers end]
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
@@ -32,15 +31,20 @@ foreach inst [$block getInsts] {
 set touch_limit [expr {int(0.05 * $logic_cells)}]
 puts "eco: $logic_cells cells without taps and fill, at most $touch_limit may change"
 
-# The clock tree is frozen: its nets and the cells that drive them are left alone.
+# The clock tree is frozen: its nets and buffers are left alone. A clock gate stays free, since
+# its enable net may still be buffered, and no other size of gate may be used.
 set clock_cells 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   $net setDoNotTouch 1
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 1; incr clock_cells }
+    if {[$iterm isOutputSignal] && ![string match "*lclkp*" [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr clock_cells
+    }
   }
 }
+set_dont_use [concat $dont_use_cells sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*]
 if {!$clock_cells} { error "no clock tree found" }
 puts "eco: $clock_cells clock cells held"
 

@@ -80,9 +80,34 @@ read_sdc constraints/flow.sdc
 set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# Clock pins must see 150 ps at the typical corner, and a gated net of a few sinks spread over
-# the arm reached 718 ps (read_e4 of bank 8), so long clock wires are buffered.
-repair_clock_nets -max_wire_length $clock_wire_length
+repair_clock_nets
+
+# CLOCK PIN SLEW
+# Clock pins must see 150 ps at the typical corner. A few registers and gates hang on trunk
+# nets of the tree and saw up to 1.15 ns at the slow corner, so each such group gets a buffer
+# of its own beside it. Buffering every long clock wire instead (repair_clock_nets with a
+# 250 um limit) put 255 buffers on the trunks and moved the latest port register from 6.6 to
+# 9.1 ns.
+estimate_parasitics -placement
+set slow_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > $clock_pin_slew} { dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin }
+}
+set stage 0
+dict for {net pins} $slow_pins {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set location [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $net -load_pins [lmap pin $pins {get_full_name $pin}] -location $location \
+    -buffer_name clock_slew_$stage -net_name clock_slew_$stage
+  incr stage
+}
+puts "cts: $stage clock nets with slow pins buffered"
 
 # PORT REGISTERS
 # Port budgets count from the mean clock arrival of the registers on port paths, and each of
@@ -98,7 +123,7 @@ foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells]
   if {$pin ne ""} { dict set port_clock_pins [get_full_name $pin] $pin }
 }
 puts "cts: [dict size $port_clock_pins] port registers"
-for {set pass 1} {$pass <= 10} {incr pass} {
+for {set pass 1} {$pass <= 16} {incr pass} {
   estimate_parasitics -placement
   set latest 0.0
   dict for {name pin} $port_clock_pins { set latest [expr {max($latest, [get_property $pin arrival_max_rise])}] }

@@ -75,7 +75,7 @@ set synchronizer_pattern {*stage_q*}
 
 # CLOCK TREE
 set hold_margin 0.05
-set clock_wire_length 250
+set clock_pin_slew 0.22
 set port_window 0.4
 
 # TIMING GROUPS
