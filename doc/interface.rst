@@ -102,7 +102,8 @@ Resets
 Each domain has its own reset. Both are asserted asynchronously and released
 through a two-flop reset synchronizer on their own clock, so a domain leaves
 reset at the second rising edge of its clock after its reset pin rises. In test
-mode the synchronizers are bypassed.
+mode the synchronizers are bypassed. The tester must hold both reset pins high
+while it shifts the scan chains.
 
 =============== ===================== ==========================================================
 reset           minimum length        clears

@@ -388,7 +388,31 @@ the west arm. The two clocks are asynchronous. Every crossing between them is a
 two-flop synchronizer or data qualified by one, and keeps a bounded delay in
 the constraints.
 
+Port budgets count from the mean clock arrival of the registers on port
+paths, and each of those registers must arrive within 0.5 ns of that mean
+(3% of the period or 500 ps, with macros). The column-sum registers behind
+the output gate and the chain ends deep in the north arm arrive up to 1.2 ns
+after the ADC registers, so after the tree the early port registers get
+clock buffers ahead of them until all lie within 0.4 ns of the latest.
+Registers and gates that hang on trunk nets of the tree, whose clock pins
+would be slower than 0.22 ns at the slow corner (150 ps at the typical
+corner is the limit), get a clock buffer beside them.
+
 The level is flat, so sign-off's timing is the flat timing of the block.
+
+In scan shift both resets are held released by the tester, so no reset edge
+is timed against the shift clocks.
+
+Closure
+~~~~~~~
+
+Setup is repaired to 0.3 ns after placement, the tree and global routing.
+After detailed routing the routing stage extracts both corners with the kit's
+rules, repairs slew, capacitance, setup (to 0.05 ns) and hold (to 0.02 ns),
+moves only the new and resized cells and routes again, all in the same
+session. A detailed route started from a routed database in a new session
+stopped on wires that it read back as diagonal, so the 78 MHz ECO routes
+every signal net again after each repair round.
 
 Power
 -----

@@ -117,7 +117,7 @@ set centre [lsort -unique [dict get $column_x centre]]
 set east_column [lsort -unique [dict get $column_x east]]
 result [expr {[llength $west] == 1 && [llength $centre] == 1 && [llength $east_column] == 1 && $west < $centre && $centre < $east_column}] macros "three aligned columns, west to east"
 set corridor [expr {$west - [$core xMin]}]
-set east_gap [expr {[$core xMax] - $east_column - [[dict get $ring 6] getBBox] getDX]}]
+set east_gap [expr {[$core xMax] - $east_column - [[[dict get $ring 6] getBBox] getDX]}]
 result [expr {$corridor >= round($edge_corridor * $dbu) - round(0.46 * $dbu) && $corridor <= round(($edge_corridor + 0.46) * $dbu)}] macros \
   [format "west column %.2f um from the core edge (corridor %.2f um)" [expr {$corridor / double($dbu)}] $edge_corridor]
 result [expr {$east_gap >= round($edge_corridor * $dbu) - round(0.46 * $dbu)}] macros \

@@ -155,13 +155,19 @@ CHECK_ODB ?= $(FLOW_OUT)/place/place.odb
 check-floorplan:
 	@CHECK_ODB=$(CHECK_ODB) timeout 600 $(OPENROAD_RUN) $(FLOW_DIR)/check_floorplan.tcl
 
-# The check must reject a settings file that puts the column sums on the east edge.
+# The check must reject a settings file that puts the column sums on the east edge, and one
+# that asks for wider corridors than the floorplan left.
 test-check-floorplan: flow-ci
 	@if CHECK_ODB=$(FLOW_OUT)/legal_ci/legal.odb FLOW_SETTINGS=tests/cases/east_pins.tcl timeout 600 $(OPENROAD_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(FLOW_OUT)/test_check_floorplan.log 2>&1; then \
 	  echo "check-floorplan accepted tests/cases/east_pins.tcl" >&2; exit 1; \
 	fi
 	@grep -q "FAIL pins: sum_data on the east edge" $(FLOW_OUT)/test_check_floorplan.log || { cat $(FLOW_OUT)/test_check_floorplan.log >&2; exit 1; }
 	@echo "check-floorplan rejects tests/cases/east_pins.tcl"
+	@if CHECK_ODB=$(FLOW_OUT)/legal_ci/legal.odb FLOW_SETTINGS=tests/cases/wide_corridor.tcl timeout 600 $(OPENROAD_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(FLOW_OUT)/test_check_corridor.log 2>&1; then \
+	  echo "check-floorplan accepted tests/cases/wide_corridor.tcl" >&2; exit 1; \
+	fi
+	@grep -q "FAIL macros: west column 49.68 um from the core edge" $(FLOW_OUT)/test_check_corridor.log || { cat $(FLOW_OUT)/test_check_corridor.log >&2; exit 1; }
+	@echo "check-floorplan rejects tests/cases/wide_corridor.tcl"
 
 flow-clean:
 	rm -rf $(FLOW_OUT)

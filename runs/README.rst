@@ -23,8 +23,14 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 08     147615e  global route    0.594   0.000   0.050   4,537                      100 um channels; west-edge pins beside macros
 08     cd00642  global route    -0.014  -0.014  0.050   2,307                      west pins moved
 09     7d2541a  global route    -0.014  -0.014  0.050   5,560                      20 congestion iterations; detailed route running
+11     9cd1cde  global route    0.034   0.000   0.051   107                        50 um edge corridors, cells in them
+11     9830b05  global route    0.079   0.000   0.050   0                          corridor rows removed
+12     9830b05  sign-off        -0.523          -3.459  0         4     483,628   first routed database; 7 checks fail
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
-``layout.png`` is the placement density map of commit cd00642, written by
+``layout.png`` is the placement density map of commit 9830b05, written by
 ``make picture PICTURE_ODB=...`` (``flow/picture.tcl``) from the placed
-database of record 08.
+database of record 11. The sign-off row gives sign-off's own slack, with
+extracted parasitics: setup at the slow corner in functional mode and the
+worst hold-type check (removal in shift mode). Its DRC column is the
+detailed router's count, and its area the placed cell area without macros.

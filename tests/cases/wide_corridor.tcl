@@ -1,0 +1,4 @@
+source flow/settings.tcl
+
+# Edge corridors wider than the ones that the floorplan left
+set edge_corridor 80.0
