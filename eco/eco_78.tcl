@@ -31,22 +31,28 @@ foreach inst [$block getInsts] {
 set touch_limit [expr {int(0.05 * $logic_cells)}]
 puts "eco: $logic_cells cells without taps and fill, at most $touch_limit may change"
 
-# The clock tree is frozen: its nets and buffers are left alone. A clock gate stays free, since
-# its enable net may still be buffered, and no other size of gate may be used.
-set clock_cells 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && ![string match "*lclkp*" [[[$iterm getInst] getMaster] getName]]} {
-      [$iterm getInst] setDoNotTouch 1
-      incr clock_cells
+# The clock tree is frozen: its nets and buffers are held while timing is repaired. A clock gate
+# stays free, since its enable net may still be buffered, and no other size of gate may be used.
+# The hold is lifted for routing, because antenna repair may add a diode to a clock net.
+proc hold_clock_tree {hold} {
+  set cells 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    $net setDoNotTouch $hold
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![string match "*lclkp*" [[[$iterm getInst] getMaster] getName]]} {
+        [$iterm getInst] setDoNotTouch $hold
+        incr cells
+      }
     }
   }
+  return $cells
 }
-set_dont_use [concat $dont_use_cells sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*]
+set clock_cells [hold_clock_tree 1]
+hold_clock_tree 0
 if {!$clock_cells} { error "no clock tree found" }
-puts "eco: $clock_cells clock cells held"
+puts "eco: $clock_cells clock cells held during repair"
+set_dont_use [concat $dont_use_cells sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*]
 
 proc touched_instances {} {
   set touched {}
@@ -74,6 +80,7 @@ for {set round 0} {1} {incr round} {
 
   # REPAIR
   remove_fillers
+  hold_clock_tree 1
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_target -repair_tns 100 -skip_pin_swap
   repair_timing -hold -hold_margin $post_route_hold_margin
@@ -89,6 +96,7 @@ for {set round 0} {1} {incr round} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
   foreach inst $still { $inst setPlacementStatus PLACED }
+  hold_clock_tree 0
   set changed [llength [touched_instances]]
   if {$changed > $touch_limit} { error "round $round touches $changed instances, over the limit of $touch_limit" }
 
