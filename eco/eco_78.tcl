@@ -81,7 +81,6 @@ for {set round 0} {1} {incr round} {
   # REPAIR
   remove_fillers
   hold_clock_tree 1
-  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_target -repair_tns 100 -skip_pin_swap
   repair_timing -hold -hold_margin $post_route_hold_margin
 

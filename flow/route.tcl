@@ -19,11 +19,12 @@ route_with_antennas first
 # POST-ROUTE REPAIR
 # Extracted with the kit's corner rules, one scan-input path had 0.5 ns less slack than the
 # global-route estimate. Only new and resized cells move, and only their nets are routed again.
+# Slew and capacitance are left to the earlier stages: buffers that this repair added for them
+# ended far from their loads once legalized (277 fF on wire19800).
 extract_corners
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]] }
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $post_route_hold_margin
 set changed 0
@@ -45,7 +46,8 @@ global_route -end_incremental -allow_congestion
 route_with_antennas repair
 
 # REPORTS
-extract_corners
+write_db $::env(STAGE_DIR)/route.odb
+extract_corners $::env(STAGE_DIR)/route.odb
 set report [open $::env(STAGE_DIR)/timing.rpt w]
 puts $report [format "wns_ns %.3f" [sta::worst_slack -max -corner slow]]
 puts $report [format "tns_ns %.3f" [sta::total_negative_slack -max -corner slow]]
@@ -55,4 +57,3 @@ close $report
 puts [read [open $::env(STAGE_DIR)/timing.rpt]]
 file copy -force $::env(STAGE_DIR)/drc_repair.rpt $::env(STAGE_DIR)/drc.rpt
 check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
-write_db $::env(STAGE_DIR)/route.odb

@@ -12,11 +12,15 @@ proc route_with_antennas {tag} {
   }
 }
 
-proc extract_corners {} {
-  foreach {corner rc} {slow max fast min} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
-    write_spef $::env(STAGE_DIR)/$corner.spef
+# Extraction rewrites the wires that it reads and drops the router's patches (3,559 RECT shapes
+# of a routed database became 411, and met3 broke its minimum area in 1,212 places), so it runs
+# on a written copy in a session of its own.
+proc extract_corners {{odb ""}} {
+  if {$odb eq ""} {
+    set odb $::env(STAGE_DIR)/extract.odb
+    write_db $odb
   }
+  exec env EXTRACT_ODB=$odb EXTRACT_DIR=$::env(STAGE_DIR) openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
+    $::env(FLOW_DIR)/extract.tcl > $::env(STAGE_DIR)/extract.log 2>@1
   foreach corner {slow fast} { read_spef -corner $corner $::env(STAGE_DIR)/$corner.spef }
 }

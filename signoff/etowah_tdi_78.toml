@@ -64,12 +64,6 @@ reason = "scan flops are swapped in after synthesis and stitched by location aft
 
 # CROSSINGS
 [[crossing]]
-scheme = "other"
-from = ["rst_smp_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed, so the tester drives the resets directly"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_smp_n", "rst_reg_n"]
 modes = ["func"]
