@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 SIGNOFF_CONFIG := signoff/etowah_tdi.toml
+SIGNOFF_CONFIG_78 := signoff/etowah_tdi_78.toml
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
@@ -42,10 +43,15 @@ ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # FULL SIGN-OFF
-# Every stage to GDS, our own checks, then the sign-off command on the whole design.
+# Every stage to GDS, our own checks, then the sign-off command on both revisions.
 own-checks: gds check-floorplan
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FLOW_OUT)/final/final.odb
 	$(MAKE) --no-print-directory xcheck
 
+# The 78 MHz revision is derived and judged even when the base run fails, and the target fails
+# if either does.
 signoff: own-checks
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	{ $(MAKE) --no-print-directory eco78-gds && signoff run $(SIGNOFF_CONFIG_78) -j $(SIGNOFF_CORES); } || status=1; \
+	exit $$status

@@ -26,6 +26,7 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 11     9cd1cde  global route    0.034   0.000   0.051   107                        50 um edge corridors, cells in them
 11     9830b05  global route    0.079   0.000   0.050   0                          corridor rows removed
 12     9830b05  sign-off        -0.523          -3.459  0         4     483,628   first routed database; 7 checks fail
+13     07df899  sign-off        -0.177          0.007   0         1,213 497,856   post-route repair; extraction broke met3 area
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the placement density map of commit 9830b05, written by
@@ -34,3 +35,5 @@ database of record 11. The sign-off row gives sign-off's own slack, with
 extracted parasitics: setup at the slow corner in functional mode and the
 worst hold-type check (removal in shift mode). Its DRC column is the
 detailed router's count, and its area the placed cell area without macros.
+``signoff.csv`` holds the figures of the last whole sign-off run, written by
+``signoff run signoff/etowah_tdi.toml --record``.

@@ -9,31 +9,37 @@ is added exactly one row pitch after the one before. Four 11-bit column sums
 leave the block on every valid cycle. The block is one flat level on sky130hd
 with about 44,000 cells, nine 512x32 ring macros and one 1024x8 position macro.
 
-![Placement density of the base revision (commit cd00642): nine ring macros in the north arm, the position macro in the west arm, the logic in the west arm, the gap above the inside corner and the channels, the notch at the south-east](runs/layout.png)
+![Placement density of the base revision (commit 6c0b518): nine ring macros in the north arm with 50 um corridors at the west and east edges, the position macro in the west arm, the logic in the west arm, the gap above the inside corner and the channels, the notch at the south-east](runs/layout.png)
 
-The design is **not signed off**, and neither revision has been routed yet.
-The table gives the targets against what has been measured so far, with the
-run that measured each figure. Records of the runs are in `runs/`.
+The design is **not signed off**. The base revision is routed to GDS and has
+been through the whole sign-off run twice; the 78 MHz revision has not been
+run. The table gives the targets against the latest measured figures, with
+the run that measured each. Records of the runs are in `runs/`, and what is
+open is in `signoff/pending` with its figure and cause.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV | placed WNS +0.304 ns, TNS 0 at 13.333 ns (ideal clocks); -0.014 ns after the clock tree; not routed | `make place` and `make cts`, commit cd00642 |
-| slip loop, pointer copies, read capture | 0.51 ns of placed slack each | 1.462, 9.099, 2.968 ns | `make place`, commit cd00642 |
-| 78.0 MHz by ECO | 12.82 ns | not run | |
-| latency | at most 8 cycles | 6 cycles | same run |
+| sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV; hold at ff | setup -0.177 ns on one path (scan_in[5] to a scan input), every other setup, hold, recovery and removal item met | `signoff run` on the routed database of commit 07df899 (runs/13) |
+| 78.0 MHz by ECO | 12.82 ns, at most 5% of instances touched | not run to the end; `make eco78` written, its trial on the first routed database gave -0.579 ns on five endpoints before repair | ECO trial, commit 6c0b518 (runs/12) |
+| latency | at most 8 cycles | 6 cycles | bench in `signoff run`, commit 07df899 |
 | throughput | one set per cycle | 100% | same run |
-| cells | about 36,000 | 43,922 synthesized (33,795 at three columns), 49,669 placed at the 2320 um core | `make synth`, commit 36408e6; `make place`, commit 2383215 |
-| utilization | 45% of the free area | 16.0% synthesized, 20.0% placed at the 2589 um core with 100 um channels; the 2320 um core (30.0%) did not route | `make floorplan` and `make check-floorplan`, commits 147615e and 2383215 |
-| outline | near-square L, south-east fifth notched | core 2589.4 um square, notch 1480.3 x 905.8 um (20.0%) | `make floorplan`, commit 147615e |
-| routing | no overflow, no violation | global route overflow 2,307; detailed route not finished | `flow/route.tcl`, commit cd00642 (runs/08) |
-| coverage | 90% of lines and branches | 100% lines, 99.3% branches | `make test` (signoff --only lock,design,bench,coverage,mutants), commit 81d2022 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the four survivors change nothing at the ports (runs/10) | same run |
-| static IR drop | at most 3% per rail | not run | |
-| scan | eight chains on clk_smp, one on clk_reg | 613 to 614 flops on clk_smp, 51 on clk_reg; shift simulation passes from four start states | `make scan-shift` on the clock-tree database, commit cd00642 |
-| reset state | no control output unknown after reset | passes (Icarus, all-X start, both start orders) | `make xcheck`, commit cd00642 |
+| cells | about 36,000 | 43,912 synthesized (sign-off size check), 57,251 placed with buffers and diodes, without taps and fill | `signoff run`, commit 9830b05 (runs/12) |
+| utilization | 45% of the free area | 16.0% synthesized, 19.9% placed (west arm 30.6%, north arm 14.3%) | `make check-floorplan` in CI, commit d630c63 |
+| outline | near-square L, south-east fifth notched | core 2589.44 um square, notch 1480.28 x 905.76 um (20.0%); die 2600.48 x 2600.32 um, bounding box 6,762,080 um2 | `signoff run`, commit 9830b05 |
+| routing | no overflow, no violation | global-route overflow 0; the router's own count 0; sign-off's routing check 1,212 met3 minimum-area markers from the extraction fault (runs/13) | commit 07df899 |
+| antennas | none | none | same run |
+| clocks | port registers within 0.5 ns of their mean; clock pins 150 ps at typical | 0.608 ns (19 of 348 over); 333 ps on 234 of 4,954 pins | same run |
+| static IR drop | at most 3% per rail | 0.034%, fed at the met5 pins | `signoff run`, commit 9830b05 |
+| power | | 109.1 mW (68.9 mW in the macros), estimate (typical-only SRAM views) | same run |
+| DRC, LVS | clean | both clean on commit 9830b05; on commit 07df899 LVS clean, DRC m3.6 (met3 area) 1,212 and m1.1 twice, from the extraction fault | `signoff run` (runs/12, runs/13) |
+| coverage | 90% of lines and branches | 100% lines, 99.3% branches | `signoff run`, commit 07df899 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the survivors change nothing at the ports (runs/10) | same run |
+| scan | eight chains on clk_smp, one on clk_reg | 613 to 614 flops (610 in one) on clk_smp, 51 on clk_reg; shift simulation passes from four start states | `make scan-shift` on the final database of commit 07df899 |
+| reset state | no control output unknown after reset | passes (Icarus, all-X start, both start orders) | `make xcheck`, commit 07df899 |
 
-What is open is listed in `signoff/pending`, with its figure and cause. The
-RTL is not frozen yet.
+The RTL has not changed since commit 36408e6, and none of the sign-off
+failures calls for an RTL change. RTL freeze is declared once `make signoff`
+has run from a clean checkout, which has not happened yet.
 
 ## Layout of the repository
 
@@ -43,6 +49,7 @@ RTL is not frozen yet.
 | `tb/`, `model/`, `tests/` | testbench, bit-exact reference model, generated test cases, fault patches and the project's own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
 | `flow/` | one Yosys or OpenROAD script per stage, driven by `flow/flow.mk` |
+| `eco/` | the timing ECO that derives the 78 MHz revision from the routed base |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | the run table, records of the runs that decided something, the layout picture |
@@ -61,7 +68,10 @@ verdict SIGNOFF PASS counts as signed off.
 make test        # what CI runs: model checks, bench, sign-off function checks, flow to global placement
 make bench       # the testbench on the RTL (ten runs, about 3 s)
 make place       # synthesis, scan, floorplan, grid and placement
-make gds         # clock tree, routing, fill and GDS
+make grt         # clock tree and global routing
+make gds         # detailed routing with antenna and post-route repair, fill and GDS
+make views       # abstract, timing models and parasitics per corner, netlist and SDC
+make eco78       # timing ECO rounds at 78 MHz on the routed base database
 make signoff     # every stage to GDS, our own checks, then the sign-off command
 ```
 
