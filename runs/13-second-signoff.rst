@@ -68,3 +68,39 @@ added after the slow-pin pass; and the port skew was balanced to 0.4 ns on the
 flow's estimate, which sign-off reads 0.2 ns wider. The next tree stage should
 run the slow-pin pass after the balancing, with a stronger buffer, and
 balance to a narrower window.
+
+Third run
+---------
+
+The routing stage of commit e228da1 was run again from the same global
+route (37 minutes): the same antenna rounds, a post-route repair that changed
+6 instances (one setup and three hold endpoints), and no antenna violation
+after it. Its own figures: WNS +0.179 ns, hold +0.020 ns. The whole sign-off
+run on that database (``-j 8``) passed 25 checks. Routing, DRC, antennas,
+placement, LVS and every function, logic, power and IR check passed; the
+record check matched ``runs/signoff.csv``. Still open::
+
+    fail setup/func/ss_100C_1v60: -0.17612 ns (at least 0), scan_in[5] to u_slip.last_position[27]$_DFF_PN0_/SCD; 1 of 10667 endpoints miss
+    fail port_skew/func/ss_100C_1v60/clk_smp: 0.57939 ns (at most 0.5), u_ring.gen_bank[0].write_address[3]$_DFF_P_/CLK at 5.906, mean 5.327; 27 of 348 port registers over
+    fail slew/func/tt_025C_1v80: 335.19 ps (at most 150), u_ring.gen_bank[7].read_e4$_DFF_PN0_/CLK; 234 of 4954 pins over
+    fail slew/func/ss_100C_1v60: 90 pins over; worst u_ring.gen_bank[1].u_copy_gate.u_cell/SCE 1.236 ns (at most 0.75)
+
+The setup miss goes through a 1.2 ns hold buffer (``dlygate4sd3_1``) that the
+scan input needs for its hold check, and ends on a scan input whose setup
+time with the scan enable held low is 0.84 ns at the slow corner; the flow
+repairs with the enable free and reports +0.179 ns for the same database.
+The test_mode net to the clock gates was buffered at placement, but later
+repairs hold it constant while routing lengthened it. ``make scan-shift``
+passed on this final database as well (64 s).
+
+============================= ========== ========== ========== ===========
+figure                        9830b05    07df899    e228da1    limit
+============================= ========== ========== ========== ===========
+setup, func, slow (ns)        -0.523     -0.177     -0.176     0
+worst hold-type check (ns)    -3.459     0.007      0.020      0
+port skew, slow (ns)          0.978      0.608      0.579      0.5
+clock-pin slew, typical (ps)  718        333        335        150
+router markers                4          1,213      0          0
+DRC markers                   0          1,214      0          0
+power (mW)                    109.1      110.3      110.3
+============================= ========== ========== ========== ===========

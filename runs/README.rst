@@ -27,6 +27,7 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 11     9830b05  global route    0.079   0.000   0.050   0                          corridor rows removed
 12     9830b05  sign-off        -0.523          -3.459  0         4     483,628   first routed database; 7 checks fail
 13     07df899  sign-off        -0.177          0.007   0         1,213 497,856   post-route repair; extraction broke met3 area
+13     e228da1  sign-off        -0.176          0.020   0         0     497,440   25 checks pass; slack, clocks, electrical open
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the placement density map of commit 9830b05, written by

@@ -12,29 +12,31 @@ with about 44,000 cells, nine 512x32 ring macros and one 1024x8 position macro.
 ![Placement density of the base revision (commit 6c0b518): nine ring macros in the north arm with 50 um corridors at the west and east edges, the position macro in the west arm, the logic in the west arm, the gap above the inside corner and the channels, the notch at the south-east](runs/layout.png)
 
 The design is **not signed off**. The base revision is routed to GDS and has
-been through the whole sign-off run twice; the 78 MHz revision has not been
-run. The table gives the targets against the latest measured figures, with
+been through the whole sign-off run three times; on the last, 25 checks
+passed and slack (one path), clocks and electrical stay open. The 78 MHz
+revision has not been run to the end. The table gives the targets against the latest measured figures, with
 the run that measured each. Records of the runs are in `runs/`, and what is
 open is in `signoff/pending` with its figure and cause.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV; hold at ff | setup -0.177 ns on one path (scan_in[5] to a scan input), every other setup, hold, recovery and removal item met | `signoff run` on the routed database of commit 07df899 (runs/13) |
+| sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV; hold at ff | setup -0.176 ns on one path (scan_in[5] to a scan input), every other setup, hold, recovery and removal item met (hold +0.020 ns) | `signoff run` on the routed database of commit e228da1 (runs/13) |
 | 78.0 MHz by ECO | 12.82 ns, at most 5% of instances touched | not run to the end; `make eco78` written, its trial on the first routed database gave -0.579 ns on five endpoints before repair | ECO trial, commit 6c0b518 (runs/12) |
-| latency | at most 8 cycles | 6 cycles | bench in `signoff run`, commit 07df899 |
+| latency | at most 8 cycles | 6 cycles | bench in `signoff run`, commit e228da1 |
 | throughput | one set per cycle | 100% | same run |
 | cells | about 36,000 | 43,912 synthesized (sign-off size check), 57,251 placed with buffers and diodes, without taps and fill | `signoff run`, commit 9830b05 (runs/12) |
 | utilization | 45% of the free area | 16.0% synthesized, 19.9% placed (west arm 30.6%, north arm 14.3%) | `make check-floorplan` in CI, commit d630c63 |
 | outline | near-square L, south-east fifth notched | core 2589.44 um square, notch 1480.28 x 905.76 um (20.0%); die 2600.48 x 2600.32 um, bounding box 6,762,080 um2 | `signoff run`, commit 9830b05 |
-| routing | no overflow, no violation | global-route overflow 0; the router's own count 0; sign-off's routing check 1,212 met3 minimum-area markers from the extraction fault (runs/13) | commit 07df899 |
-| antennas | none | none | same run |
-| clocks | port registers within 0.5 ns of their mean; clock pins 150 ps at typical | 0.608 ns (19 of 348 over); 333 ps on 234 of 4,954 pins | same run |
-| static IR drop | at most 3% per rail | 0.034%, fed at the met5 pins | `signoff run`, commit 9830b05 |
-| power | | 109.1 mW (68.9 mW in the macros), estimate (typical-only SRAM views) | same run |
-| DRC, LVS | clean | both clean on commit 9830b05; on commit 07df899 LVS clean, DRC m3.6 (met3 area) 1,212 and m1.1 twice, from the extraction fault | `signoff run` (runs/12, runs/13) |
-| coverage | 90% of lines and branches | 100% lines, 99.3% branches | `signoff run`, commit 07df899 |
+| routing | no overflow, no violation | global-route overflow 0, no router marker, routing check passed | `signoff run`, commit e228da1 |
+| antennas | none | none | `signoff run`, commit e228da1 |
+| slew and capacitance | Liberty and 0.75 ns | 90 pins of the test_mode net at 1.236 ns at the slow corner; capacitance met | `signoff run`, commit e228da1 |
+| clocks | port registers within 0.5 ns of their mean; clock pins 150 ps at typical | 0.579 ns (27 of 348 over); 335 ps on 234 of 4,954 pins | same run |
+| static IR drop | at most 3% per rail | 0.034% on commit 9830b05, passed on commit e228da1, fed at the met5 pins | `signoff run` (runs/12, runs/13) |
+| power | | 110.3 mW (about 69 mW in the macros), estimate (typical-only SRAM views) | `signoff run`, commit e228da1 |
+| DRC, LVS | clean | clean | `signoff run`, commit e228da1 (runs/13) |
+| coverage | 90% of lines and branches | 100% lines, 99.3% branches | `signoff run`, commit e228da1 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the survivors change nothing at the ports (runs/10) | same run |
-| scan | eight chains on clk_smp, one on clk_reg | 613 to 614 flops (610 in one) on clk_smp, 51 on clk_reg; shift simulation passes from four start states | `make scan-shift` on the final database of commit 07df899 |
+| scan | eight chains on clk_smp, one on clk_reg | 613 to 614 flops (610 in one) on clk_smp, 51 on clk_reg; shift simulation passes from four start states | `make scan-shift` on the final database of commit e228da1 |
 | reset state | no control output unknown after reset | passes (Icarus, all-X start, both start orders) | `make xcheck`, commit 07df899 |
 
 The RTL has not changed since commit 36408e6, and none of the sign-off
