@@ -69,6 +69,9 @@ set record [open $::env(STAGE_DIR)/rounds.rpt w]
 puts $record "round setup_wns_ns setup_tns_ns hold_wns_ns touched_instances"
 
 for {set round 0} {1} {incr round} {
+  # New nets are estimated from placement: with no global route in this session, the repair's
+  # estimate from global routing crashed (signal 11 in getPinGridPositions).
+  estimate_parasitics -placement
   extract_corners
   set setup_wns [sta::worst_slack -max -corner slow]
   set setup_tns [sta::total_negative_slack -max -corner slow]
