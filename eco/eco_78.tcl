@@ -69,9 +69,6 @@ set record [open $::env(STAGE_DIR)/rounds.rpt w]
 puts $record "round setup_wns_ns setup_tns_ns hold_wns_ns touched_instances"
 
 for {set round 0} {1} {incr round} {
-  # New nets are estimated from placement: with no global route in this session, the repair's
-  # estimate from global routing crashed (signal 11 in getPinGridPositions).
-  estimate_parasitics -placement
   extract_corners
   set setup_wns [sta::worst_slack -max -corner slow]
   set setup_tns [sta::total_negative_slack -max -corner slow]
@@ -82,7 +79,11 @@ for {set round 0} {1} {incr round} {
   if {($setup_wns >= $setup_target && $hold_wns >= 0.0) || $round == $max_rounds} break
 
   # REPAIR
+  # The repair estimates new nets from a global route: without one in the session it crashed
+  # (signal 11 in getPinGridPositions), and with placement estimates beside the SPEF it stopped
+  # on EST-0104.
   remove_fillers
+  global_route -start_incremental
   hold_clock_tree 1
   repair_timing -setup -setup_margin $setup_target -repair_tns 100 -skip_pin_swap
   repair_timing -hold -hold_margin $post_route_hold_margin
@@ -98,6 +99,7 @@ for {set round 0} {1} {incr round} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
   foreach inst $still { $inst setPlacementStatus PLACED }
+  global_route -end_incremental -allow_congestion
   hold_clock_tree 0
   set changed [llength [touched_instances]]
   if {$changed > $touch_limit} { error "round $round touches $changed instances, over the limit of $touch_limit" }
