@@ -1,0 +1,26 @@
+78 MHz ECO trials
+=================
+
+``make eco78`` (``eco/eco_78.tcl``) reads the routed base, extracts both
+corners in a session of its own, and in each round repairs setup and hold at
+12.82 ns with the clock tree held, legalizes only the new and resized cells,
+counts the touched cells against 5% of the 57,764 cells without taps and fill
+(2,888), routes every signal net again and fills.
+
+============ ========================== =====================================================
+commit       base database              outcome
+============ ========================== =====================================================
+6c0b518-     first routed (9830b05)     extraction rewrote the wires, and the detailed route
+                                        read them back as diagonal (DRT-1010, 83 nets)
+07df899      first routed (9830b05)     antenna repair tried a diode on a held clock net
+                                        (ODB-0373)
+2b7d70f-     routed base of e228da1     repair crashed in its estimate from global routing
+                                        (signal 11), then stopped on EST-0104
+2b7d70f      routed base of e228da1     repair runs; the round had not finished at the stop
+============ ========================== =====================================================
+
+At 12.82 ns the routed base of commit e228da1 starts at a worst setup slack
+of -1.341 ns and a total of -7.417 ns over 24 endpoints, with hold at
++0.020 ns (round 0 of ``build/eco78/rounds.rpt``, extracted with the kit's
+corner rules). No round has been completed, so the 78 MHz revision has no
+routed database, GDS or sign-off run yet.
