@@ -10,12 +10,15 @@ counts the touched cells against 5% of the 57,764 cells without taps and fill
 ============ ========================== =====================================================
 commit       base database              outcome
 ============ ========================== =====================================================
-6c0b518-     first routed (9830b05)     extraction rewrote the wires, and the detailed route
-                                        read them back as diagonal (DRT-1010, 83 nets)
-07df899      first routed (9830b05)     antenna repair tried a diode on a held clock net
-                                        (ODB-0373)
-2b7d70f-     routed base of e228da1     repair crashed in its estimate from global routing
-                                        (signal 11), then stopped on EST-0104
+4aa60e1      first routed (9830b05)     extraction rewrote the wires, and the incremental
+                                        detailed route read them back as diagonal (DRT-1010,
+                                        83 nets)
+6c0b518      first routed (9830b05)     full reroute; antenna repair tried a diode on a held
+                                        clock net (ODB-0373)
+c3641cf      routed base of e228da1     repair crashed in its estimate from global routing
+                                        (signal 11)
+e3f1e9e      routed base of e228da1     repair stopped on EST-0104 (placement estimates
+                                        beside the SPEF)
 2b7d70f      routed base of e228da1     repair runs; the round had not finished at the stop
 ============ ========================== =====================================================
 
