@@ -85,6 +85,10 @@ record check matched ``runs/signoff.csv``. Still open::
     fail slew/func/tt_025C_1v80: 335.19 ps (at most 150), u_ring.gen_bank[7].read_e4$_DFF_PN0_/CLK; 234 of 4954 pins over
     fail slew/func/ss_100C_1v60: 90 pins over; worst u_ring.gen_bank[1].u_copy_gate.u_cell/SCE 1.236 ns (at most 0.75)
 
+Run again with ``signoff/pending`` brought up to date (``-j 6``), the same
+database gave ``SIGNOFF OPEN etowah_tdi (not signed off): 28 passed; open:
+slack, clocks, electrical``.
+
 The setup miss goes through a 1.2 ns hold buffer (``dlygate4sd3_1``) that the
 scan input needs for its hold check, and ends on a scan input whose setup
 time with the scan enable held low is 0.84 ns at the slow corner; the flow

@@ -12,8 +12,10 @@ with about 44,000 cells, nine 512x32 ring macros and one 1024x8 position macro.
 ![Placement density of the base revision (commit 6c0b518): nine ring macros in the north arm with 50 um corridors at the west and east edges, the position macro in the west arm, the logic in the west arm, the gap above the inside corner and the channels, the notch at the south-east](runs/layout.png)
 
 The design is **not signed off**. The base revision is routed to GDS and has
-been through the whole sign-off run three times; on the last, 25 checks
-passed and slack (one path), clocks and electrical stay open. The 78 MHz
+been through the whole sign-off run three times. The last database (commit
+e228da1), judged again with the pending list brought up to date, gave
+SIGNOFF OPEN: 28 checks passed, and slack (one path), clocks and electrical
+stay open. The 78 MHz
 revision has not been run to the end. The table gives the targets against the latest measured figures, with
 the run that measured each. Records of the runs are in `runs/`, and what is
 open is in `signoff/pending` with its figure and cause.
