@@ -19,7 +19,8 @@ c3641cf      routed base of e228da1     repair crashed in its estimate from glob
                                         (signal 11)
 e3f1e9e      routed base of e228da1     repair stopped on EST-0104 (placement estimates
                                         beside the SPEF)
-2b7d70f      routed base of e228da1     repair runs; the round had not finished at the stop
+2b7d70f      routed base of e228da1     repair to -0.199 ns (56 cells resized, 2 cloned);
+                                        the reroute had not finished at the stop
 ============ ========================== =====================================================
 
 At 12.82 ns the routed base of commit e228da1 starts at a worst setup slack
