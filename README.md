@@ -23,7 +23,7 @@ open is in `signoff/pending` with its figure and cause.
 | target | specification | measured | run |
 |---|---|---|---|
 | sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV; hold at ff | setup -0.176 ns on one path (scan_in[5] to a scan input), every other setup, hold, recovery and removal item met (hold +0.020 ns) | `signoff run` on the routed database of commit e228da1 (runs/13) |
-| 78.0 MHz by ECO | 12.82 ns, at most 5% of instances touched | not run to the end; at 12.82 ns the routed base starts at -1.341 ns (24 endpoints) before repair | `make eco78` on the base of commit e228da1 (runs/14) |
+| 78.0 MHz by ECO | 12.82 ns, at most 5% of instances touched | not run to the end; from -1.341 ns (24 endpoints) one round reached -0.170 ns setup and -0.177 ns hold with 1,270 instances touched, and stopped in its placement check | `make eco78` on the base of commit e228da1 (runs/14) |
 | latency | at most 8 cycles | 6 cycles | bench in `signoff run`, commit e228da1 |
 | throughput | one set per cycle | 100% | same run |
 | cells | about 36,000 | 43,912 synthesized (sign-off size check), 57,251 placed with buffers and diodes, without taps and fill | `signoff run`, commit 9830b05 (runs/12) |
