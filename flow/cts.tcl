@@ -88,13 +88,7 @@ repair_clock_nets
 # of its own beside it. Buffering every long clock wire instead (repair_clock_nets with a
 # 250 um limit) put 255 buffers on the trunks and moved the latest port register from 6.6 to
 # 9.1 ns.
-estimate_parasitics -placement
-set slow_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] > $clock_pin_slew} { dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin }
-}
-set stage 0
-dict for {net pins} $slow_pins {
+proc load_centre {pins} {
   set xs {}
   set ys {}
   foreach pin $pins {
@@ -102,18 +96,48 @@ dict for {net pins} $slow_pins {
     lappend xs $x
     lappend ys $y
   }
-  set location [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $net -load_pins [lmap pin $pins {get_full_name $pin}] -location $location \
-    -buffer_name clock_slew_$stage -net_name clock_slew_$stage
-  incr stage
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $::dbu}] [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $::dbu}]]
 }
-puts "cts: $stage clock nets with slow pins buffered"
+# The loads of one net split by clock_pin_tile squares: the slow pins of a trunk net lay up to
+# 775 um apart in an earlier run, where one buffer at their centre still left 0.88 ns.
+proc clock_pin_groups {net pins} {
+  set groups {}
+  set tile [expr {$::clock_pin_tile * $::dbu}]
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    dict lappend groups [list $net [expr {int($x / $tile)}] [expr {int($y / $tile)}]] $pin
+  }
+  return $groups
+}
+proc buffer_pin_groups {groups prefix} {
+  set stage 0
+  dict for {key pins} $groups {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [lindex $key 0] -load_pins [lmap pin $pins {get_full_name $pin}] \
+      -location [load_centre $pins] -buffer_name ${prefix}_$stage -net_name ${prefix}_$stage
+    incr stage
+  }
+  return $stage
+}
+proc buffer_slow_clock_pins {tag} {
+  estimate_parasitics -placement
+  set slow_pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $::clock_pin_slew} { dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin }
+  }
+  set groups {}
+  dict for {net pins} $slow_pins { set groups [dict merge $groups [clock_pin_groups $net $pins]] }
+  set buffers [buffer_pin_groups $groups clock_slew_$tag]
+  puts "cts: $buffers buffers for slow clock pins on [dict size $slow_pins] nets ($tag)"
+  return $buffers
+}
 
 # PORT REGISTERS
 # Port budgets count from the mean clock arrival of the registers on port paths, and each of
 # them must arrive within 0.5 ns of that mean. The column-sum registers behind the output gate
 # arrived about 1.2 ns after the ADC registers, so clock buffers are added ahead of the early
-# ones, one stage a pass, until all lie within port_window of the latest.
+# ones, one stage a pass, until all lie within port_window of the latest. Each buffer drives one
+# tile's loads from their centre: clkbuf_4 buffers placed by the driver drove groups up to
+# 215 um wide and left 234 clock pins at 335 ps (typical corner) in an earlier sign-off run.
 set port_inputs [get_ports {adc_* enc_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set port_outputs [get_ports {sum_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set port_clock_pins {}
@@ -123,29 +147,43 @@ foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells]
   if {$pin ne ""} { dict set port_clock_pins [get_full_name $pin] $pin }
 }
 puts "cts: [dict size $port_clock_pins] port registers"
-for {set pass 1} {$pass <= 16} {incr pass} {
-  estimate_parasitics -placement
-  set latest 0.0
-  dict for {name pin} $port_clock_pins { set latest [expr {max($latest, [get_property $pin arrival_max_rise])}] }
-  set early {}
-  dict for {name pin} $port_clock_pins {
-    if {[get_property $pin arrival_max_rise] < $latest - $port_window} {
-      dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+proc balance_port_registers {tag} {
+  for {set pass 1} {$pass <= 16} {incr pass} {
+    estimate_parasitics -placement
+    set latest 0.0
+    dict for {name pin} $::port_clock_pins { set latest [expr {max($latest, [get_property $pin arrival_max_rise])}] }
+    set early {}
+    dict for {name pin} $::port_clock_pins {
+      if {[get_property $pin arrival_max_rise] < $latest - $::port_window} {
+        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+      }
     }
+    puts [format "cts: %s pass %d, latest port register at %.3f ns, %d nets with early ones" $tag $pass $latest [dict size $early]]
+    if {![dict size $early]} return
+    set groups {}
+    dict for {net pins} $early { set groups [dict merge $groups [clock_pin_groups $net $pins]] }
+    buffer_pin_groups $groups port_delay_${tag}_$pass
   }
-  puts [format "cts: pass %d, latest port register at %.3f ns, %d nets with early ones" $pass $latest [dict size $early]]
-  if {![dict size $early]} break
-  set stage 0
-  dict for {net pins} $early {
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net $net -load_pins [lmap pin $pins {get_full_name $pin}] \
-      -buffer_name port_delay_${pass}_$stage -net_name port_delay_${pass}_$stage
-    incr stage
-  }
+  puts "cts: WARNING port registers not balanced after 16 passes ($tag)"
+}
+
+# The slow-pin buffers delay their registers, and the balancing buffers may drive slow pins
+# again, so the two alternate until no clock pin is slow.
+buffer_slow_clock_pins a
+for {set round 1} {1} {incr round} {
+  balance_port_registers $round
+  if {![buffer_slow_clock_pins $round]} break
+  if {$round == 4} { puts "cts: WARNING clock pins still slow after $round rounds"; break }
 }
 
 # TIMING REPAIR
+# Setup is repaired with scan_en low, as in the functional sign-off mode: with scan_en free, a
+# scan input's setup requirement read 0.35 ns smaller than sign-off's (0.84 ns at the slow
+# corner). Hold is repaired with it free, so that the shift paths are repaired too.
 estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -25,9 +25,17 @@ global_route -congestion_iterations 30 -congestion_report_file $::env(STAGE_DIR)
 # TIMING AFTER GLOBAL ROUTE
 # Antennas are repaired after detailed routing: the repair's own reroute stops on any
 # overflow (GRT-0232), and the global route leaves some for the detailed router.
+# test_mode is constant in the flow's constraints, and the repair leaves a constant net alone,
+# so it is freed here as at placement: held from then on, its net grew with routing to a
+# 1.236 ns slew at the slow corner in an earlier sign-off run. Setup is repaired with scan_en
+# low and hold with it free, as after the clock tree.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $route_setup_margin
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -25,8 +25,15 @@ extract_corners
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]] }
 global_route -start_incremental
+# Setup with scan_en low (functional mode) and hold with it free (both modes), as in the
+# earlier stages; setup is repaired once more after hold.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $post_route_hold_margin
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.0
+unset_case_analysis [get_ports scan_en]
 set changed 0
 set still {}
 foreach inst [$block getInsts] {
@@ -49,8 +56,10 @@ route_with_antennas repair
 write_db $::env(STAGE_DIR)/route.odb
 extract_corners $::env(STAGE_DIR)/route.odb
 set report [open $::env(STAGE_DIR)/timing.rpt w]
+set_case_analysis 0 [get_ports scan_en]
 puts $report [format "wns_ns %.3f" [sta::worst_slack -max -corner slow]]
 puts $report [format "tns_ns %.3f" [sta::total_negative_slack -max -corner slow]]
+unset_case_analysis [get_ports scan_en]
 puts $report [format "hold_wns_ns %.3f" [sta::worst_slack -min -corner fast]]
 puts $report "changed_instances $changed"
 close $report

@@ -75,8 +75,9 @@ set synchronizer_pattern {*stage_q*}
 
 # CLOCK TREE
 set hold_margin 0.05
-set clock_pin_slew 0.22
-set port_window 0.4
+set clock_pin_slew 0.20
+set clock_pin_tile 80.0
+set port_window 0.25
 
 # TIMING GROUPS
 set slip_cells {u_slip*}
