@@ -65,13 +65,31 @@ proc touched_instances {} {
   return $touched
 }
 
+# Each net's pins with their cells' masters and places: a net whose signature changes in a round
+# is routed again, and every other net keeps its wires.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
 set record [open $::env(STAGE_DIR)/rounds.rpt w]
 puts $record "round setup_wns_ns setup_tns_ns hold_wns_ns touched_instances"
 
 for {set round 0} {1} {incr round} {
   extract_corners
+  set_case_analysis 0 [get_ports scan_en]
   set setup_wns [sta::worst_slack -max -corner slow]
   set setup_tns [sta::total_negative_slack -max -corner slow]
+  unset_case_analysis [get_ports scan_en]
   set hold_wns [sta::worst_slack -min -corner fast]
   set touched [llength [touched_instances]]
   puts $record [format "%d %.3f %.3f %.3f %d" $round $setup_wns $setup_tns $hold_wns $touched]
@@ -81,14 +99,21 @@ for {set round 0} {1} {incr round} {
   # REPAIR
   # The repair estimates new nets from a global route: without one in the session it crashed
   # (signal 11 in getPinGridPositions), and with placement estimates beside the SPEF it stopped
-  # on EST-0104.
+  # on EST-0104. Setup is repaired with scan_en low, as in the functional sign-off mode, and hold
+  # with it free, so that the shift paths keep their hold.
+  set before [net_signatures]
   remove_fillers
   global_route -start_incremental
   hold_clock_tree 1
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $setup_target -repair_tns 100 -skip_pin_swap
+  unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $post_route_hold_margin
 
-  # Only new and resized cells move in legalization.
+  # Only new and resized cells move in legalization. conb_1 keeps a free site on each side
+  # (npc.2) while cells are legalized. The padding is cleared before the placement check: in the
+  # base database, antenna diodes that the router's repair placed abut 16 tie cells, which the
+  # check counts against the padding although sign-off DRC passed there.
   set still {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -99,18 +124,25 @@ for {set round 0} {1} {incr round} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
   foreach inst $still { $inst setPlacementStatus PLACED }
-  global_route -end_incremental -allow_congestion
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  check_placement -verbose
   hold_clock_tree 0
   set changed [llength [touched_instances]]
   if {$changed > $touch_limit} { error "round $round touches $changed instances, over the limit of $touch_limit" }
 
   # REROUTE
-  # Every signal wire is routed again from a new global route: the detailed router read a
-  # routed database's own wires back as diagonal (DRT-1010) and stopped.
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  # Only nets whose pins were added, removed, resized or moved lose their wires and are routed
+  # again; the rest, the clock tree among them, keep theirs.
+  set after [net_signatures]
+  set rerouted 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
   }
-  global_route -congestion_iterations 30 -allow_congestion
+  puts "eco: round [expr {$round + 1}] routes $rerouted nets again"
+  global_route -end_incremental -allow_congestion
   route_with_antennas round$round
   filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
   global_connect
