@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 include tests/checks.mk
 
-.PHONY: help test ci model-check cases bench function-signoff early signoff own-checks
+.PHONY: help test ci model-check cases bench function-signoff early signoff own-checks scan-inputs-ci
 
 help:
 	@echo "make test      what CI runs: model checks, bench, sign-off function checks, flow to global placement"
@@ -38,7 +38,11 @@ early: flow-ci
 # CI
 test: ci
 
-CI_STEPS := model-check cases bench function-signoff flow-ci early test-check-floorplan
+# The scan-input proof and its broken copy, on the stitched database of global placement.
+scan-inputs-ci: flow-ci
+	@$(MAKE) --no-print-directory scan-inputs test-scan-inputs SCAN_ODB=$(FLOW_OUT)/legal_ci/legal.odb
+
+CI_STEPS := model-check cases bench function-signoff flow-ci early test-check-floorplan scan-inputs-ci
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
@@ -46,6 +50,7 @@ ci: $(CI_STEPS)
 # Every stage to GDS, our own checks, then the sign-off command on both revisions.
 own-checks: gds check-floorplan
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FLOW_OUT)/final/final.odb
+	$(MAKE) --no-print-directory scan-inputs SCAN_ODB=$(FLOW_OUT)/final/final.odb
 	$(MAKE) --no-print-directory xcheck
 
 # The 78 MHz revision is derived and judged even when the base run fails, and the target fails
@@ -53,5 +58,7 @@ own-checks: gds check-floorplan
 signoff: own-checks
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	{ $(MAKE) --no-print-directory eco78-gds && signoff run $(SIGNOFF_CONFIG_78) -j $(SIGNOFF_CORES); } || status=1; \
+	{ $(MAKE) --no-print-directory eco78-gds && \
+	  $(MAKE) --no-print-directory scan-inputs SCAN_ODB=$(ECO_OUT)/final.odb CHECKS_OUT=build/checks_78 && \
+	  signoff run $(SIGNOFF_CONFIG_78) -j $(SIGNOFF_CORES); } || status=1; \
 	exit $$status

@@ -130,7 +130,7 @@ ECO_ROUNDS ?= 4
 ECO_SETUP_MARGIN ?= 0.05
 eco78: gds
 	@FLOW_OUT=$(dir $(ECO_OUT)) BASE_ODB=$(FLOW_OUT)/final/final.odb CLK_SMP_PERIOD=12.82 ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  $(STAGE) $(notdir $(ECO_OUT)) $(FLOW_OUT)/gds.stamp "eco/eco_78.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/extract.tcl $(COMMON_TCL) constraints/flow.sdc constraints/func.sdc" "$(SETTINGS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)" \
+	  $(STAGE) $(notdir $(ECO_OUT)) $(FLOW_OUT)/gds.stamp "eco/eco_78.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/extract.tcl $(COMMON_TCL) constraints/flow.sdc constraints/func.sdc constraints/func_scan.sdc" "$(SETTINGS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)" \
 	  $(OPENROAD_RUN) eco/eco_78.tcl
 	@cat $(ECO_OUT)/rounds.rpt
 

@@ -23,7 +23,8 @@ layers = ["met5"]
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+# Setup from the scan inputs is false with scan_en low (constraints/func_scan.sdc).
+sdc = ["constraints/func.sdc", "constraints/func_scan.sdc"]
 vars = { CLK_SMP_PERIOD = "12.82" }
 
 [[mode]]
@@ -49,7 +50,8 @@ reason = "the SRAMs' 0.04 ns limit on address and mask pins is met by no cell at
 
 # SCAN
 # In functional mode the chain ends still drive scan_out and scan_in still reaches the scan
-# flops, so they keep the tester's 10 ns budget of the shift mode.
+# flops, so they keep the tester's 10 ns budget of the shift mode. Setup from scan_in is false
+# there (scan_en low, proven on the netlist by make scan-inputs); hold stays.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]

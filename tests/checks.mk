@@ -3,7 +3,7 @@ SCAN_ODB ?= build/flow/place/place.odb
 CHECKS_OUT ?= build/checks
 CHECK_THREADS ?= 4
 
-.PHONY: scan-shift test-scan-shift xcheck test-xcheck
+.PHONY: scan-shift test-scan-shift scan-inputs test-scan-inputs xcheck test-xcheck
 
 scan-shift:
 	@CHECK_THREADS=$(CHECK_THREADS) tests/scan_shift/run.sh $(SCAN_ODB) $(CHECKS_OUT)/scan_shift
@@ -28,6 +28,28 @@ test-scan-shift:
 	  grep -m 1 -F -f $(SCAN_BROKEN)/$$fault.expect $(SCAN_BROKEN)/$$fault.log; \
 	done
 	@echo "test-scan-shift: PASS, scan-shift rejects both broken copies of chain 3"
+
+# Proof behind the functional-mode setup exception on the scan inputs (constraints/func_scan.sdc).
+scan-inputs:
+	@CHECK_THREADS=$(CHECK_THREADS) tests/scan_shift/scan_inputs.sh $(SCAN_ODB) $(CHECKS_OUT)/scan_inputs
+
+# A broken copy of the netlist whose chain-3 scan input also drives the D pin of a flop.
+SCAN_LEAK := $(CHECKS_OUT)/scan_inputs_broken
+
+test-scan-inputs:
+	@rm -rf $(SCAN_LEAK) && mkdir -p $(SCAN_LEAK)
+	@SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$(SCAN_LEAK)/netlist.v timeout 600 \
+	  openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) tests/scan_shift/write_netlist.tcl > $(SCAN_LEAK)/netlist.log 2>&1 \
+	  || { echo "test-scan-inputs: FAIL, no netlist from $(SCAN_ODB)"; exit 1; }
+	@python3 tests/scan_shift/break_chain.py $(SCAN_LEAK)/netlist.v $(SCAN_LEAK)/leak.v --chain 3 \
+	  --fault leak --expect $(SCAN_LEAK)/leak.expect || { echo "test-scan-inputs: FAIL, no broken copy"; exit 1; }
+	@if tests/scan_shift/scan_inputs.sh $(SCAN_LEAK)/leak.v $(SCAN_LEAK)/leak > $(SCAN_LEAK)/leak.log 2>&1; then \
+	  echo "test-scan-inputs: FAIL, scan-inputs passed the netlist whose scan input reaches a D pin"; exit 1; \
+	fi
+	@grep -q -F -f $(SCAN_LEAK)/leak.expect $(SCAN_LEAK)/leak.log || { \
+	  tail -n 5 $(SCAN_LEAK)/leak.log; echo "test-scan-inputs: FAIL, scan-inputs failed the broken copy for another reason"; exit 1; }
+	@grep -m 1 -F -f $(SCAN_LEAK)/leak.expect $(SCAN_LEAK)/leak.log
+	@echo "test-scan-inputs: PASS, scan-inputs rejects the netlist whose scan input reaches a D pin"
 
 xcheck:
 	@tests/xcheck/run.sh . $(CHECKS_OUT)/xcheck

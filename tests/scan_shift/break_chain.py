@@ -30,7 +30,7 @@ def main():
     parser.add_argument("broken")
     parser.add_argument("--liberty", action="append", help="pin directions and functions (default: the kit's)")
     parser.add_argument("--chain", type=int, default=3)
-    parser.add_argument("--fault", choices=["cut", "reset"], required=True)
+    parser.add_argument("--fault", choices=["cut", "reset", "leak"], required=True)
     parser.add_argument("--expect", required=True, help="file for the line that the check must print")
     arguments = parser.parse_args()
 
@@ -58,6 +58,16 @@ def main():
         text = reconnect(text, flop, "SCD", data_net)
         expected = f"scan-shift: chain {arguments.chain}: broken after flop {flops[middle - 1]}"
         print(f"break-chain: SCD of {flop} (position {middle} of chain {arguments.chain}) moved to its D net {data_net}")
+
+    # The leak puts the chain's scan input on the D pin of the chain's second flop, so that the
+    # scan input reaches a register's next state with scan_en low: scan-inputs must refuse it.
+    elif arguments.fault == "leak":
+        flop = flops[1]
+        port = f"scan_in[{arguments.chain}]"
+        text = reconnect(text, flop, "D", port)
+        cell = netlist.instances[flop][0]
+        expected = f"scan-inputs: {port} reaches pin D of {cell} {flop}"
+        print(f"break-chain: D of {flop} (position 1 of chain {arguments.chain}) moved to {port}")
 
     # The reset fault holds one flop of the chain in reset. The structure stays intact, so only
     # the shift simulation can find it.
