@@ -47,6 +47,12 @@ otherwise. Both are 0 after the sample-domain reset. The column sums of a set
 captured at a rising edge of ``clk_smp`` appear after the sixth rising edge that
 follows it.
 
+With ``scan_en`` low the scan inputs reach only the scan data pins of the first
+flop of each chain, which that flop ignores, so the functional-mode constraints
+declare setup from ``scan_in`` false. Hold from ``scan_in`` is still checked in
+that mode, and the shift mode times the scan ports in full against the tester's
+10 ns budget. ``scan_out`` follows the last flop of its chain in both modes.
+
 Register map
 ------------
 
