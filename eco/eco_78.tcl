@@ -4,6 +4,7 @@ read_db $::env(BASE_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
+read_sdc constraints/flow_hold.sdc
 # scan_en is constant in both sign-off modes (as in the base flow).
 set_false_path -from [get_ports scan_en]
 # The revision is judged in functional mode only, where setup from the scan inputs is false.

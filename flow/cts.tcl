@@ -74,6 +74,7 @@ detailed_placement
 # once the tree exists.
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
+read_sdc constraints/flow_hold.sdc
 # scan_en is constant in both sign-off modes, so its own paths to the 4,954 scan enables are
 # not repaired after placement (they failed the 10 ns bound between the clocks by 3.7 ns at
 # clk_reg flops); the shift paths through the scan inputs still are.
@@ -118,27 +119,52 @@ proc buffer_pin_groups {groups prefix} {
   }
   return $stage
 }
+# A net counts when one of its clock pins is slow on the placement estimate, or when its clock
+# pins spread over more than two tiles: such a gated leaf (11 pins over 471 um) read 0.2 ns on
+# the estimate and 0.5 ns once routed in an earlier run.
 proc buffer_slow_clock_pins {tag} {
   estimate_parasitics -placement
-  set slow_pins {}
+  set loads {}
+  set slow {}
   foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin slew_max] > $::clock_pin_slew} { dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend loads $net $pin
+    if {[get_property $pin slew_max] > $::clock_pin_slew} { dict set slow $net 1 }
   }
   set groups {}
-  dict for {net pins} $slow_pins { set groups [dict merge $groups [clock_pin_groups $net $pins]] }
+  set nets 0
+  dict for {net pins} $loads {
+    set net_groups [clock_pin_groups $net $pins]
+    if {[dict exists $slow $net] || [load_spread $pins] > 2 * $::clock_pin_tile} {
+      set groups [dict merge $groups $net_groups]
+      incr nets
+    }
+  }
   set buffers [buffer_pin_groups $groups clock_slew_$tag]
-  puts "cts: $buffers buffers for slow clock pins on [dict size $slow_pins] nets ($tag)"
+  puts "cts: $buffers buffers for slow or spread clock pins on $nets nets ($tag)"
   return $buffers
+}
+proc load_spread {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
 }
 
 # PORT REGISTERS
-# Port budgets count from the mean clock arrival of the registers on port paths, and each of
-# them must arrive within 0.5 ns of that mean. The column-sum registers behind the output gate
-# arrived about 1.2 ns after the ADC registers, so clock buffers are added ahead of the early
-# ones, one stage a pass, until all lie within port_window of the latest. Each buffer drives one
-# tile's loads from their centre: clkbuf_4 buffers placed by the driver drove groups up to
-# 215 um wide and left 234 clock pins at 335 ps (typical corner) in an earlier sign-off run.
-set port_inputs [get_ports {adc_* enc_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+# Port budgets count from the mean clock arrival of all the sample clock's registers, and each
+# register on a functional port path must arrive within 0.5 ns of that mean (sign-off, slow
+# corner). The ADC registers arrived about 0.8 ns before the mean, so clock buffers are added
+# ahead of the early ones, one stage a pass, until all lie within port_window below the mean.
+# Late ones cannot be helped by a buffer and are only counted. Scan-input heads are no port
+# registers in functional mode (setup from scan_in is false there). Balancing to the latest
+# port register instead pushed all of them 0.64 ns past the mean in an earlier sign-off run.
+# Each buffer drives one tile's loads from their centre.
+set port_inputs [get_ports {adc_* enc_*}]
 set port_outputs [get_ports {sum_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set port_clock_pins {}
 foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells] [get_fanin -to $port_outputs -startpoints_only -only_cells]] {
@@ -146,19 +172,32 @@ foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells]
   set pin [get_pins -quiet [get_full_name $cell]/CLK]
   if {$pin ne ""} { dict set port_clock_pins [get_full_name $pin] $pin }
 }
-puts "cts: [dict size $port_clock_pins] port registers"
+# Every register and macro clock pin of the sample clock
+set smp_sinks {}
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical {*/clk0 */clk1}]] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match "*__*df*" [get_property $cell ref_name]] && ![string match "*sram*" [get_property $cell ref_name]]} continue
+  if {"clk_smp" in [lmap clock [get_property $pin clocks] {get_property $clock name}]} { lappend smp_sinks $pin }
+}
+puts "cts: [dict size $port_clock_pins] port registers, [llength $smp_sinks] sample-clock sinks"
+if {[llength $smp_sinks] < 4000} { error "only [llength $smp_sinks] sample-clock sinks found" }
+proc mean_arrival {} {
+  set sum 0.0
+  foreach pin $::smp_sinks { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $::smp_sinks]}]
+}
 proc balance_port_registers {tag} {
   for {set pass 1} {$pass <= 16} {incr pass} {
     estimate_parasitics -placement
-    set latest 0.0
-    dict for {name pin} $::port_clock_pins { set latest [expr {max($latest, [get_property $pin arrival_max_rise])}] }
+    set mean [mean_arrival]
     set early {}
+    set late 0
     dict for {name pin} $::port_clock_pins {
-      if {[get_property $pin arrival_max_rise] < $latest - $::port_window} {
-        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
-      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival < $mean - $::port_window} { dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin }
+      if {$arrival > $mean + $::port_window} { incr late }
     }
-    puts [format "cts: %s pass %d, latest port register at %.3f ns, %d nets with early ones" $tag $pass $latest [dict size $early]]
+    puts [format "cts: %s pass %d, mean clock arrival %.3f ns, %d nets with early port registers, %d late ones" $tag $pass $mean [dict size $early] $late]
     if {![dict size $early]} return
     set groups {}
     dict for {net pins} $early { set groups [dict merge $groups [clock_pin_groups $net $pins]] }

@@ -82,16 +82,16 @@ place: pdn
 	  $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl
 
 cts: place
-	@PLACE_ODB=$(FLOW_OUT)/place/place.odb $(STAGE) cts $(FLOW_OUT)/place.stamp "$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report_loops.tcl $(FLOW_DIR)/report_clocks.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
+	@PLACE_ODB=$(FLOW_OUT)/place/place.odb $(STAGE) cts $(FLOW_OUT)/place.stamp "$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report_loops.tcl $(FLOW_DIR)/report_clocks.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/cts.tcl
 
 grt: cts
-	@CTS_ODB=$(FLOW_OUT)/cts/cts.odb $(STAGE) grt $(FLOW_OUT)/cts.stamp "$(FLOW_DIR)/grt.tcl $(FLOW_DIR)/report_loops.tcl $(FLOW_DIR)/report_clocks.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
+	@CTS_ODB=$(FLOW_OUT)/cts/cts.odb $(STAGE) grt $(FLOW_OUT)/cts.stamp "$(FLOW_DIR)/grt.tcl $(FLOW_DIR)/report_loops.tcl $(FLOW_DIR)/report_clocks.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/grt.tcl
 	@grep -A6 "^Layer" $(FLOW_OUT)/grt/log | tail -7
 
 route: grt
-	@GRT_ODB=$(FLOW_OUT)/grt/grt.odb $(STAGE) route $(FLOW_OUT)/grt.stamp "$(FLOW_DIR)/route.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/extract.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
+	@GRT_ODB=$(FLOW_OUT)/grt/grt.odb $(STAGE) route $(FLOW_OUT)/grt.stamp "$(FLOW_DIR)/route.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/extract.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/route.tcl
 
 finish: route
@@ -130,7 +130,7 @@ ECO_ROUNDS ?= 4
 ECO_SETUP_MARGIN ?= 0.05
 eco78: gds
 	@FLOW_OUT=$(dir $(ECO_OUT)) BASE_ODB=$(FLOW_OUT)/final/final.odb CLK_SMP_PERIOD=12.82 ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  $(STAGE) $(notdir $(ECO_OUT)) $(FLOW_OUT)/gds.stamp "eco/eco_78.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/extract.tcl $(COMMON_TCL) constraints/flow.sdc constraints/func.sdc constraints/func_scan.sdc" "$(SETTINGS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)" \
+	  $(STAGE) $(notdir $(ECO_OUT)) $(FLOW_OUT)/gds.stamp "eco/eco_78.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/extract.tcl $(COMMON_TCL) constraints/flow.sdc constraints/flow_hold.sdc constraints/func.sdc constraints/func_scan.sdc" "$(SETTINGS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)" \
 	  $(OPENROAD_RUN) eco/eco_78.tcl
 	@cat $(ECO_OUT)/rounds.rpt
 

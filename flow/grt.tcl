@@ -4,6 +4,7 @@ read_db $::env(CTS_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
+read_sdc constraints/flow_hold.sdc
 # scan_en is constant in both sign-off modes, so its own paths to the 4,954 scan enables are
 # not repaired after placement (they failed the 10 ns bound between the clocks by 3.7 ns at
 # clk_reg flops); the shift paths through the scan inputs still are.
@@ -31,7 +32,10 @@ global_route -congestion_iterations 30 -congestion_report_file $::env(STAGE_DIR)
 # low and hold with it free, as after the clock tree.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
+# Antenna diodes and detours come later: a 979 um data net with nine pins met the limit here
+# and read 0.998 ns at the slow corner once routed (earlier sign-off run), so long wires are
+# split and the slew gets a wider margin than at placement.
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 500
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $route_setup_margin

@@ -5,6 +5,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {![grt::have_routes]} { error "the global-route database holds no routes" }
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
+read_sdc constraints/flow_hold.sdc
 # scan_en is constant in both sign-off modes (as in the earlier stages).
 set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]

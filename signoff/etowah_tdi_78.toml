@@ -31,6 +31,11 @@ vars = { CLK_SMP_PERIOD = "12.82" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# POWER
+# The workload runs the sample clock at the revision's period.
+[power]
+workload = "test=workload +period_ns=12.82"
+
 # MACROS
 # The layout was made with run-time copies of the kit's LEFs that give each input pin an
 # antenna gate area (flow/flow.mk).
