@@ -74,6 +74,10 @@ detailed_placement
 # once the tree exists.
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
+# Setup from the scan inputs is false in functional mode (proven by make scan-inputs) and has
+# 40 ns to spare in shift mode (50 ns period); timed as true at 13.33 ns, it blocked their
+# hold repair (-0.072 ns left at a scan-input head in an earlier run).
+read_sdc constraints/func_scan.sdc
 read_sdc constraints/flow_hold.sdc
 # scan_en is constant in both sign-off modes, so its own paths to the 4,954 scan enables are
 # not repaired after placement (they failed the 10 ns bound between the clocks by 3.7 ns at

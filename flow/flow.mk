@@ -82,16 +82,16 @@ place: pdn
 	  $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl
 
 cts: place
-	@PLACE_ODB=$(FLOW_OUT)/place/place.odb $(STAGE) cts $(FLOW_OUT)/place.stamp "$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report_loops.tcl $(FLOW_DIR)/report_clocks.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
+	@PLACE_ODB=$(FLOW_OUT)/place/place.odb $(STAGE) cts $(FLOW_OUT)/place.stamp "$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report_loops.tcl $(FLOW_DIR)/report_clocks.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func_scan.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/cts.tcl
 
 grt: cts
-	@CTS_ODB=$(FLOW_OUT)/cts/cts.odb $(STAGE) grt $(FLOW_OUT)/cts.stamp "$(FLOW_DIR)/grt.tcl $(FLOW_DIR)/report_loops.tcl $(FLOW_DIR)/report_clocks.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
+	@CTS_ODB=$(FLOW_OUT)/cts/cts.odb $(STAGE) grt $(FLOW_OUT)/cts.stamp "$(FLOW_DIR)/grt.tcl $(FLOW_DIR)/report_loops.tcl $(FLOW_DIR)/report_clocks.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func_scan.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/grt.tcl
 	@grep -A6 "^Layer" $(FLOW_OUT)/grt/log | tail -7
 
 route: grt
-	@GRT_ODB=$(FLOW_OUT)/grt/grt.odb $(STAGE) route $(FLOW_OUT)/grt.stamp "$(FLOW_DIR)/route.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/extract.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
+	@GRT_ODB=$(FLOW_OUT)/grt/grt.odb $(STAGE) route $(FLOW_OUT)/grt.stamp "$(FLOW_DIR)/route.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/extract.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func_scan.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/route.tcl
 
 finish: route

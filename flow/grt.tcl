@@ -4,6 +4,10 @@ read_db $::env(CTS_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
+# Setup from the scan inputs is false in functional mode (proven by make scan-inputs) and has
+# 40 ns to spare in shift mode (50 ns period); timed as true at 13.33 ns, it blocked their
+# hold repair (-0.072 ns left at a scan-input head in an earlier run).
+read_sdc constraints/func_scan.sdc
 read_sdc constraints/flow_hold.sdc
 # scan_en is constant in both sign-off modes, so its own paths to the 4,954 scan enables are
 # not repaired after placement (they failed the 10 ns bound between the clocks by 3.7 ns at
@@ -33,9 +37,10 @@ global_route -congestion_iterations 30 -congestion_report_file $::env(STAGE_DIR)
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports test_mode]
 # Antenna diodes and detours come later: a 979 um data net with nine pins met the limit here
-# and read 0.998 ns at the slow corner once routed (earlier sign-off run), so long wires are
-# split and the slew gets a wider margin than at placement.
-repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 500
+# and read 0.998 ns at the slow corner once routed (earlier sign-off run), so the slew gets a
+# wider margin than at placement. Splitting wires over 500 um instead ran for over nine
+# minutes on one thread without finishing its first pass, and was stopped.
+repair_design -slew_margin 40 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $route_setup_margin

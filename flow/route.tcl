@@ -5,6 +5,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {![grt::have_routes]} { error "the global-route database holds no routes" }
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
+# Setup from the scan inputs is false in functional mode (proven by make scan-inputs) and has
+# 40 ns to spare in shift mode (50 ns period); timed as true at 13.33 ns, it blocked their
+# hold repair (-0.072 ns left at a scan-input head in an earlier run).
+read_sdc constraints/func_scan.sdc
 read_sdc constraints/flow_hold.sdc
 # scan_en is constant in both sign-off modes (as in the earlier stages).
 set_false_path -from [get_ports scan_en]
