@@ -93,11 +93,16 @@ repair_clock_nets
 # of its own beside it. Buffering every long clock wire instead (repair_clock_nets with a
 # 250 um limit) put 255 buffers on the trunks and moved the latest port register from 6.6 to
 # 9.1 ns.
+# Pins are placed by their own shapes, so that a macro's clock pin counts where it is.
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 proc load_centre {pins} {
   set xs {}
   set ys {}
   foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lassign [pin_location $pin] x y
     lappend xs $x
     lappend ys $y
   }
@@ -109,7 +114,7 @@ proc clock_pin_groups {net pins} {
   set groups {}
   set tile [expr {$::clock_pin_tile * $::dbu}]
   foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lassign [pin_location $pin] x y
     dict lappend groups [list $net [expr {int($x / $tile)}] [expr {int($y / $tile)}]] $pin
   }
   return $groups
@@ -123,24 +128,33 @@ proc buffer_pin_groups {groups prefix} {
   }
   return $stage
 }
+# Register, clock-gate and macro clock pins
+proc clock_pins {} {
+  return [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical {*/clk0 */clk1}]]
+}
 # A net counts when one of its clock pins is slow on the placement estimate, or when its clock
-# pins spread over more than two tiles: such a gated leaf (11 pins over 471 um) read 0.2 ns on
-# the estimate and 0.5 ns once routed in an earlier run.
+# pins and its driver spread over more than two tiles: a gated leaf with 11 pins over 471 um
+# read 0.2 ns on the estimate and 0.5 ns once routed, and 6 pins 470 um from their driver still
+# 0.42 ns. Spread nets with port registers are left alone unless slow: a tile buffer put the
+# column-sum registers 0.26 ns later and 0.507 ns after the mean arrival. Macro clock pins
+# count too: left on a trunk net once the registers beside them were moved to tile buffers,
+# two SRAM clock pins read 1.04 ns.
 proc buffer_slow_clock_pins {tag} {
   estimate_parasitics -placement
   set loads {}
   set slow {}
-  foreach pin [get_pins -hierarchical */CLK] {
+  set ports {}
+  foreach pin [clock_pins] {
     set net [get_full_name [get_nets -of_objects $pin]]
     dict lappend loads $net $pin
     if {[get_property $pin slew_max] > $::clock_pin_slew} { dict set slow $net 1 }
+    if {[dict exists $::port_clock_pins [get_full_name $pin]]} { dict set ports $net 1 }
   }
   set groups {}
   set nets 0
   dict for {net pins} $loads {
-    set net_groups [clock_pin_groups $net $pins]
-    if {[dict exists $slow $net] || [load_spread $pins] > 2 * $::clock_pin_tile} {
-      set groups [dict merge $groups $net_groups]
+    if {[dict exists $slow $net] || (![dict exists $ports $net] && [net_spread $pins] > 2 * $::clock_pin_tile)} {
+      set groups [dict merge $groups [clock_pin_groups $net $pins]]
       incr nets
     }
   }
@@ -148,11 +162,11 @@ proc buffer_slow_clock_pins {tag} {
   puts "cts: $buffers buffers for slow or spread clock pins on $nets nets ($tag)"
   return $buffers
 }
-proc load_spread {pins} {
+proc net_spread {pins} {
   set xs {}
   set ys {}
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  foreach pin [concat $pins [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]] {
+    lassign [pin_location $pin] x y
     lappend xs $x
     lappend ys $y
   }
