@@ -135,8 +135,10 @@ proc clock_pins {} {
 # A net counts when one of its clock pins is slow on the placement estimate, or when its clock
 # pins and its driver spread over more than two tiles: a gated leaf with 11 pins over 471 um
 # read 0.2 ns on the estimate and 0.5 ns once routed, and 6 pins 470 um from their driver still
-# 0.42 ns. Spread nets with port registers are left alone unless slow: a tile buffer put the
-# column-sum registers 0.26 ns later and 0.507 ns after the mean arrival. Macro clock pins
+# 0.42 ns. Port registers and the clock gates ahead of them never get a tile buffer: on a slow
+# net the other pins are moved off, and a spread net with such pins is left alone. A tile buffer
+# put the column-sum registers 0.26 ns later and 0.507 ns after the mean arrival, and one ahead
+# of a pointer-copy gate put a port register 0.81 ns after it. Macro clock pins
 # count too: left on a trunk net once the registers beside them were moved to tile buffers,
 # two SRAM clock pins read 1.04 ns.
 proc buffer_slow_clock_pins {tag} {
@@ -144,17 +146,23 @@ proc buffer_slow_clock_pins {tag} {
   set loads {}
   set slow {}
   set ports {}
+  set others {}
   foreach pin [clock_pins] {
     set net [get_full_name [get_nets -of_objects $pin]]
     dict lappend loads $net $pin
     if {[get_property $pin slew_max] > $::clock_pin_slew} { dict set slow $net 1 }
-    if {[dict exists $::port_clock_pins [get_full_name $pin]]} { dict set ports $net 1 }
+    if {[dict exists $::port_clock_pins [get_full_name $pin]] || [dict exists $::port_gate_pins [get_full_name $pin]]} {
+      dict set ports $net 1
+    } else {
+      dict lappend others $net $pin
+    }
   }
   set groups {}
   set nets 0
   dict for {net pins} $loads {
+    if {![dict exists $others $net]} continue
     if {[dict exists $slow $net] || (![dict exists $ports $net] && [net_spread $pins] > 2 * $::clock_pin_tile)} {
-      set groups [dict merge $groups [clock_pin_groups $net $pins]]
+      set groups [dict merge $groups [clock_pin_groups $net [dict get $others $net]]]
       incr nets
     }
   }
@@ -197,12 +205,48 @@ foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical {*/cl
   if {![string match "*__*df*" [get_property $cell ref_name]] && ![string match "*sram*" [get_property $cell ref_name]]} continue
   if {"clk_smp" in [lmap clock [get_property $pin clocks] {get_property $clock name}]} { lappend smp_sinks $pin }
 }
-puts "cts: [dict size $port_clock_pins] port registers, [llength $smp_sinks] sample-clock sinks"
+# Clock pins of the gates between the root and the port registers
+set port_gate_pins {}
+dict for {name pin} $port_clock_pins {
+  set net [get_nets -of_objects $pin]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} break
+    set cell [get_cells -of_objects $driver]
+    set input [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$input eq ""} { set input [get_pins -quiet [get_full_name $cell]/A] } else { dict set port_gate_pins [get_full_name $input] $input }
+    if {$input eq ""} break
+    set net [get_nets -of_objects $input]
+  }
+}
+puts "cts: [dict size $port_clock_pins] port registers behind [dict size $port_gate_pins] clock gates, [llength $smp_sinks] sample-clock sinks"
 if {[llength $smp_sinks] < 4000} { error "only [llength $smp_sinks] sample-clock sinks found" }
 proc mean_arrival {} {
   set sum 0.0
   foreach pin $::smp_sinks { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
   return [expr {$sum / [llength $::smp_sinks]}]
+}
+set port_late 0.4
+# Port registers more than port_late after the mean are hung one level up the tree, on the
+# input net of the clock buffer that drives them: a pointer copy behind a gate and two buffer
+# levels arrived 0.55 ns after the mean on the estimate. Done once, before balancing.
+proc advance_late_port_registers {} {
+  estimate_parasitics -placement
+  set mean [mean_arrival]
+  set moved 0
+  dict for {name pin} $::port_clock_pins {
+    if {[get_property $pin arrival_max_rise] <= $mean + $::port_late} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {$driver eq ""} continue
+    set cell [get_cells -of_objects $driver]
+    if {![string match "*clkbuf*" [get_property $cell ref_name]]} continue
+    set parent [sta::sta_to_db_net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]]
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $parent
+    incr moved
+  }
+  puts "cts: $moved late port registers hung one level up"
 }
 proc balance_port_registers {tag} {
   for {set pass 1} {$pass <= 16} {incr pass} {
@@ -226,6 +270,7 @@ proc balance_port_registers {tag} {
 
 # The slow-pin buffers delay their registers, and the balancing buffers may drive slow pins
 # again, so the two alternate until no clock pin is slow.
+advance_late_port_registers
 buffer_slow_clock_pins a
 for {set round 1} {1} {incr round} {
   balance_port_registers $round

@@ -22,6 +22,16 @@ e3f1e9e      routed base of e228da1     repair stopped on EST-0104 (placement es
 2b7d70f      routed base of e228da1     one round: repair, full reroute (antennas 292, 12,
                                         0 nets), then check_placement failed (DPL-0033)
                                         before the database was written
+f8b1bae      routed base of e228da1     reroute of changed nets only: round 1 reached
+                                        -0.196 ns (one scan-input endpoint), hold +0.021 ns,
+                                        171 instances; round 2's repair crashed in buffer
+                                        removal (signal 11 in stitchTrees)
+9263ba6      routed base of e228da1     scan-input setup false in functional mode, no
+                                        buffer removal: -0.103 ns, then +0.072 ns after
+                                        one round, hold +0.021 ns, 3 instances touched
+9263ba6      routed base of aaa874d     ``make eco78``: -0.089 ns, then +0.235 ns after one
+                                        round, hold +0.021 ns, 2 instances touched; GDS
+                                        written; sign-off run below
 ============ ========================== =====================================================
 
 At 12.82 ns the routed base of commit e228da1 starts at a worst setup slack
@@ -40,3 +50,42 @@ stay under the limit of 2,888. Hold fell to -0.177 ns with the new routes,
 and the last check_placement stopped the stage before the database was
 written, so the 78 MHz revision has no routed database, GDS or sign-off run
 yet.
+
+Later trials
+------------
+
+The DPL-0033 of commit 2b7d70f was no fault of the round: on the routed base,
+with fill removed and the tie-cell padding set, check_placement already
+reports the same 16 tie cells, each abutted by an antenna diode that the
+router's repair placed after legalization. Sign-off DRC passed on that base,
+so the check now runs with the padding cleared, as in the base flow's finish
+stage. Each round now routes again only the nets whose pins were added,
+removed, resized or moved (287 nets in the first round of commit f8b1bae, 10
+in that of 9263ba6), keeping the clock tree's wires; its detailed route took
+about a minute and left no antenna violation.
+
+The last endpoint of commit f8b1bae, scan_in[5] to the scan input of
+u_slip.last_position[27], could not be repaired: it is a scan-input path that
+is false in functional mode, where the revision is judged. The trials of
+commit 9263ba6 read that exception (``constraints/func_scan.sdc``). The two
+9263ba6 trials on the e228da1 base ran by hand in ``build/eco_dev`` (6
+threads); the last ran through ``make eco78-gds`` (8 threads).
+
+Sign-off of the revision (``signoff run signoff/etowah_tdi_78.toml -D
+flow=build/flow3 -j 6``, base of commit aaa874d, revision of commit 9263ba6):
+SIGNOFF FAIL, 26 passed. frozen passed (7 of 7 items), and so did DRC, LVS,
+routing, antennas and every function check. What failed::
+
+    fail output_setup/func/ss_100C_1v60: -0.26164 ns (at least 0), u_ring.delay_line[93]$_DFF_P_/Q to scan_out[2]; 1 of 71 endpoints miss
+    fail hold/func/tt_025C_1v80: -0.099007 ns (at least 0), scan_in[7] to u_ring.gen_bank[2].write_pointer_e3[6]$_DFF_P_/SCD; 7 of 9862 endpoints miss
+    fail port_skew/func/ss_100C_1v60/clk_smp: 0.64257 ns (at most 0.5), u_ring.sum_data[25]$_DFF_PN0_/CLK at 5.881, mean 5.238; 265 of 341 port registers over
+    fail slew/func/tt_025C_1v80: 335.53 ps (at most 150), u_ring.row[159]$_DFF_P_/CLK; 5 of 4954 pins over
+    fail slew/func/ss_100C_1v60: 109 pins over; worst g310/A 0.9976 ns (at most 0.75)
+    fail period/clk_smp: the workload test=workload runs clk_smp at 13.334 ns, and the mode func signs it off at 12.82 ns
+    error run: runs/signoff.csv has no row for etowah_tdi_78
+
+All but the first and the last two are the base's own misses (record 15).
+The first comes from the base's port balancing too: seven clock buffers put
+the last flop of chain 2 at 6.06 ns, 0.56 ns after the reference register.
+The workload now runs the bench at 12.82 ns (``[power] workload`` in the
+revision's configuration), and ir, which follows power, fails with it.
