@@ -135,8 +135,9 @@ proc clock_pins {} {
 # A net counts when one of its clock pins is slow on the placement estimate, or when its clock
 # pins and its driver spread over more than two tiles: a gated leaf with 11 pins over 471 um
 # read 0.2 ns on the estimate and 0.5 ns once routed, and 6 pins 470 um from their driver still
-# 0.42 ns. Port registers and the clock gates ahead of them never get a tile buffer: on a slow
-# net the other pins are moved off, and a spread net with such pins is left alone. A tile buffer
+# 0.42 ns. Port registers and the clock gates ahead of them get no tile buffer where they stand
+# within 300 um of their driver: on a slow net the other pins are moved off, and a spread net
+# with such pins is left alone. Left on a 1 mm trunk net, the sum_valid register read 860 ps. A tile buffer
 # put the column-sum registers 0.26 ns later and 0.507 ns after the mean arrival, and one ahead
 # of a pointer-copy gate put a port register 0.81 ns after it. Macro clock pins
 # count too: left on a trunk net once the registers beside them were moved to tile buffers,
@@ -151,7 +152,7 @@ proc buffer_slow_clock_pins {tag} {
     set net [get_full_name [get_nets -of_objects $pin]]
     dict lappend loads $net $pin
     if {[get_property $pin slew_max] > $::clock_pin_slew} { dict set slow $net 1 }
-    if {[dict exists $::port_clock_pins [get_full_name $pin]] || [dict exists $::port_gate_pins [get_full_name $pin]]} {
+    if {([dict exists $::port_clock_pins [get_full_name $pin]] || [dict exists $::port_gate_pins [get_full_name $pin]]) && [near_driver $pin]} {
       dict set ports $net 1
     } else {
       dict lappend others $net $pin
@@ -169,6 +170,14 @@ proc buffer_slow_clock_pins {tag} {
   set buffers [buffer_pin_groups $groups clock_slew_$tag]
   puts "cts: $buffers buffers for slow or spread clock pins on $nets nets ($tag)"
   return $buffers
+}
+# A pin within 300 um of its net's driver
+proc near_driver {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {$driver eq ""} { return 0 }
+  lassign [pin_location $pin] x y
+  lassign [pin_location $driver] dx dy
+  return [expr {abs($dx - $x) + abs($dy - $y) <= 300 * $::dbu}]
 }
 proc net_spread {pins} {
   set xs {}
@@ -227,26 +236,72 @@ proc mean_arrival {} {
   return [expr {$sum / [llength $::smp_sinks]}]
 }
 set port_late 0.4
-# Port registers more than port_late after the mean are hung one level up the tree, on the
-# input net of the clock buffer that drives them: a pointer copy behind a gate and two buffer
-# levels arrived 0.55 ns after the mean on the estimate. Done once, before balancing.
+# Port registers more than port_late after the mean move to a clock leaf nearby that arrives
+# earlier, in the same gating domain (same first clock gate towards the root), and nearest to
+# the mean: on the estimate a pointer copy behind a gate and two buffer levels arrived 0.55 ns
+# after the mean. Hung one level up instead, the sum_valid register landed on a 1 mm trunk net
+# and read 860 ps at the typical corner once routed. Done once, before balancing.
+proc gating_domain {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} { return root }
+    set cell [get_cells -of_objects $driver]
+    set ref [get_property $cell ref_name]
+    if {[string match "*dlclkp*" $ref]} { return [get_full_name $cell] }
+    set input [get_pins -quiet [get_full_name $cell]/A]
+    if {$input eq ""} { return "[get_full_name $cell] $ref" }
+    set net [get_nets -of_objects $input]
+  }
+  return deep
+}
 proc advance_late_port_registers {} {
   estimate_parasitics -placement
   set mean [mean_arrival]
+  set leaves {}
+  foreach pin [clock_pins] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {$driver eq "" || ![string match "*clkbuf*" [get_property [get_cells -of_objects $driver] ref_name]]} continue
+    dict set leaves [get_full_name $driver] $driver
+  }
   set moved 0
   dict for {name pin} $::port_clock_pins {
-    if {[get_property $pin arrival_max_rise] <= $mean + $::port_late} continue
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    if {$driver eq ""} continue
-    set cell [get_cells -of_objects $driver]
-    if {![string match "*clkbuf*" [get_property $cell ref_name]]} continue
-    set parent [sta::sta_to_db_net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival <= $mean + $::port_late} continue
+    lassign [pin_location $pin] x y
+    set domain [gating_domain [get_nets -of_objects $pin]]
+    set best ""
+    set best_gap 1e9
+    dict for {driver_name driver} $leaves {
+      lassign [pin_location $driver] dx dy
+      if {abs($dx - $x) + abs($dy - $y) > 150 * $::dbu} continue
+      set leaf_arrival [get_property $driver arrival_max_rise]
+      if {$leaf_arrival > $arrival - 0.25 || $leaf_arrival < $mean - $::port_window - 0.1} continue
+      set net [get_nets -of_objects $driver]
+      if {[gating_domain $net] ne $domain} continue
+      set gap [expr {abs($leaf_arrival - $mean)}]
+      if {$gap < $best_gap} { set best $net; set best_gap $gap }
+    }
+    # Failing that, the register is hung on the input net of the clock buffer that drives it,
+    # if that buffer's driver stands within 600 um.
+    if {$best eq ""} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {$driver ne "" && [string match "*clkbuf*" [get_property [get_cells -of_objects $driver] ref_name]]} {
+        set parent [get_nets -of_objects [get_pins [get_full_name [get_cells -of_objects $driver]]/A]]
+        set up [get_pins -quiet -of_objects $parent -filter "direction==output"]
+        if {$up ne ""} {
+          lassign [pin_location $up] ux uy
+          if {abs($ux - $x) + abs($uy - $y) <= 600 * $::dbu} { set best $parent }
+        }
+      }
+    }
+    if {$best eq ""} { puts "cts: no earlier leaf near late port register $name"; continue }
     set iterm [sta::sta_to_db_pin $pin]
     $iterm disconnect
-    $iterm connect $parent
+    $iterm connect [sta::sta_to_db_net $best]
+    puts [format "cts: late port register %s (%.3f ns) moved to %s" $name $arrival [get_full_name $best]]
     incr moved
   }
-  puts "cts: $moved late port registers hung one level up"
+  puts "cts: $moved late port registers moved"
 }
 proc balance_port_registers {tag} {
   for {set pass 1} {$pass <= 16} {incr pass} {
@@ -272,6 +327,9 @@ proc balance_port_registers {tag} {
 # again, so the two alternate until no clock pin is slow.
 advance_late_port_registers
 buffer_slow_clock_pins a
+# The tile buffers of a slow trunk net stood up to 1.9 mm (Manhattan) from its driver and read
+# 1.37 ns at their inputs (slow corner, routed), so wires over 800 um get repeaters.
+repair_clock_nets -max_wire_length 800
 for {set round 1} {1} {incr round} {
   balance_port_registers $round
   if {![buffer_slow_clock_pins $round]} break

@@ -98,3 +98,29 @@ unchanged. ``signoff run signoff/etowah_tdi_78.toml -D flow=build/flow3 -j 7
 --record`` (``build/signoff/r78b``): slack passed at 12.82 ns in every mode
 and corner; frozen stopped with "frozen.start is the final layout itself";
 clocks and electrical failed as in the base.
+
+Runs of commits 718601e and f574443
+-----------------------------------
+
+Commit 718601e let macro clock pins into the slow-pin pass, counted the driver
+in a net's spread and split spread nets with port registers only when slow.
+Its tree estimate showed a pointer-copy register 0.81 ns after the mean,
+behind a tile buffer ahead of its clock gate, and the run was stopped at
+global routing. Commit f574443 keeps port registers and the gates ahead of
+them off tile buffers and hangs a port register more than 0.4 ns after the
+mean one level up the tree (one register).
+
+The f574443 run: tree WNS +0.716 ns, hold +0.040 ns; global route WNS
++0.323 ns; routing stage WNS +0.489 ns, hold +0.024 ns, 15 instances changed
+after routing. Sign-off (``-j 7 --record``, ``build/signoff/b8``): port skew
+passed at every corner, and so did every slack item; open::
+
+    fail slew/func/tt_025C_1v80: 860.03 ps (at most 150), u_ring.sum_valid$_DFF_PN0_/CLK; 1 of 4954 pins over
+    fail slew/func/ss_100C_1v60: 6 pins over; worst clock_slew_a_6517304/A 1.371 ns (at most 0.75), clock_slew_a_6417303/A 1.263 ns (at most 0.75)
+
+Both sit on one trunk net of the register tree (clknet_3_7_0_clk_smp_regs),
+whose clkbuf_16 stands about 1.9 mm (Manhattan) from its far loads: the tile
+buffers that took its stray register pins read the trunk's slew at their
+inputs, and sum_valid, a port register and so left on the trunk, read it at
+its clock pin. ``make eco78`` on this base: round 0 at -0.024 ns (one
+endpoint), round 1 +0.052 ns, hold +0.024 ns, one instance touched.
