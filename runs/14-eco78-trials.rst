@@ -89,3 +89,30 @@ The first comes from the base's port balancing too: seven clock buffers put
 the last flop of chain 2 at 6.06 ns, 0.56 ns after the reference register.
 The workload now runs the bench at 12.82 ns (``[power] workload`` in the
 revision's configuration), and ir, which follows power, fails with it.
+
+On the base of commit 5c25b37
+-----------------------------
+
+``make eco78`` found setup +0.463 ns and hold +0.024 ns at 12.82 ns (round 0)
+and wrote the base unchanged, 0 instances touched. The frozen check of
+sign-off then stops ("frozen.start is the final layout itself"); that is a
+``tool:`` row in ``signoff/pending``, with the ECO's own instance comparison
+standing in.
+
+A round that also repaired slew and capacitance (``repair_design -slew_margin
+10 -cap_margin 10`` ahead of the timing repair, with the 17 slew pins of the
+base counted on the ECO's extraction) inserted two buffers and stopped twice in
+its detailed route on DRT-1231 (u_slip.table_byte[119]/RESET_B without an
+access point), the second time with one free site kept beside every moved
+cell. A third trial removed the wires of the 29 nets on the cells within
+5 um of that pin and routed again, which passed; but repair_design, working
+on global-route estimates, saw 3 of the 17 slew pins, and round 1 left 16 of
+them (14 instances touched), so the trial was stopped. None of this is in the
+committed stage; the base's 17 slew pins stay open. Next: resize the drivers
+of the nets that the extracted parasitics show over the limit.
+
+The f574443 base (record 15) needed one round: -0.024 ns to +0.052 ns, one
+instance resized, 5 nets routed again. Its sign-off at 12.82 ns
+(``build/signoff/r78c``) passed slack (+0.444 ns, hold +0.024 ns), frozen
+(7 of 7 items), power (114.3 mW with the bench at 12.82 ns), IR drop
+(0.035%), DRC and LVS; clocks and electrical failed as in that base.

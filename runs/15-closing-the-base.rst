@@ -124,3 +124,36 @@ buffers that took its stray register pins read the trunk's slew at their
 inputs, and sum_valid, a port register and so left on the trunk, read it at
 its clock pin. ``make eco78`` on this base: round 0 at -0.024 ns (one
 endpoint), round 1 +0.052 ns, hold +0.024 ns, one instance touched.
+
+Run of commit 5c25b37
+---------------------
+
+Changes: a late port register moves to a nearby clock leaf that arrives
+earlier behind the same clock gate, or one level up the tree within 600 um
+(u_ring.gen_bank[2].write_pointer_e3[7], 5.942 ns on the estimate, went one
+level up); port pins stay off tile buffers only within 300 um of their
+driver; ``repair_clock_nets -max_wire_length 800`` after the slow-pin pass.
+Two runs of the same day were stopped after the tree stage, when the tree
+estimate showed the pointer copy still late (no earlier leaf within 150 um,
+and the parent's driver beyond 300 um).
+
+Tree: 200 buffers for slow or spread clock pins on 79 nets; six balancing
+passes (mean 5.79 to 5.83 ns on the estimate); WNS +0.834 ns, hold +0.035 ns.
+Global route: no overflow, WNS +0.399 ns, hold +0.043 ns; its repair resized
+4,832 cells and added 619 buffers. Routing stage: WNS +0.559 ns, hold
++0.024 ns, no post-route change.
+
+Sign-off (``-j 7 --record``, ``build/signoff/b9``): SIGNOFF FAIL, 27
+passed, because the pending rows for slack and clocks no longer had anything
+under them (they are removed in the same commit as this record). Setup
++0.559 ns, hold +0.023 ns; port skew 0.295 ns at the slow corner (0 of 341
+over); worst clock pin 119 ps at the typical corner; power 112.1 mW; IR drop
+0.034%; DRC, LVS, routing and antennas clean. Open::
+
+    fail slew/func/ss_100C_1v60: 17 pins over; worst g227/A 0.831 ns (at most 0.75), g228/A 0.831 ns (at most 0.75)
+
+Our own checks on this final database: ``make scan-shift`` PASS (9 chains of
+613, 614, 613, 613, 613, 614, 613, 610 and 51 flops, four start states,
+62 s); ``make scan-inputs`` PASS on the base and on the 78 MHz revision;
+``make xcheck`` PASS; ``make check-floorplan FLOW_OUT=build/flow3`` 0
+failures (20.4% placed, west arm 31.2%, north arm 14.8%).

@@ -28,11 +28,15 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 12     9830b05  sign-off        -0.523          -3.459  0         4     483,628   first routed database; 7 checks fail
 13     07df899  sign-off        -0.177          0.007   0         1,213 497,856   post-route repair; extraction broke met3 area
 13     e228da1  sign-off        -0.176          0.020   0         0     497,440   25 checks pass; slack, clocks, electrical open
+15     aaa874d  sign-off        0.251           -0.099  0         0     499,880   setup met; port skew, scan-input hold, slews
+15     5bdc142  sign-off        0.719           0.030   0         0     519,882   port skew 0.507; clock pins; SRAM clock slew
+15     f574443  sign-off        0.502           0.024   0         0     521,461   clocks: one pin on a trunk; trunk slew
+15     5c25b37  sign-off        0.559           0.023   0         0     520,472   all met but 17 data-net slews (0.831 ns)
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
-``layout.png`` is the placement density map of commit 9830b05, written by
-``make picture PICTURE_ODB=...`` (``flow/picture.tcl``) from the placed
-database of record 11. The sign-off row gives sign-off's own slack, with
+``layout.png`` is the placement density map of the placement stage in use
+since commit aaa874d, written by ``make picture PICTURE_ODB=...``
+(``flow/picture.tcl``) from the placed database of record 15. The sign-off row gives sign-off's own slack, with
 extracted parasitics: setup at the slow corner in functional mode and the
 worst hold-type check (removal in shift mode). Its DRC column is the
 detailed router's count, and its area the placed cell area without macros.
