@@ -97,7 +97,11 @@ On the base of commit 5c25b37
 and wrote the base unchanged, 0 instances touched. The frozen check of
 sign-off then stops ("frozen.start is the final layout itself"); that is a
 ``tool:`` row in ``signoff/pending``, with the ECO's own instance comparison
-standing in.
+standing in. ``signoff run signoff/etowah_tdi_78.toml -D flow=build/flow3 -j 7
+--record`` (``build/signoff/r78d``): SIGNOFF OPEN, 29 passed; open: frozen
+(the row above) and electrical (the base's 17 slew pins). Slack passed in
+every mode and corner at 12.82 ns (setup +0.335 ns, hold +0.023 ns); power
+114.7 mW with the bench at 12.82 ns; IR drop 0.035%; DRC and LVS passed.
 
 A round that also repaired slew and capacitance (``repair_design -slew_margin
 10 -cap_margin 10`` ahead of the timing repair, with the 17 slew pins of the

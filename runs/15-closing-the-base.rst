@@ -157,3 +157,7 @@ Our own checks on this final database: ``make scan-shift`` PASS (9 chains of
 62 s); ``make scan-inputs`` PASS on the base and on the 78 MHz revision;
 ``make xcheck`` PASS; ``make check-floorplan FLOW_OUT=build/flow3`` 0
 failures (20.4% placed, west arm 31.2%, north arm 14.8%).
+
+The same database judged again with the pending list of commit e57cd59
+(``-j 8 --record``, ``build/signoff/b9b``): SIGNOFF OPEN, 29 passed; open:
+electrical (the 17 pins above).

@@ -17,11 +17,13 @@ The design is **not signed off**. The last whole run of the flow (commit
 every check passes except electrical, where 17 pins of long data nets reach
 0.831 ns of slew at the slow corner against 0.75 ns. Every setup, hold,
 recovery and removal item is met in both modes at all three corners, and so
-are the clock checks. With the pending list of this commit the verdict of
-that database is SIGNOFF OPEN (electrical). The 78 MHz revision derived from
-it by `make eco78` needed no change (setup +0.463 ns at 12.82 ns on the ECO's
-extraction), so it shares the base's open slew item, and the frozen check
-cannot compare a layout with itself (a `tool:` row in `signoff/pending`).
+are the clock checks. Run again with the pending list brought up to date
+(`build/signoff/b9b`), the verdict is SIGNOFF OPEN: 29 passed, electrical
+open. The 78 MHz revision derived from it by `make eco78` needed no change
+(setup +0.463 ns at 12.82 ns on the ECO's extraction); its sign-off gave
+SIGNOFF OPEN, 29 passed: it shares the base's open slew item, and the frozen
+check cannot compare a layout with itself (a `tool:` row in
+`signoff/pending`).
 The table gives the targets against the latest measured figures, with the run
 that measured each. Records of the runs are in `runs/`, and what is open is in
 `signoff/pending` with its figure and cause.
@@ -29,7 +31,7 @@ that measured each. Records of the runs are in `runs/`, and what is open is in
 | target | specification | measured | run |
 |---|---|---|---|
 | sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV; hold at ff | setup +0.559 ns, hold +0.023 ns; every setup, hold, recovery and removal item met in both modes at all corners | `signoff run` on the routed database of commit 5c25b37 (runs/15) |
-| 78.0 MHz by ECO | 12.82 ns, at most 5% of instances touched | on the 5c25b37 base the ECO finds setup +0.463 ns, hold +0.024 ns at 12.82 ns and touches 0 instances; on the f574443 base one round took setup from -0.024 to +0.052 ns with one instance resized, and sign-off at 12.82 ns then passed slack (+0.444 ns), frozen and power (114.3 mW) | `make eco78` (runs/14); `signoff run signoff/etowah_tdi_78.toml` on the f574443 revision (runs/15) |
+| 78.0 MHz by ECO | 12.82 ns, at most 5% of instances touched | sign-off at 12.82 ns: setup +0.335 ns, hold +0.023 ns, every slack item met, power 114.7 mW, IR 0.035%; SIGNOFF OPEN (frozen: tool row; electrical: the base's 17 pins). The ECO found nothing to repair on this base (0 instances touched); on the f574443 base one round took setup from -0.024 to +0.052 ns with one instance resized, and frozen passed there | `signoff run signoff/etowah_tdi_78.toml` on the revision of commit 5c25b37 (runs/14) |
 | latency | at most 8 cycles | 6 cycles | bench in `signoff run`, commit 5c25b37 |
 | throughput | one set per cycle | 100% | same run |
 | cells | about 36,000 | 43,912 synthesized (sign-off size check) | same run |
