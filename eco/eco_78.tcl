@@ -69,22 +69,6 @@ proc touched_instances {} {
   return $touched
 }
 
-# Each net's pins with their cells' masters and places: a net whose signature changes in a round
-# is routed again, and every other net keeps its wires.
-proc net_signatures {} {
-  set signatures {}
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 set record [open $::env(STAGE_DIR)/rounds.rpt w]
 puts $record "round setup_wns_ns setup_tns_ns hold_wns_ns touched_instances"
 

@@ -24,12 +24,15 @@ route_with_antennas first
 # POST-ROUTE REPAIR
 # Extracted with the kit's corner rules, one scan-input path had 0.5 ns less slack than the
 # global-route estimate. Only new and resized cells move, and only their nets are routed again.
-# Slew and capacitance are left to the earlier stages: buffers that this repair added for them
-# ended far from their loads once legalized (277 fF on wire19800).
+# Slew is repaired first, by repeaters on the routed wires of the nets over
+# post_route_slew_limit (flow/routing.tcl); the resizer's own slew repair is not used here:
+# buffers that it added ended far from their loads once legalized (277 fF on wire19800).
 extract_corners
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]] }
 global_route -start_incremental
+set repeaters [route_repeaters $post_route_slew_limit $route_repeater_spacing post]
+puts "route: $repeaters repeaters on routed wires"
 # Setup with scan_en low (functional mode) and hold with it free (both modes), as in the
 # earlier stages; setup is repaired once more after hold.
 set_case_analysis 0 [get_ports scan_en]
@@ -67,6 +70,10 @@ puts $report [format "tns_ns %.3f" [sta::total_negative_slack -max -corner slow]
 unset_case_analysis [get_ports scan_en]
 puts $report [format "hold_wns_ns %.3f" [sta::worst_slack -min -corner fast]]
 puts $report "changed_instances $changed"
+puts $report "route_repeaters $repeaters"
+set over [slow_slew_pins 0.75]
+puts $report "slew_over_0.75_slow [llength $over]"
+foreach entry [lrange $over 0 9] { puts $report [format "  %s %.3f" [get_full_name [lindex $entry 0]] [lindex $entry 1]] }
 close $report
 puts [read [open $::env(STAGE_DIR)/timing.rpt]]
 file copy -force $::env(STAGE_DIR)/drc_repair.rpt $::env(STAGE_DIR)/drc.rpt

@@ -24,3 +24,112 @@ proc extract_corners {{odb ""}} {
     $::env(FLOW_DIR)/extract.tcl > $::env(STAGE_DIR)/extract.log 2>@1
   foreach corner {slow fast} { read_spef -corner $corner $::env(STAGE_DIR)/$corner.spef }
 }
+
+# Each signal and clock net's pins with their cells' masters, places and orientations: a net
+# whose signature changes in a repair is routed again, and every other net keeps its wires.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Pins whose slew at the slow corner exceeds a limit, on the parasitics in the session, as
+# {pin slew} pairs, worst first. Every instance pin counts: outputs and inputs, data and clock.
+proc slow_slew_pins {limit} {
+  set over {}
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} { lappend over [list $pin $slew] }
+  }
+  return [lsort -real -decreasing -index 1 $over]
+}
+
+# POST-ROUTE SLEW REPAIR
+# Nets with a pin over the limit on extracted parasitics get repeaters on their routed wires,
+# every `spacing` um of path (flow/repeaters.py). In an earlier run, 17 pins read up to 0.831 ns
+# at the slow corner against 0.75 after routing: a data net detoured 1 mm up the corridor
+# between two macro columns on met2, and a clock trunk net 1.6 mm round the position macro,
+# while their straight-line estimates met the limit with a 40% margin. The resizer's own
+# repair places buffers on that straight line, which may lie over a macro.
+# Clock nets get clock buffers and stay clock nets; the tree's later arrivals are left to the
+# timing repair that follows. Returns the number of repeaters.
+proc route_repeaters {limit spacing tag} {
+  set block [ord::get_db_block]
+  set nets {}
+  set sta_net_objects {}
+  foreach entry [slow_slew_pins $limit] {
+    lassign $entry pin slew
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    if {[dict exists $nets $name]} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[llength [$db_net getBTerms]]} {
+      puts [format "route: %s at %.3f ns is on port net %s, left to the port's buffer" [get_full_name $pin] $slew $name]
+      continue
+    }
+    dict set nets $name $db_net
+    dict set sta_net_objects $name $net
+    puts [format "route: %s at %.3f ns on net %s" [get_full_name $pin] $slew $name]
+  }
+  if {![dict size $nets]} { return 0 }
+  set listing [open $::env(STAGE_DIR)/repeater_nets_$tag.txt w]
+  dict for {name db_net} $nets { puts $listing [$db_net getName] }
+  close $listing
+  set odb $::env(STAGE_DIR)/repeaters_$tag.odb
+  write_db $odb
+  exec env REPEATER_ODB=$odb REPEATER_NETS=$::env(STAGE_DIR)/repeater_nets_$tag.txt \
+    REPEATER_OUT=$::env(STAGE_DIR)/repeaters_$tag.txt REPEATER_SPACING=$spacing \
+    openroad -python -no_splash -exit $::env(FLOW_DIR)/repeaters.py > $::env(STAGE_DIR)/repeaters_$tag.log 2>@1
+  file delete $odb
+  # STA names of every pin on the listed nets, by database instance and terminal
+  set sta_names {}
+  set sta_nets {}
+  dict for {name db_net} $nets {
+    dict set sta_nets [$db_net getName] $name
+    foreach pin [get_pins -of_objects [dict get $sta_net_objects $name]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      dict set sta_names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [get_full_name $pin]
+    }
+  }
+  set count 0
+  set repeater_inputs {}
+  set plan [open $::env(STAGE_DIR)/repeaters_$tag.txt]
+  while {[gets $plan line] >= 0} {
+    lassign [split $line \t] db_name index x y path loads
+    set net_name [dict get $sta_nets $db_name]
+    set clock [expr {[[dict get $nets $net_name] getSigType] eq "CLOCK"}]
+    set cell [expr {$clock ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_8"}]
+    set prefix "route_repeater_${tag}_$count"
+    set load_pins {}
+    foreach load [split $loads] {
+      if {[string index $load 0] eq "@"} {
+        lappend load_pins [dict get $repeater_inputs $db_name [string range $load 1 end]]
+      } else {
+        if {![dict exists $sta_names $load]} { error "route: repeater load $load of $db_name not found" }
+        lappend load_pins [dict get $sta_names $load]
+      }
+    }
+    insert_buffer -buffer_cell $cell -net $net_name -load_pins $load_pins -location [list $x $y] \
+      -buffer_name ${prefix} -net_name ${prefix}
+    # insert_buffer may add a number to the names given, so the new cell is found from a load.
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $load_pins 0]]] -filter "direction==output"]
+    set repeater [get_cells -of_objects $driver]
+    if {[get_property $repeater ref_name] ne $cell} { error "route: no repeater drives [lindex $load_pins 0]" }
+    if {$clock} { [sta::sta_to_db_net [get_nets -of_objects $driver]] setSigType CLOCK }
+    set prefix [get_full_name $repeater]
+    dict set repeater_inputs $db_name $index [get_full_name $repeater]/A
+    puts [format "route: repeater %s (%s) at %.1f %.1f, %.0f um along %s, drives %d pins" $prefix $cell $x $y $path $net_name [llength $load_pins]]
+    incr count
+  }
+  close $plan
+  return $count
+}

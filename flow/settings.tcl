@@ -68,6 +68,10 @@ set setup_margin 0.3
 set route_setup_margin 0.3
 set post_route_setup_margin 0.05
 set post_route_hold_margin 0.02
+# Post-route slew repair on extracted parasitics (flow/routing.tcl): pins over 85% of the
+# 0.75 ns limit at the slow corner, repeaters every 600 um of routed path.
+set post_route_slew_limit 0.6375
+set route_repeater_spacing 600.0
 
 # SCAN
 set scan_chains {clk_smp 8 clk_reg 1}
