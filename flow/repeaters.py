@@ -91,7 +91,37 @@ def pin_box(iterm):
     return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
 
-def plan_net(net, spacing_dbu, dbu):
+def placeable_test(block):
+    """Whether a point lies on a row and off every macro with its halo and every blockage."""
+    rows = []
+    for row in block.getRows():
+        box = row.getBBox()
+        rows.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    keep_out = []
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        box = inst.getBBox()
+        halo = inst.getHalo()
+        grow = [0, 0, 0, 0]
+        if halo is not None:
+            grow = [halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()]
+        keep_out.append((box.xMin() - grow[0], box.yMin() - grow[1], box.xMax() + grow[2], box.yMax() + grow[3]))
+    for blockage in block.getBlockages():
+        if blockage.isSoft():
+            continue
+        box = blockage.getBBox()
+        keep_out.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+    def inside(point, box):
+        return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+    def test(point):
+        return any(inside(point, box) for box in rows) and not any(inside(point, box) for box in keep_out)
+    return test
+
+
+def plan_net(net, spacing_dbu, dbu, placeable):
     wire = net.getWire()
     if wire is None:
         fail(f"net {net.getName()} has no routed wire")
@@ -145,16 +175,38 @@ def plan_net(net, spacing_dbu, dbu):
         path.append(point)
         point = parent[point]
     path.reverse()
-    places = []
-    for index in range(1, count + 1):
-        target = length * index / (count + 1)
+
+    def point_at(target):
         for a, b in zip(path, path[1:]):
-            if distance[a] <= target <= distance[b]:
+            if distance[a] <= target <= distance[b] and a != b:
                 step = target - distance[a]
                 dx = (b[0] > a[0]) - (b[0] < a[0])
                 dy = (b[1] > a[1]) - (b[1] < a[1])
-                places.append(((a[0] + dx * step, a[1] + dy * step), b, target))
+                return (a[0] + dx * step, a[1] + dy * step), b
+        return None, None
+
+    # Each place slides along the path to the nearest point where a cell can stand: the edge
+    # corridors have no rows, and a repeater planned there was legalized up to 205 um away.
+    places = []
+    low = 0
+    for index in range(1, count + 1):
+        target = length * index / (count + 1)
+        found = None
+        for shift in range(0, int(length), int(5 * dbu)):
+            for candidate in (target - shift, target + shift):
+                if candidate <= low or candidate >= length - 10 * dbu:
+                    continue
+                point, after = point_at(candidate)
+                if point is not None and placeable(point):
+                    found = (point, after, candidate)
+                    break
+            if found:
                 break
+        if found is None:
+            print(f"repeaters: no place for repeater {index} of {net.getName()}")
+            continue
+        places.append(found)
+        low = found[2] + 50 * dbu
 
     # Loads downstream of a path point: their own path passes through it
     def passes(point, through):
@@ -189,6 +241,7 @@ def main():
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
     spacing = float(os.environ["REPEATER_SPACING"]) * dbu
+    placeable = placeable_test(block)
     with open(os.environ["REPEATER_NETS"]) as listing:
         names = [line.strip() for line in listing if line.strip()]
     with open(os.environ["REPEATER_OUT"], "w") as out:
@@ -196,7 +249,7 @@ def main():
             net = block.findNet(name)
             if net is None:
                 fail(f"net {name} not found")
-            length, lines = plan_net(net, spacing, dbu)
+            length, lines = plan_net(net, spacing, dbu, placeable)
             print(f"repeaters: {name} path {length / dbu:.0f} um, {len(lines)} repeaters")
             for index, x, y, target, loads in lines:
                 if not loads:

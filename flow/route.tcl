@@ -20,6 +20,7 @@ source $::env(FLOW_DIR)/routing.tcl
 
 # DETAILED ROUTE
 route_with_antennas first
+set last_route first
 
 # POST-ROUTE REPAIR
 # Extracted with the kit's corner rules, one scan-input path had 0.5 ns less slack than the
@@ -27,38 +28,61 @@ route_with_antennas first
 # Slew is repaired first, by repeaters on the routed wires of the nets over
 # post_route_slew_limit (flow/routing.tcl); the resizer's own slew repair is not used here:
 # buffers that it added ended far from their loads once legalized (277 fF on wire19800).
-extract_corners
-set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]] }
-global_route -start_incremental
-set repeaters [route_repeaters $post_route_slew_limit $route_repeater_spacing post]
-puts "route: $repeaters repeaters on routed wires"
-# Setup with scan_en low (functional mode) and hold with it free (both modes), as in the
-# earlier stages; setup is repaired once more after hold.
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $post_route_hold_margin
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.0
-unset_case_analysis [get_ports scan_en]
+# Repeaters on a clock trunk delay the registers behind them: tried on an earlier routed
+# database, three repeaters on a 1.8 mm trunk left a delay-line register 0.65 ns later than its
+# neighbour, and hold read -0.119 ns once the new wires were routed and extracted, although the
+# repair before routing had met it. So the repair runs again on the new extraction, at most
+# three rounds in all, until setup, hold and slew are met; later rounds add repeaters only
+# where the limit itself is broken.
+set repeaters 0
 set changed 0
-set still {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    incr changed
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend still $inst
+for {set round 1} {1} {incr round} {
+  extract_corners
+  set_case_analysis 0 [get_ports scan_en]
+  set setup_wns [sta::worst_slack -max -corner slow]
+  unset_case_analysis [get_ports scan_en]
+  set hold_wns [sta::worst_slack -min -corner fast]
+  set over [llength [slow_slew_pins 0.75]]
+  puts [format "route: round %d on extracted parasitics: setup %.3f ns, hold %.3f ns, %d pins over 0.75 ns" $round $setup_wns $hold_wns $over]
+  if {$round > 1 && $setup_wns >= 0 && $hold_wns >= 0 && !$over} break
+  if {$round > 3} { puts "route: WARNING timing or slew still unmet after three repair rounds"; break }
+  set before {}
+  foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]] }
+  global_route -start_incremental
+  set limit [expr {$round == 1 ? $post_route_slew_limit : 0.75}]
+  set added [route_repeaters $limit $route_repeater_spacing post$round]
+  incr repeaters $added
+  puts "route: $added repeaters on routed wires in round $round"
+  # Setup with scan_en low (functional mode) and hold with it free (both modes), as in the
+  # earlier stages; setup is repaired once more after hold.
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $post_route_hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 0.0
+  unset_case_analysis [get_ports scan_en]
+  set round_changed 0
+  set still {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      incr round_changed
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend still $inst
+    }
   }
+  puts "route: post-route repair changed $round_changed instances in round $round"
+  incr changed $round_changed
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $still { $inst setPlacementStatus PLACED }
+  global_route -end_incremental -allow_congestion
+  if {!$round_changed} break
+  route_with_antennas repair
+  set last_route repair
 }
-puts "route: post-route repair changed $changed instances"
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $still { $inst setPlacementStatus PLACED }
-global_route -end_incremental -allow_congestion
-route_with_antennas repair
 
 # REPORTS
 write_db $::env(STAGE_DIR)/route.odb
@@ -76,5 +100,5 @@ puts $report "slew_over_0.75_slow [llength $over]"
 foreach entry [lrange $over 0 9] { puts $report [format "  %s %.3f" [get_full_name [lindex $entry 0]] [lindex $entry 1]] }
 close $report
 puts [read [open $::env(STAGE_DIR)/timing.rpt]]
-file copy -force $::env(STAGE_DIR)/drc_repair.rpt $::env(STAGE_DIR)/drc.rpt
+file copy -force $::env(STAGE_DIR)/drc_$last_route.rpt $::env(STAGE_DIR)/drc.rpt
 check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
