@@ -11,48 +11,63 @@ with about 44,000 cells, nine 512x32 ring macros and one 1024x8 position macro.
 
 ![Placement density of the base revision (placement stage in use since commit aaa874d): nine ring macros in the north arm with 50 um corridors at the west and east edges, the position macro in the west arm, the logic in the west arm, the gap above the inside corner and the channels, the notch at the south-east](runs/layout.png)
 
-The design is **not signed off**. The last whole run of the flow (commit
-5c25b37, `make gds FLOW_OUT=build/flow3`, 8 threads) was judged by
-`signoff run signoff/etowah_tdi.toml -D flow=build/flow3 -j 7 --record`:
-every check passes except electrical, where 17 pins of long data nets reach
-0.831 ns of slew at the slow corner against 0.75 ns. Every setup, hold,
-recovery and removal item is met in both modes at all three corners, and so
-are the clock checks. Run again with the pending list brought up to date
-(`build/signoff/b9b`), the verdict is SIGNOFF OPEN: 29 passed, electrical
-open. The 78 MHz revision derived from it by `make eco78` needed no change
-(setup +0.463 ns at 12.82 ns on the ECO's extraction); its sign-off gave
-SIGNOFF OPEN, 29 passed: it shares the base's open slew item, and the frozen
-check cannot compare a layout with itself (a `tool:` row in
+The base revision (75 MHz) is **signed off**: `make signoff` on a clean
+checkout of commit 0664fe5 (8 threads, 93 minutes, runs/16) rebuilt every
+stage from synthesis to GDS, ran our own checks and the sign-off command, and
+the routed database it built was judged SIGNOFF PASS (30 passed) by
+`signoff run signoff/etowah_tdi.toml -j 7 --record` with the pending list of
+commit b82a9e9. In the `make signoff` run itself the verdict was SIGNOFF FAIL
+only because the pending list still held the slew row that this database no
+longer needs; b82a9e9 removes it and changes nothing else that sign-off reads.
+One target of the specification is still missed and is not judged by the
+command: utilization (16.0% against 45%, row `utilization` in
 `signoff/pending`).
+
+The 78 MHz revision is **not signed off**: SIGNOFF OPEN, 30 passed, every
+slack, clock, electrical, DRC and LVS item met at 12.82 ns (setup
++0.337 ns). `make eco78` found nothing to repair on this base (setup
++0.106 ns at 12.82 ns on its own extraction, over its +0.05 ns bar), so the
+revision is the base layout, and the frozen check stops on a layout compared
+with itself (a `tool:` row in `signoff/pending`, tried again with signoff
+1.6d).
+
+**RTL freeze** is declared at commit 0664fe5, whose clean-checkout
+`make signoff` is the run above. The RTL has not changed since commit
+36408e6. From here on an RTL change needs a reason from a report, a review
+finding or a failing test.
+
 The table gives the targets against the latest measured figures, with the run
 that measured each. Records of the runs are in `runs/`, and what is open is in
 `signoff/pending` with its figure and cause.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV; hold at ff | setup +0.559 ns, hold +0.023 ns; every setup, hold, recovery and removal item met in both modes at all corners | `signoff run` on the routed database of commit 5c25b37 (runs/15) |
-| 78.0 MHz by ECO | 12.82 ns, at most 5% of instances touched | sign-off at 12.82 ns: setup +0.335 ns, hold +0.023 ns, every slack item met, power 114.7 mW, IR 0.035%; SIGNOFF OPEN (frozen: tool row; electrical: the base's 17 pins). The ECO found nothing to repair on this base (0 instances touched); on the f574443 base one round took setup from -0.024 to +0.052 ns with one instance resized, and frozen passed there | `signoff run signoff/etowah_tdi_78.toml` on the revision of commit 5c25b37 (runs/14) |
-| latency | at most 8 cycles | 6 cycles | bench in `signoff run`, commit 5c25b37 |
+| sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV; hold at ff | setup +0.559 ns, hold +0.025 ns; every setup, hold, recovery and removal item met in both modes at all corners | `signoff run signoff/etowah_tdi.toml` on the release database of commit 0664fe5 (runs/16) |
+| 78.0 MHz by ECO | 12.82 ns, at most 5% of instances touched | setup +0.337 ns, hold +0.025 ns at 12.82 ns, every slack item met, power 114.8 mW, IR 0.035%; SIGNOFF OPEN (frozen: tool row). 0 instances touched on this base; on the f574443 base one ECO round took setup from -0.024 to +0.052 ns with one instance resized, and frozen passed there (runs/15) | `signoff run signoff/etowah_tdi_78.toml` on the revision of the same run (runs/16) |
+| latency | at most 8 cycles | 6 cycles | bench in the same base run |
 | throughput | one set per cycle | 100% | same run |
 | cells | about 36,000 | 43,912 synthesized (sign-off size check) | same run |
-| utilization | 45% of the free area | 16.0% synthesized; 20.4% placed (west arm 31.2%, north arm 14.8%) | `make check-floorplan` in CI and on the placed database of commit 5c25b37 |
-| outline | near-square L, south-east fifth notched | core 2589.44 um square, notch 1480.28 x 905.76 um (20.0%); die 2600.48 x 2600.32 um, bounding box 6,762,080 um2 | `signoff run`, commit 5c25b37 |
+| utilization | 45% of the free area | 16.0% synthesized; 20.4% placed (west arm 31.2%, north arm 14.8%); missed, see below | `make check-floorplan` in the release run |
+| outline | near-square L, south-east fifth notched | core 2589.44 um square, notch 1480.28 x 905.76 um (20.0%); die 2600.48 x 2600.32 um, bounding box 6,762,080 um2 | base run (runs/16) |
 | routing | no overflow, no violation | global-route overflow 0, no router marker, routing check passed | same run |
 | antennas | none | none | same run |
-| slew and capacitance | Liberty and 0.75 ns | 17 pins of long data nets at up to 0.831 ns at the slow corner; capacitance and fanout met | same run |
-| clocks | port registers within 0.5 ns of the mean; clock pins 150 ps at typical | 0.295 ns (slow corner, none over); worst clock pin 119 ps | same run |
+| slew and capacitance | Liberty and 0.75 ns | every pin met; worst slew 0.708 ns at the slow corner (an SRAM address pin); 14 repeaters on routed wires and 30 hold buffers after routing | same run; `build/flow/route/timing.rpt` of the release run |
+| clocks | port registers within 0.5 ns of the mean; clock pins 150 ps at typical | 0.303 ns (slow corner, none over); worst clock pin 119 ps | same run |
 | static IR drop | at most 3% per rail | 0.034% | same run |
 | power | | 112.1 mW (about 69 mW in the macros), estimate (typical-only SRAM views) | same run |
 | DRC, LVS | clean | clean | same run |
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | same run |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the survivors change nothing at the ports (runs/10) | same run |
-| scan | eight chains on clk_smp, one on clk_reg | 613 to 614 flops (610 in one) on clk_smp, 51 on clk_reg; shift simulation passes from four start states | `make scan-shift` on the final database of commit 5c25b37 |
-| scan inputs in functional mode | setup false from scan_in (constraints/func_scan.sdc) | proven on the final netlist: the nine scan inputs reach only SCD pins, which ignore them with scan_en low | `make scan-inputs` on the final databases of commit 5c25b37 |
-| reset state | no control output unknown after reset | passes (Icarus, all-X start, both start orders) | `make xcheck`, commit 5c25b37 |
+| scan | eight chains on clk_smp, one on clk_reg | 613 to 614 flops (610 in one) on clk_smp, 51 on clk_reg; shift simulation passes from four start states | `make scan-shift` in the release run |
+| scan inputs in functional mode | setup false from scan_in (constraints/func_scan.sdc) | proven on the final netlist: the nine scan inputs reach only SCD pins, which ignore them with scan_en low | `make scan-inputs` on both final databases of the release run |
+| reset state | no control output unknown after reset | passes (Icarus, all-X start, both start orders) | `make xcheck` in the release run |
 
-The RTL has not changed since commit 36408e6, and none of the sign-off
-failures calls for an RTL change. RTL freeze is declared once `make signoff`
-has run from a clean checkout, which has not happened yet.
+Utilization stays pending after three layouts: the 2320 um core at 30%
+(global-route overflow 40,844, runs/06 and 07), wider channels (runs/08) and
+edge corridors beside the macros (runs/11). The ten macros with 100 um
+channels between them and 50 um pin corridors at the core edge set the
+outline; the logic fills 20.4% of the free area once placed. A smaller core
+would need the macros' side pins reachable without the corridors.
 
 ## Layout of the repository
 
