@@ -176,3 +176,23 @@ stage rebuilt, about 5 minutes): abstract, netlist, SDC, and Liberty and SPEF
 for each corner, each corner in an openroad session of its own. Clock to
 ``sum_valid`` at the smallest load: 7.730 ns in the slow view, 2.796 ns in the
 fast view.
+
+Release run of commit 4c9e763
+-----------------------------
+
+``make signoff`` on a clean clone of commit 4c9e763, which changes only the
+pending list, the README and ``runs/`` against 0664fe5; new empty
+``build/``, 8 threads; 5,468 s, exit 0. The flow stages (placement 623 s,
+tree 113 s, global route 939 s, detailed route with the repair rounds
+1,764 s) gave the same figures as the run of 0664fe5, the same three repair
+rounds and the same ECO round (setup +0.106 ns, hold +0.027 ns, 0 touched).
+Our own checks: check-floorplan 0 failures, scan-shift PASS (52 s),
+scan-inputs PASS on both databases, xcheck PASS. Verdicts::
+
+    SIGNOFF PASS etowah_tdi: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF OPEN etowah_tdi_78 (not signed off): 31 passed; open: frozen; not applicable: rebuilt, levels
+
+Base: setup +0.559 ns, hold +0.025 ns, power 112.1 mW, IR drop 0.034%,
+placed cell area 521,012 um2. Revision: setup +0.337 ns at 12.82 ns, power
+114.8 mW, IR drop 0.035%. The record check passed on both against
+``runs/signoff.csv``.

@@ -31,8 +31,9 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 15     aaa874d  sign-off        0.251           -0.099  0         0     499,880   setup met; port skew, scan-input hold, slews
 15     5bdc142  sign-off        0.719           0.030   0         0     519,882   port skew 0.507; clock pins; SRAM clock slew
 15     f574443  sign-off        0.502           0.024   0         0     521,461   clocks: one pin on a trunk; trunk slew
-15     5c25b37  sign-off        0.559           0.023   0         0     520,472   all met but 17 data-net slews (0.831 ns)
+15     5c25b37  sign-off        0.559           0.023   0         0     520,472   all met but 17 slews (0.831 ns; runs/16)
 16     0664fe5  sign-off        0.559           0.025   0         0     521,012   release run; SIGNOFF PASS (pending list of b82a9e9)
+16     4c9e763  sign-off        0.559           0.025   0         0     521,012   clean-checkout make signoff; SIGNOFF PASS
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the placement density map of the placement stage in use

@@ -12,18 +12,17 @@ with about 44,000 cells, nine 512x32 ring macros and one 1024x8 position macro.
 ![Placement density of the base revision (placement stage in use since commit aaa874d): nine ring macros in the north arm with 50 um corridors at the west and east edges, the position macro in the west arm, the logic in the west arm, the gap above the inside corner and the channels, the notch at the south-east](runs/layout.png)
 
 The base revision (75 MHz) is **signed off**: `make signoff` on a clean
-checkout of commit 0664fe5 (8 threads, 93 minutes, runs/16) rebuilt every
-stage from synthesis to GDS, ran our own checks and the sign-off command, and
-the routed database it built was judged SIGNOFF PASS (30 passed) by
-`signoff run signoff/etowah_tdi.toml -j 7 --record` with the pending list of
-commit b82a9e9. In the `make signoff` run itself the verdict was SIGNOFF FAIL
-only because the pending list still held the slew row that this database no
-longer needs; b82a9e9 removes it and changes nothing else that sign-off reads.
-One target of the specification is still missed and is not judged by the
-command: utilization (16.0% against 45%, row `utilization` in
-`signoff/pending`).
+checkout of commit 4c9e763 (empty `build/`, 8 threads, 91 minutes, exit 0;
+runs/16) rebuilt every stage from synthesis to GDS, ran our own checks and
+the sign-off command, which gave **SIGNOFF PASS etowah_tdi: 31 passed**. An
+earlier clean-checkout run of commit 0664fe5 built the same layout (same
+figures throughout); its verdict was SIGNOFF FAIL only because the pending
+list then still held a slew row that nothing failed under, and judged again
+with the list of commit b82a9e9 it gave SIGNOFF PASS. One target of the
+specification is missed and is not judged by the command: utilization
+(16.0% against 45%, row `utilization` in `signoff/pending`).
 
-The 78 MHz revision is **not signed off**: SIGNOFF OPEN, 30 passed, every
+The 78 MHz revision is **not signed off**: SIGNOFF OPEN, 31 passed, every
 slack, clock, electrical, DRC and LVS item met at 12.82 ns (setup
 +0.337 ns). `make eco78` found nothing to repair on this base (setup
 +0.106 ns at 12.82 ns on its own extraction, over its +0.05 ns bar), so the
@@ -31,8 +30,8 @@ revision is the base layout, and the frozen check stops on a layout compared
 with itself (a `tool:` row in `signoff/pending`, tried again with signoff
 1.6d).
 
-**RTL freeze** is declared at commit 0664fe5, whose clean-checkout
-`make signoff` is the run above. The RTL has not changed since commit
+**RTL freeze** is declared at commit 0664fe5, the first commit whose
+clean-checkout `make signoff` ran through (runs/16). The RTL has not changed since commit
 36408e6. From here on an RTL change needs a reason from a report, a review
 finding or a failing test.
 
@@ -42,8 +41,8 @@ that measured each. Records of the runs are in `runs/`, and what is open is in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV; hold at ff | setup +0.559 ns, hold +0.025 ns; every setup, hold, recovery and removal item met in both modes at all corners | `signoff run signoff/etowah_tdi.toml` on the release database of commit 0664fe5 (runs/16) |
-| 78.0 MHz by ECO | 12.82 ns, at most 5% of instances touched | setup +0.337 ns, hold +0.025 ns at 12.82 ns, every slack item met, power 114.8 mW, IR 0.035%; SIGNOFF OPEN (frozen: tool row). 0 instances touched on this base; on the f574443 base one ECO round took setup from -0.024 to +0.052 ns with one instance resized, and frozen passed there (runs/15) | `signoff run signoff/etowah_tdi_78.toml` on the revision of the same run (runs/16) |
+| sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV; hold at ff | setup +0.559 ns, hold +0.025 ns; every setup, hold, recovery and removal item met in both modes at all corners | `make signoff` on a clean checkout of commit 4c9e763 (runs/16) |
+| 78.0 MHz by ECO | 12.82 ns, at most 5% of instances touched | setup +0.337 ns, hold +0.025 ns at 12.82 ns, every slack item met, power 114.8 mW, IR 0.035%; SIGNOFF OPEN (frozen: tool row). 0 instances touched on this base; on the f574443 base one ECO round took setup from -0.024 to +0.052 ns with one instance resized, and frozen passed there (runs/15) | the same `make signoff` run (runs/16) |
 | latency | at most 8 cycles | 6 cycles | bench in the same base run |
 | throughput | one set per cycle | 100% | same run |
 | cells | about 36,000 | 43,912 synthesized (sign-off size check) | same run |
