@@ -83,3 +83,9 @@ min = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# OUTLINE
+# The base revision's outline goal, since the floorplan is frozen
+[[goal]]
+figure = "die_area_um2"
+max = 4930000
