@@ -315,67 +315,102 @@ Floorplan
 The outline is an L whose bounding box is near square, with the south-east
 fifth notched out for the chip's bias and reference generator. The free area is
 the core of the L less the macros and a 15 um halo around each. Standard cells
-fill 45% of it, so the outline follows from the first synthesis. The notch
-carries no rows, cells, pins or metal of ours.
+fill 45% of it at the first synthesis, so the outline follows from that
+synthesis. The notch carries no rows, cells, pins or metal of ours.
 
 * The north arm holds the nine ring macros in three columns of three, in stage
   order as a serpentine. The west and east columns run north in R0 and the
   centre column runs south in MX. Each macro's read edge faces the next
-  macro's write edge across a channel that holds the capture registers, stage
+  macro's write edge across a strip that holds the capture registers, stage
   adders and write registers for the bits that pass.
-* A strip along the north edge carries the turn between the first two columns
-  and the output registers by the ``sum_*`` pins. A strip along the notch
-  carries the turn between the last two columns.
-* The west arm holds the ADC input registers along the south edge, the
-  correction lanes of rows 0 to 3 above them, and the slip controller,
-  position macro and register port along the west edge by their pins. Ring
-  macro 0 sits at the foot of the west column beside the slip controller.
-* The lanes of rows 4 to 7 sit in the north arm beside their stage channels,
-  so raw samples, not corrected ones, cross the inside corner. Without this
-  the west arm would be filled to about 66% and the north arm to about 13%.
+* Four horizontal strips run the width of the north arm: along the notch
+  (bottom), between the first and second macro levels (lower), between the
+  second and third (upper) and along the north edge (top). The top strip
+  carries the turn between the first two columns and the output registers by
+  the ``sum_*`` pins, the bottom strip the turn between the last two columns.
+* The correction lanes of rows 1 to 7 sit in the strip beside their row's
+  stage, with their gain and offset registers, so that a corrected sample does
+  not cross a macro level. Row 0 stays free, next to the input registers and
+  ring macro 0.
+* The west arm holds the position macro against the west edge, the ADC input
+  registers below it along the south edge, and the slip controller beside it
+  and in the bottom strip above it, between the position macro and ring
+  macro 0.
 
-The flow's floorplan script derives the sizes and margins from the macro sizes,
-the pin pitch and the synthesized area, and reports the fill of each arm and
-of the inside corner.
+The scripts find macros, pins and regions by query and compute every
+coordinate from the macro sizes, the track pitches and the synthesized area.
 
 Sizes
 ~~~~~
 
 A ring macro is 683.1 x 416.54 um and the position macro 455.3 x 446.46 um.
-The ten macros with their 15 um halos take 3.09 mm2. The first synthesis gives
-about 0.36 mm2 of cells after scan replacement, so 45% of the free area would
-need a core of 2203 um.
+The ten macros with their halos take 3.10 mm2. The first synthesis gives
+363,376 um2 of cells after scan replacement, so 45% of the free area needs a
+box of 2209.2 um. Rounded down to the row grid, the core is 2208.64 um square
+and the die 2219.68 x 2219.52 um (4,926,633 um2, inside the outline goal of
+4,930,000 um2).
 
-The north arm must hold three macro rows and four horizontal channels or
-strips. A channel sized only for the facing macro pins (75 pins on met3 and
-half of met1) is 57.2 um, which gives a stack of 1531 um and, with a notch of
-1.3 to 0.8 that takes a fifth of the box, a core of 2320 um and 30% of the free
-area. That floorplan placed and met timing but did not route: global routing
-overflowed by 32,367 even at a placement density of 0.40, because the lanes of
-rows 4 to 7 and the traffic that crosses the arm do not fit in 29 um of rows
-between two halos. Each channel and strip is therefore at least 100 um, the
-stack is 1680 um, and the core is 2589.44 um square with a notch of
-1480.28 x 905.76 um. The free area is then 2.27 mm2 and the utilization 16%,
-well short of the 45% target, which stays open.
+Across the north arm the three columns take 2049.3 um, which leaves 159.3 um
+for two edge corridors and two gaps. Each macro has its port-0 control and
+address pins (ten, on met3) on its west side and port 1's (six) on its east
+side. A corridor gives each of the ten side pins three vertical tracks on met2
+and met4 (3.62 tracks per um together) beside the halo, which is 24.38 um on
+the site grid. It holds no rows. The gaps take the rest, 55.29 um each, and
+carry the sixteen side pins that face each other there and the traffic that
+crosses the macro levels.
 
-Each macro has its port-0 control and address pins on its west side and
-port 1's on its east side. With the outer columns flush with the core edge,
-those pins could be reached only through gcells of no capacity, and that was
-nearly all of the 2,307 global-route overflow of the 100 um floorplan. The
-west column, the position macro and the east column therefore stand 49.68 um
-(50 um on the site grid) in from the core edge. Each corridor carries about
-ten side pins a macro on met2 and met4 beside the 15 um halo, and holds no
-cells. The gaps between the columns shrink from 270 um to 220 um, so the
-outline is unchanged. Pins stand only on stretches of the west edge beside no
-macro, to leave the corridor to the macros' own pins.
+The west arm is the position macro, its halo and 40 um of rows beside it,
+534.98 um wide. The notch takes the remaining 1673.48 um of the width and a
+fifth of the box, so it is 582.08 um tall. The north arm is then 1626.56 um
+tall, of which the three macro levels take 1249.62 um and the halos of the
+four strips 90 um. The remaining 286.9 um of rows are shared 1:3:3:1, so the
+bottom and top strips are 50.87 um and the lower and upper strips 137.60 um.
+
+======================= ============ ====================================================
+region                  cells, um2   contents
+======================= ============ ====================================================
+lower strip             about 110k   lanes of rows 1, 5 and 6, ring banks 0, 4 and 6
+upper strip             about 110k   lanes of rows 2, 4 and 7, ring banks 1, 3 and 7
+top strip               about 45k    lanes of row 3, ring banks 2 and 8, output registers
+bottom strip, west arm  about 80k    lanes of row 0, slip controller, input registers,
+                                     register port, ring bank 5, position macro
+======================= ============ ====================================================
+
+The cell areas are those of the first synthesis. Placement, the clock tree and
+repair have added about 43% to them on the earlier 2589 um floorplan, of which
+timing-driven placement kept 12.9% as buffers from its own estimate. The
+placer keeps none of those here, and the strips are sized for about 60% fill
+after the growth that remains.
+
+Crossings
+~~~~~~~~~
+
+No signal layer crosses a macro: met1 to met3 are blocked over the whole
+macro and met4 over 98% of its width. Every net between the levels therefore
+runs through the two corridors and two gaps, about 400 vertical tracks at the
+layer adjustments of global routing. At the lowest level they carry the raw
+samples of the 28 lanes above it (224 bits), the pointer copies to the six
+upper ring macros, the register write bus to the gain and offset registers,
+the valid bits and the scan chains. This is the tightest budget of the
+floorplan, and global routing judges it.
 
 Pins
 ~~~~
 
-The ADC bus is on the south edge west of the notch, the column sums on the
-north edge, and the encoder, register port, clocks, resets and scan ports on
-the west edge. No pin lies on the notch or on the east edge. Signals use met1
+The ADC bus is on the south edge of the west arm in lane order, with
+``adc_valid`` in the middle of the bus, evenly spread between 20 um from the
+core corner and 40 um short of the notch. The column sums stand on the north
+edge over ring macro 8, column by column, two tracks apart. On the west edge
+the encoder, clocks, resets, ``scan_en`` and ``test_mode`` stand below the
+position macro, and the register port in the lower strip. Each scan chain's
+two ends stand together at the free stretch of the west edge nearest its
+band. No pin lies on the notch, the east edge or beside a macro or its halo on
+the west edge, which is left to the macros' own side pins. Signals use met1
 to met4.
+
+The signed-off layout of the base revision has a 2589.44 um core with 100 um
+channels and 50 um corridors (16% utilization). It stays the flow's default
+until this outline reaches global routing without overflow.
 
 Clocks
 ------

@@ -67,10 +67,11 @@ scan: synth
 	  $(STAGE) scan $(FLOW_OUT)/synth.stamp "$(FLOW_DIR)/scan.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scan.tcl
 
+FLOORPLAN_TCL ?= $(FLOW_DIR)/floorplan.tcl
 floorplan: scan
 	@SCAN_ODB=$(FLOW_OUT)/scan/scan.odb \
-	  $(STAGE) floorplan $(FLOW_OUT)/scan.stamp "$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/regions.tcl $(COMMON_TCL)" "$(SETTINGS)" \
-	  $(OPENROAD_RUN) $(FLOW_DIR)/floorplan.tcl
+	  $(STAGE) floorplan $(FLOW_OUT)/scan.stamp "$(FLOORPLAN_TCL) $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/pins_compact.tcl $(FLOW_DIR)/regions_compact.tcl $(COMMON_TCL)" "$(SETTINGS)" \
+	  $(OPENROAD_RUN) $(FLOORPLAN_TCL)
 	@grep "utilization_pct\|core_side_um" $(FLOW_OUT)/floorplan/floorplan.rpt
 
 pdn: floorplan
@@ -130,7 +131,7 @@ ECO_ROUNDS ?= 4
 ECO_SETUP_MARGIN ?= 0.05
 eco78: gds
 	@FLOW_OUT=$(dir $(ECO_OUT)) BASE_ODB=$(FLOW_OUT)/final/final.odb CLK_SMP_PERIOD=12.82 ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  $(STAGE) $(notdir $(ECO_OUT)) $(FLOW_OUT)/gds.stamp "eco/eco_78.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/extract.tcl $(COMMON_TCL) constraints/flow.sdc constraints/flow_hold.sdc constraints/func.sdc constraints/func_scan.sdc" "$(SETTINGS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)" \
+	  $(STAGE) $(notdir $(ECO_OUT)) $(FLOW_OUT)/gds.stamp "eco/eco_78.tcl eco/repair.tcl eco/route.tcl eco/timing.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/extract.tcl $(COMMON_TCL) constraints/flow_hold.sdc constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc" "$(SETTINGS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)" \
 	  $(OPENROAD_RUN) eco/eco_78.tcl
 	@cat $(ECO_OUT)/rounds.rpt
 

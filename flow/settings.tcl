@@ -42,6 +42,7 @@ set lane_rows_north {
 set lanes_per_row 4
 
 # PINS
+set pin_order placer
 set pin_edges {
   adc_data south adc_valid south
   sum_data north sum_valid north
@@ -63,6 +64,7 @@ set met5_strap_pitch 27.2
 # The west arm and the gap above the inside corner overflowed global routing at 0.55 (total
 # overflow 40,844), so cells are spread further into the north channels.
 set place_density 0.40
+set keep_resize_below_overflow 1.0
 set setup_margin 0.3
 # Sign-off found 0.5 ns less setup slack on one scan-input path than the global-route estimate.
 set route_setup_margin 0.3
