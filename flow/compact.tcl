@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set floorplan_style compact
 set pin_order designed
 
-# The core is the box that gives target_utilization, rounded down to the row grid, so that
+# The core is the box that gives target_utilization, rounded down to the site and row grids, so that
 # the die stays inside the outline goal.
 set outline_goal_um2 4930000
 
@@ -12,32 +12,35 @@ set outline_goal_um2 4930000
 # tracks a pin beside the halo.
 set corridor_tracks_per_pin 3
 
-# The west arm holds the position macro against the west corridor and this much beside it.
-set west_arm_spare 40.0
+# The west arm holds the position macro against the west corridor, and a passage beside it
+# wide enough for the ADC bus, the position bytes and the west-arm nets on their way north.
+set position_passage 130.0
 
-# Rows in the four horizontal strips of the north arm, as shares of what the outline leaves
-# after macros and halos, from the cell area that each strip holds at 60% fill.
-set strip_shares {top 0.125 upper 0.375 lower 0.375 bottom 0.125}
+# Rows of the top and bottom strips; the lower and upper strips share the rest. The bottom
+# strip also carries the traffic that leaves the west arm eastward.
+set strip_rows {top 22 bottom 27}
 
-# Correction lanes by row: the strip beside the row's stage, and the ring columns spanned
+# Correction lanes by row: the strip at the banks that hold the row's sums. Each region spans
+# the whole strip, so that the rows sharing a strip share its fill.
 set lane_rows {
-  1 {strip lower columns {west}}
-  2 {strip upper columns {west}}
-  3 {strip top columns {west centre}}
-  4 {strip upper columns {centre}}
-  5 {strip lower columns {centre}}
-  6 {strip lower columns {east}}
-  7 {strip upper columns {east}}
+  0 {strip bottom columns {west centre east}}
+  1 {strip lower columns {west centre east}}
+  2 {strip upper columns {west centre east}}
+  3 {strip top columns {west centre east}}
+  4 {strip lower columns {west centre east}}
+  5 {strip bottom columns {west centre east}}
+  6 {strip upper columns {west centre east}}
+  7 {strip top columns {west centre east}}
 }
 
 # PIN GROUPS
-# West-edge groups by stretch, south to north: below the position macro, and in the channel
-# between the first two ring levels.
+# Every west-edge group stands below the position macro, one track apart, so that none of
+# their nets has to cross the inside corner.
 set west_pin_groups {
-  below_position {enc_pos enc_valid clk_smp clk_reg rst_smp_n rst_reg_n scan_en test_mode}
-  lower_channel {reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata}
+  below_position {enc_pos enc_valid clk_smp clk_reg rst_smp_n rst_reg_n scan_en test_mode reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata}
 }
 set pin_tracks 2
+set west_pin_tracks 1
 set edge_pin_margin 20.0
 
 # PLACEMENT

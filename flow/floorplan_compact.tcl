@@ -66,40 +66,48 @@ set vertical_per_um [expr {1.0 / [[$tech findLayer met2] getPitchX] * $dbu + 1.0
 set corridor [snap_up [expr {$halo + $corridor_tracks_per_pin * $side_pins / $vertical_per_um}] $site_width]
 
 # OUTLINE
-# The box gives target_utilization of the free area, rounded down to the row grid.
-set side [expr {sqrt(($cell_area / $target_utilization + $macro_area) / (1.0 - $notch_fraction))}]
-set side [snap $side $row_height]
+# The box gives target_utilization of the free area, rounded down to the site and row grids.
+if {[info exists core_side]} {
+  set side $core_side
+} else {
+  set side [expr {sqrt(($cell_area / $target_utilization + $macro_area) / (1.0 - $notch_fraction))}]
+}
+set side_x [snap $side $site_width]
+set side_y [snap $side $row_height]
 lassign $core_margin margin_x margin_y
-if {($side + 2 * $margin_x) * ($side + 2 * $margin_y) > $outline_goal_um2} { error "the core of $side um breaks the outline goal" }
+set die_area [expr {($side_x + 2 * $margin_x) * ($side_y + 2 * $margin_y)}]
+if {![info exists core_side] && $die_area > $outline_goal_um2} { error "the core of $side um breaks the outline goal" }
 
-# The west arm holds the position macro beside the west corridor; the notch takes the rest of
-# its width and a fifth of the box.
-set west_width [snap_up [expr {$corridor + $position_width + $halo + $west_arm_spare}] $site_width]
-set notch_width [snap [expr {$side - $west_width}] $site_width]
-set notch_height [snap [expr {$notch_fraction * $side * $side / $notch_width}] $row_height]
-set gap [expr {($side - 3 * $ring_width - 2 * $corridor) / 2.0}]
+# The west arm holds the position macro beside the west corridor, and a passage beside it for
+# the ADC bus on its way north. The notch takes the rest of the width and a fifth of the box.
+set west_width [snap_up [expr {$corridor + $position_width + $halo + $position_passage}] $site_width]
+set notch_width [expr {$side_x - $west_width}]
+set notch_height [snap [expr {$notch_fraction * $side_x * $side_y / $notch_width}] $row_height]
+set gap [expr {($side_x - 3 * $ring_width - 2 * $corridor) / 2.0}]
 if {$gap < 2 * $halo + 10} { error "columns leave only $gap um between them" }
 
 # STRIPS
 # The north arm above the notch holds three macro levels and four strips: along the notch
-# (bottom), between the levels (lower, upper) and along the north edge (top).
-set strip_rows [expr {$side - $notch_height - 3 * $ring_height - 6 * $halo}]
-if {$strip_rows < 4 * 4 * $row_height} { error "the north arm leaves $strip_rows um of rows for four strips" }
-set strip_height {}
-dict for {strip share} $strip_shares {
-  set halos [expr {$strip in {lower upper} ? 2 * $halo : $halo}]
-  dict set strip_height $strip [expr {$halos + $share * $strip_rows}]
-}
-set free_area [expr {$side * $side - $notch_width * $notch_height - $macro_area}]
+# (bottom), between the levels (lower, upper) and along the north edge (top). The top and
+# bottom strips have their rows set; the lower and upper strips share the rest.
+set rows_left [expr {floor(($side_y - $notch_height - 3 * $ring_height - 6 * $halo) / $row_height)}]
+set middle_rows [expr {($rows_left - [dict get $strip_rows top] - [dict get $strip_rows bottom]) / 2.0}]
+if {$middle_rows < 8} { error "the north arm leaves $middle_rows rows for each middle strip" }
+set strip_height [dict create \
+  bottom [expr {$halo + [dict get $strip_rows bottom] * $row_height}] \
+  lower [expr {2 * $halo + $middle_rows * $row_height}] \
+  upper [expr {2 * $halo + $middle_rows * $row_height}] \
+  top [expr {$halo + [dict get $strip_rows top] * $row_height}]]
+set free_area [expr {$side_x * $side_y - $notch_width * $notch_height - $macro_area}]
 set utilization [expr {$cell_area / $free_area}]
 puts [format "floorplan: cell area %.0f um2, macros with halos %.0f um2, free area %.0f um2" $cell_area $macro_area $free_area]
-puts [format "floorplan: core %.2f um square, notch %.2f x %.2f um, west arm %.2f um wide, utilization %.1f%%" \
-  $side $notch_width $notch_height $west_width [expr {100 * $utilization}]]
+puts [format "floorplan: core %.2f x %.2f um, die %.0f um2, notch %.2f x %.2f um, west arm %.2f um wide, utilization %.1f%%" \
+  $side_x $side_y $die_area $notch_width $notch_height $west_width [expr {100 * $utilization}]]
 puts [format "floorplan: corridor %.2f um, gaps %.2f um, strips %s" $corridor $gap $strip_height]
 
 initialize_floorplan -site [$site getName] \
-  -die_area [list 0 0 [expr {$side + 2 * $margin_x}] [expr {$side + 2 * $margin_y}]] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $side}] [expr {$margin_y + $side}]]
+  -die_area [list 0 0 [expr {$side_x + 2 * $margin_x}] [expr {$side_y + 2 * $margin_y}]] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $side_x}] [expr {$margin_y + $side_y}]]
 set core [$block getCoreArea]
 set x0 [expr {[$core xMin] / double($dbu)}]
 set y0 [expr {[$core yMin] / double($dbu)}]
@@ -206,8 +214,8 @@ source $::env(FLOW_DIR)/regions_compact.tcl
 
 # RECORD
 set report [open $::env(STAGE_DIR)/floorplan.rpt w]
-puts $report [format "core_side_um %.2f\nnotch_width_um %.2f\nnotch_height_um %.2f\nwest_arm_um %.2f\ncorridor_um %.2f\ngap_um %.2f\ncell_area_um2 %.0f\nfree_area_um2 %.0f\nutilization_pct %.1f" \
-  $side $notch_width $notch_height $west_width $corridor $gap $cell_area $free_area [expr {100 * $utilization}]]
+puts $report [format "core_width_um %.2f\ncore_height_um %.2f\ndie_area_um2 %.0f\nnotch_width_um %.2f\nnotch_height_um %.2f\nwest_arm_um %.2f\ncorridor_um %.2f\ngap_um %.2f\ncell_area_um2 %.0f\nfree_area_um2 %.0f\nutilization_pct %.1f" \
+  $side_x $side_y $die_area $notch_width $notch_height $west_width $corridor $gap $cell_area $free_area [expr {100 * $utilization}]]
 dict for {strip height} $strip_height { puts $report [format "strip_%s_um %.2f" $strip $height] }
 close $report
 write_db $::env(STAGE_DIR)/floorplan.odb

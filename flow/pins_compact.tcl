@@ -87,7 +87,7 @@ lassign [lindex $free_west 0] low high
 set stretch [dict create \
   below_position [list $low [expr {$high - $edge_pin_margin}]] \
   lower_channel [list [expr {[[dict get $level_boxes 0] yMax] / double($dbu) + $macro_halo + $edge_pin_margin}] [expr {[[dict get $level_boxes 1] yMin] / double($dbu) - $macro_halo - $edge_pin_margin}]]]
-set west_pitch [expr {$pin_tracks * $horizontal_pitch}]
+set west_pitch [expr {$west_pin_tracks * $horizontal_pitch}]
 set taken {}
 dict for {group ports} $west_pin_groups {
   set names {}

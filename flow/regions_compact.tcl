@@ -28,32 +28,39 @@ set column_span [dict create \
 
 # LANES
 # Each row's lanes, with their gain and offset registers, stay in the strip beside the row's
-# stage.
+# stage. Rows that share a strip share one region over the columns that they span.
+set strip_members {}
 dict for {row spec} $lane_rows {
-  set region [odb::dbRegion_create $block "lane_row_$row"]
+  dict lappend strip_members [dict get $spec strip] $row
+  foreach column [dict get $spec columns] { dict lappend strip_columns [dict get $spec strip] $column }
+}
+dict for {strip rows} $strip_members {
+  set region [odb::dbRegion_create $block "lanes_$strip"]
   $region setRegionType INCLUSIVE
   set xs {}
-  foreach column [dict get $spec columns] { lappend xs {*}[dict get $column_span $column] }
-  lassign [dict get $strip_span [dict get $spec strip]] low high
+  foreach column [lsort -unique [dict get $strip_columns $strip]] { lappend xs {*}[dict get $column_span $column] }
+  lassign [dict get $strip_span $strip] low high
   odb::dbBox_create $region [tcl::mathfunc::min {*}$xs] $low [tcl::mathfunc::max {*}$xs] $high
   set members 0
-  for {set column 0} {$column < $lanes_per_row} {incr column} {
-    set lane [expr {$lanes_per_row * $row + $column}]
-    foreach inst [$block getInsts] {
-      set name [string map {\\ {}} [$inst getName]]
-      if {[string match "gen_lane\\\[$lane\\\]\[./\]*" $name] || [string match "u_reg_file\[./\]*lane\\\[$lane\\\]*" $name]} { $region addInst $inst; incr members }
+  foreach row $rows {
+    for {set column 0} {$column < $lanes_per_row} {incr column} {
+      set lane [expr {$lanes_per_row * $row + $column}]
+      foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string match "gen_lane\\\[$lane\\\]\[./\]*" $name] || [string match "u_reg_file\[./\]*lane\\\[$lane\\\]*" $name]} { $region addInst $inst; incr members }
+      }
     }
   }
-  if {!$members} { error "lane row $row matches no instance" }
-  puts "regions: lane row $row, $members instances in the [dict get $spec strip] strip"
+  if {!$members} { error "lane rows $rows match no instance" }
+  puts "regions: lane rows $rows, $members instances in the $strip strip"
 }
 
 # SLIP CONTROLLER
-# The decision loop stays in the west arm and the strip above it, between the position macro
-# and ring macro 0, so that the loop is not stretched toward the macros that its registers feed.
+# The decision loop stays in the west arm beside the position macro, so that the loop is not
+# stretched toward the macros that its registers feed.
 set region [odb::dbRegion_create $block slip_controller]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] [$core yMin] [lindex [dict get $column_span west] 1] [lindex [dict get $strip_span bottom] 1]
+odb::dbBox_create $region [$core xMin] [$core yMin] [expr {round($notch_x * $dbu)}] $notch_top
 set members 0
 foreach inst [$block getInsts] {
   if {[string match "u_slip\[./\]*" [string map {\\ {}} [$inst getName]]] && ![[$inst getMaster] isBlock]} {
