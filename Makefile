@@ -6,6 +6,7 @@ SIGNOFF_CONFIG_78 := signoff/etowah_tdi_78.toml
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
+include flow/views.mk
 include tests/checks.mk
 
 .PHONY: help test ci model-check cases bench function-signoff early signoff own-checks scan-inputs-ci

@@ -111,19 +111,6 @@ gds: finish $(FLOW_OUT)/gds/klayout.lyt
 	    -rd seal_file="" -rd out_file=$(FLOW_OUT)/final/final.gds -rd tech_file=$(FLOW_OUT)/gds/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py
 
-# HAND-OFF VIEWS
-# Abstract, timing models and parasitics at both corners, netlist and constraints, from the
-# final database.
-VIEW_DIR ?= build/views
-views: gds
-	@mkdir -p $(VIEW_DIR)
-	@for corner in slow fast; do \
-	  FINAL_ODB=$(FLOW_OUT)/final/final.odb VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner STAGE_DIR=$(VIEW_DIR) \
-	    $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
-	done
-	@cp $(FLOW_OUT)/final/final.gds $(VIEW_DIR)/etowah_tdi.gds
-	@ls $(VIEW_DIR)
-
 # 78 MHZ REVISION
 # Timing ECO rounds on the routed base database, with the sample clock at 12.82 ns.
 ECO_OUT ?= build/eco78
