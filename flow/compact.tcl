@@ -12,25 +12,23 @@ set outline_goal_um2 4930000
 # tracks a pin beside the halo.
 set corridor_tracks_per_pin 3
 
-# The west arm holds the position macro against the west corridor, and a passage beside it
-# wide enough for the ADC bus, the position bytes and the west-arm nets on their way north.
-set position_passage 130.0
+# The west arm holds the position macro against the west corridor, the correction lanes of
+# rows 0 to 3, the slip controller and the input registers, and leaves a passage beside the
+# position macro for the nets on their way north.
+set position_passage 273.0
 
 # Rows of the top and bottom strips; the lower and upper strips share the rest. The bottom
 # strip also carries the traffic that leaves the west arm eastward.
-set strip_rows {top 22 bottom 27}
+set strip_rows {top 14 bottom 22}
 
-# Correction lanes by row: the strip at the banks that hold the row's sums. Each region spans
-# the whole strip, so that the rows sharing a strip share its fill.
+# Correction lanes of rows 4 to 7, by row: the strip at the banks that hold the row's sums,
+# and the ring columns spanned. Rows 0 to 3 stay in the west arm, next to their input
+# registers, so that only their corrected samples cross the first macro level.
 set lane_rows {
-  0 {strip bottom columns {west centre east}}
-  1 {strip lower columns {west centre east}}
-  2 {strip upper columns {west centre east}}
-  3 {strip top columns {west centre east}}
-  4 {strip lower columns {west centre east}}
-  5 {strip bottom columns {west centre east}}
-  6 {strip upper columns {west centre east}}
-  7 {strip top columns {west centre east}}
+  4 {strip lower columns {centre east}}
+  5 {strip bottom columns {centre east}}
+  6 {strip upper columns {centre east}}
+  7 {strip top columns {centre east}}
 }
 
 # PIN GROUPS

@@ -173,3 +173,10 @@ picture:
 	@# A palette of 24 colours keeps the committed picture near 50 kB.
 	@convert $(PICTURE_PNG) -colors 24 -strip $(PICTURE_PNG).small 2>/dev/null && mv $(PICTURE_PNG).small $(PICTURE_PNG) || rm -f $(PICTURE_PNG).small
 	@echo "picture: $(PICTURE_PNG) from $(PICTURE_ODB)"
+
+# FLOORPLAN PROBE
+# A global route of the placed database, to judge a floorplan before the clock tree.
+route-probe: place
+	@PROBE_ODB=$(FLOW_OUT)/place/place.odb $(STAGE) probe $(FLOW_OUT)/place.stamp "$(FLOW_DIR)/route_probe.tcl $(COMMON_TCL)" "$(SETTINGS)" \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/route_probe.tcl
+	@grep -A7 "^Layer" $(FLOW_OUT)/probe/log | tail -8
