@@ -162,12 +162,13 @@ flow-clean:
 
 # LAYOUT PICTURE
 # The GUI renders off screen; the picture is written where the run records keep it.
-PICTURE_ODB ?= $(FLOW_OUT)/place/place.odb
+PICTURE_ODB ?= $(FLOW_OUT)/final/final.odb
 PICTURE_PNG ?= runs/layout.png
+PICTURE_KIND ?= layout
 picture:
 	@test -f $(PICTURE_ODB) || { echo "picture: $(PICTURE_ODB) not found" >&2; exit 1; }
 	@rm -f $(PICTURE_PNG)
-	@PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(abspath $(PICTURE_PNG)) PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	@PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(abspath $(PICTURE_PNG)) PICTURE_KIND=$(PICTURE_KIND) PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	  timeout 600 $(OPENROAD) -gui -no_splash $(FLOW_DIR)/picture.tcl > $(FLOW_OUT)/picture.log 2>&1
 	@test -s $(PICTURE_PNG) || { tail -5 $(FLOW_OUT)/picture.log >&2; echo "picture: no image written" >&2; exit 1; }
 	@# A palette of 24 colours keeps the committed picture near 50 kB.
