@@ -3,6 +3,22 @@ source $::env(FLOW_SETTINGS)
 read_db $::env(GRT_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {![grt::have_routes]} { error "the global-route database holds no routes" }
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+source $::env(FLOW_DIR)/routing.tcl
+
+# DETAILED ROUTE
+route_with_antennas first
+set last_route first
+
+# CONSTRAINTS
+# Read once the first extraction is in the session. Port delays count from the register that
+# at_mean_arrival finds nearest the mean clock arrival on the parasitics loaded at that moment.
+# Read on the global-route database without any, it chose a register that arrived 0.23 ns
+# before sign-off's choice once extracted, and every port path of the release database moved by
+# that much. The SPEF is read again afterwards, as sign-off does.
+extract_corners
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 # Setup from the scan inputs is false in functional mode (proven by make scan-inputs) and has
@@ -13,14 +29,7 @@ read_sdc constraints/flow_hold.sdc
 # scan_en is constant in both sign-off modes (as in the earlier stages).
 set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
-set_dont_use $dont_use_cells
-set block [ord::get_db_block]
-
-source $::env(FLOW_DIR)/routing.tcl
-
-# DETAILED ROUTE
-route_with_antennas first
-set last_route first
+read_corners
 
 # POST-ROUTE REPAIR
 # Extracted with the kit's corner rules, one scan-input path had 0.5 ns less slack than the
@@ -37,7 +46,7 @@ set last_route first
 set repeaters 0
 set changed 0
 for {set round 1} {1} {incr round} {
-  extract_corners
+  if {$round > 1} { extract_corners }
   set_case_analysis 0 [get_ports scan_en]
   set setup_wns [sta::worst_slack -max -corner slow]
   unset_case_analysis [get_ports scan_en]

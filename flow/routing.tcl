@@ -22,6 +22,10 @@ proc extract_corners {{odb ""}} {
   }
   exec env EXTRACT_ODB=$odb EXTRACT_DIR=$::env(STAGE_DIR) openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
     $::env(FLOW_DIR)/extract.tcl > $::env(STAGE_DIR)/extract.log 2>@1
+  read_corners
+}
+
+proc read_corners {} {
   foreach corner {slow fast} { read_spef -corner $corner $::env(STAGE_DIR)/$corner.spef }
 }
 
