@@ -45,7 +45,12 @@ proc region_of {x y} {
       if {$x > [lindex $::rights 2]} { return "level $level, east corridor" }
       if {$x > [lindex $::rights 0] && $x < [lindex $::lefts 1]} { return "level $level, west gap" }
       if {$x > [lindex $::rights 1] && $x < [lindex $::lefts 2]} { return "level $level, east gap" }
-      return "level $level, over a macro"
+      set top_gap [expr {min($y - [lindex $::bottoms $level], [lindex $::tops $level] - $y)}]
+      foreach left $::lefts right $::rights {
+        if {$x >= $left && $x <= $right} { set top_gap [expr {min($top_gap, $x - $left, $right - $x)}] }
+      }
+      if {$top_gap < 10} { return "level $level, at a macro edge" }
+      return "level $level, across a macro"
     }
   }
   return "top strip"

@@ -83,8 +83,12 @@ if {![info exists core_side] && $die_area > $outline_goal_um2} { error "the core
 set west_width [snap_up [expr {$corridor + $position_width + $halo + $position_passage}] $site_width]
 set notch_width [expr {$side_x - $west_width}]
 set notch_height [snap [expr {$notch_fraction * $side_x * $side_y / $notch_width}] $row_height]
-set gap [expr {($side_x - 3 * $ring_width - 2 * $corridor) / 2.0}]
-if {$gap < 2 * $halo + 10} { error "columns leave only $gap um between them" }
+# The west gap carries the nets from the west arm to the north arm, so it may take more than
+# half of what the columns and corridors leave.
+if {![info exists west_gap_share]} { set west_gap_share 0.5 }
+set gaps [expr {$side_x - 3 * $ring_width - 2 * $corridor}]
+set gap [expr {$west_gap_share * $gaps}]
+if {min($gap, $gaps - $gap) < 2 * $halo + 10} { error "columns leave only [expr {min($gap, $gaps - $gap)}] um between them" }
 
 # STRIPS
 # The north arm above the notch holds three macro levels and four strips: along the notch
@@ -103,7 +107,7 @@ set utilization [expr {$cell_area / $free_area}]
 puts [format "floorplan: cell area %.0f um2, macros with halos %.0f um2, free area %.0f um2" $cell_area $macro_area $free_area]
 puts [format "floorplan: core %.2f x %.2f um, die %.0f um2, notch %.2f x %.2f um, west arm %.2f um wide, utilization %.1f%%" \
   $side_x $side_y $die_area $notch_width $notch_height $west_width [expr {100 * $utilization}]]
-puts [format "floorplan: corridor %.2f um, gaps %.2f um, strips %s" $corridor $gap $strip_height]
+puts [format "floorplan: corridor %.2f um, west gap %.2f um, east gap %.2f um, strips %s" $corridor $gap [expr {$gaps - $gap}] $strip_height]
 
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 [expr {$side_x + 2 * $margin_x}] [expr {$side_y + 2 * $margin_y}]] \

@@ -1,0 +1,101 @@
+Outline attempts
+================
+
+The locked limits carry the outline goal of the specification: a die of at
+most 4,930,000 um2, which is the box at 45% utilization of the free area with
+the first synthesis's 363,376 um2 of cells. The signed-off floorplan (runs/15,
+runs/16) has a 2589.44 um core and 16% utilization. We tried three
+floorplans at the goal, each judged by a global route of its placed database
+(``flow/route_probe.tcl``, the layer adjustments of the global-route stage),
+and then sized the outline from their figures.
+
+Every attempt ran with 4 threads from a copy of the same synthesis and scan
+database, in its own build folder. Utilization is cell area over the free
+area (core less notch, macros and 15 um halos), at synthesis and after
+placement (``make check-floorplan`` on the placed database, by region).
+Overflow is the probe's total over met1 to met4. Crossings count the nets
+with pins both below and above a macro level (``flow/crossings.tcl``),
+against the vertical tracks on met2 and met4 in the corridors and gaps after
+the layer adjustments. ``flow/congestion.tcl`` sorts the probe's congested
+gcells by region. Overflow "over a macro" is wiring that found no track
+round the macros and was forced across them.
+
+Attempt 1: the plan's serpentine (commit e55fe17)
+-------------------------------------------------
+
+Core 2208.64 um square, die 4,926,624 um2, notch 1673.48 x 582.08 um, west
+arm 534.98 um, corridors 24.38 um, gaps 55.29 um, strips 50.87, 137.60,
+137.60 and 50.87 um (top to bottom). Lanes of rows 1 to 7 in the strips beside
+their stages, row 0 free, designed pin order, and timing-driven placement
+keeping none of its own buffers. The design review of this plan (third
+review in the design review) found ten faults before the run, three of them
+high: the ADC bus cannot pass the position macro, nothing can leave the inside
+corner, and the first macro level is crossed by about 135% of its tracks.
+
+The run bore them out. Placement left 485,284 um2 of cells (61.8% of the free
+area; west arm 69.5%, north arm 60.9%, inside corner 78.2%), of which 70,812
+um2 were repair buffers on long nets, 539 of them on the raw samples alone.
+Placed WNS was -0.958 ns and the slip loop 0.237 ns short of the 0.51 ns it
+needs. The clock tree's legalization failed (DPL-0036) on slip-controller
+cells and clock buffers beside the position macro. The probe overflowed by
+153,090::
+
+    met1    195453   197945   101.27%   8 /  3 / 39490
+    met2    184590   249632   135.24%   2 / 12 / 88416
+    met3    203124   164259    80.87%  10 /  3 / 14489
+    met4    127466    72110    56.57%   3 /  5 / 10695
+
+The largest shares were forced across the macros at levels 0, 1 and 2 (9,482,
+8,045 and 5,510), beside the position macro (4,381) and in the west corridor
+(2,780). The crossings were 428, 356 and 238 nets against 381 tracks.
+
+Attempt 2: the review's fixes (commit 8455755)
+----------------------------------------------
+
+Core 2208.92 x 2208.64 um on the site grid, notch 1584.24 x 614.72 um, a
+130 um passage beside the position macro (west arm 624.68 um), a bottom strip
+of 88 um, the lanes placed by the ring's bit map, every west-edge pin below
+the position macro, and one region per strip, so that the rows sharing a
+strip share its fill.
+
+The strip-wide regions let a lane's cells spread along its strip: lane 7's
+multiplier took 19.85 ns through 9 repeaters, and placed WNS fell to
+-7.387 ns (TNS -83.149 ns). Fill was the same as before (61.6%; west arm
+70.6%, inside corner 76.1%), and the probe overflowed by 172,338 (met2 at
+137%), with 8,047 beside the position macro, where every west-arm net now
+stood. The crossings were 456, 368 and 227.
+
+Attempt 3: lanes of rows 0 to 3 in the west arm (commit 80e376c)
+----------------------------------------------------------------
+
+The specification's first arrangement, sized at the goal: the lanes of rows 0
+to 3 beside their input registers in a west arm of 767.74 um (notch
+1441.18 x 674.56 um), rows 4 to 7 in the strips at their banks, each row in a
+region over two columns. Placement left 484,448 um2 (61.4%; west arm 65.1%,
+inside corner 70.1%), WNS -2.263 ns, slip loop 0.041 ns. The probe
+overflowed by 141,140 (met2 at 134%), again mostly across the macros, and the
+crossings rose to 484, 338 and 193: with the west arm full, cells of every
+kind spilled north of the first level.
+
+What limits the goal
+--------------------
+
+In all three, global routing needed about as many tracks as the block has:
+total usage was 96%, and met2, which carries every vertical net, was at 134
+to 137%. No signal layer crosses a macro (met1 to met3 are blocked over the
+whole macro and met4 over 98% of its width), so every net between two macro
+levels has 159.6 um of corridors and gaps, 381 tracks, and between 338 and
+484 such nets crossed the first level. Placement added 33% to the cell area,
+twice the growth at 2589 um without the placer's own buffers, because the
+raw samples, the register bus and the pointer copies run 1 to 2 mm and were
+buffered for slew. The free area is then 61% filled on average, and the
+inside corner over 70%.
+
+The sized outline
+-----------------
+
+We sized the closing outline from these figures: corridors and gaps wide
+enough that the crossings take about a third to a half of their tracks
+(250.7 um for 600 tracks), and strips and west arm that hold their cells at
+about 55% after the growth measured at placement. The arrangement is that of
+attempt 3, which had the least overflow and met timing best of the three.
