@@ -77,3 +77,47 @@ DR17  medium   A pitch write while enabled gave sums of mixed   A pitch write wh
 DR18  medium   Pitch 4960, step 10 (window of exactly 496): the The restart limit is 504 entries, eight past     bench ``test=review``, fault ``dr18``
                fill restarted forever and no sum was output     the 496-entry operating limit
 ===== ======== ================================================ ================================================ ==================================
+
+Third review: the 45% outline
+-----------------------------
+
+The floorplan written for the outline goal (a 2208.64 um core) was reviewed
+before any run, by working the cases below through the plan. The track
+figures use 3.26 vertical tracks per um on met2 and met4 (met4's pitch is
+0.92 um, not the 0.69 um that the plan first used). Each fix was tried in one
+of the outline attempts (``runs/17-outline-attempts.rst``), and global routing
+judged it.
+
+===== ======== ================================================ ================================================ ==================================
+id    severity failing case                                     fix                                              covered by
+===== ======== ================================================ ================================================ ==================================
+F1    high     The ADC bus and every west-arm net pass the      A passage beside the position macro: 130 um in   probe of attempts 1 to 3 and of
+               446 um position macro through 79.68 um (the      attempt 2, 273 um in attempt 3, 436 um in the    the sized outlines (overflow
+               corridor and 40 um of rows): 180 adjusted        sized outline                                    beside the position macro)
+               tracks for at least 268 nets
+F2    high     Traffic leaves the inside corner only through    Register-port pins below the position macro; a   probe of attempt 2; crossings by
+               the west corridor or east along a 50.87 um       bottom strip of 88 um (attempt 2) and 75 um      level (``flow/crossings.tcl``)
+               bottom strip: about 200 adjusted tracks for 321  (sized outline)
+               to 384 nets
+F3    high     The first macro level is crossed by about 487    None at the goal: three layouts overflowed by    ``runs/17``: crossings 428 to
+               nets against 360 tracks (135%)                   141,000 to 172,000. The closing outline widens   484 at the goal; the sized
+                                                                the corridors and gaps to 250 to 270 um          outline's probe and global route
+F4    medium   The plan counted met4 at 0.69 um, 10% more       Track figures redone at 3.26 tracks per um; the  the plan (Crossings)
+               tracks than the kit has                          floorplan script reads the pitches from the
+                                                                technology
+F5    medium   Rows 4, 5 and 7 sat in strips other than the     Lanes placed by the ring's bit map (attempts 2   attempt 2 and 3 placement
+               banks that hold their sums, so 44 to 81 sum      and 3, sized outline)
+               bits crossed a level
+F6    medium   The top strip held 58.5k um2 of cells in 78.1k   Top strip of 22 rows (attempt 2); row 3's lanes  fill by region (``make
+               um2 of rows (75%)                                moved to the west arm (attempt 3)                check-floorplan``)
+F7    medium   The west corner held 95k um2 of cells in 101.5k  Wider west arm and a slip-controller region of   fill by region; the tree's
+               um2 of rows (94%)                                the west arm only                                legalization (failed in attempt
+                                                                                                                 1 and at 2300 um)
+F8    low      Only part of each read address is on the east    Pin split documented; the copy registers are     placement of the pointer copies
+               side: 18 nets cross their own macro's level      placed by the placer at the pins                 (``pointer_copies`` slack)
+F9    low      The region table left 18.4k um2 of cells in no   Table completed in the plan                      the plan (Sizes)
+               region
+F10   low      The core width was off the site grid, so the     Core width and column positions on the site      floorplan report
+               notch and the gaps were computed from            grid
+               different widths
+===== ======== ================================================ ================================================ ==================================

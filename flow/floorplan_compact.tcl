@@ -172,9 +172,10 @@ dict for {column spec} $ring_columns {
 }
 
 # POSITION MACRO
-# Against the west corridor with its top halo on the notch line, so that its read port faces
-# the slip controller in the strip above and its write port the input registers below.
-set position_top [align_top [expr {$notch_top - $halo}]]
+# Against the west corridor, position_drop below the notch line, so that its read port faces
+# the slip controller above it and its write port the input registers below.
+if {![info exists position_drop]} { set position_drop 0.0 }
+set position_top [align_top [expr {$notch_top - $halo - $position_drop}]]
 set position_y [expr {$position_top - $position_height}]
 place_macro -macro_name [$position_macro getName] -location [list [expr {$x0 + $corridor}] $position_y] -orientation R0 -exact
 
