@@ -201,6 +201,19 @@ proc in_strip {box} {
   }
   return 0
 }
+# With open_gaps set, the gaps between the columns beside each macro level hold no rows
+# either, so that all their tracks carry the nets that cross the levels.
+if {[info exists open_gaps] && $open_gaps} {
+  set ring_boxes [lmap index [dict keys $ring_macros] {[dict get $ring_macros $index] getBBox}]
+  set lefts [lsort -integer -unique [lmap box $ring_boxes {$box xMin}]]
+  set rights [lsort -integer -unique [lmap box $ring_boxes {$box xMax}]]
+  foreach box $ring_boxes {
+    if {[$box xMin] != [lindex $lefts 0]} continue
+    set low [expr {[$box yMin] - [um $halo]}]
+    set high [expr {[$box yMax] + [um $halo]}]
+    lappend strips [list [lindex $rights 0] $low [lindex $lefts 1] $high] [list [lindex $rights 1] $low [lindex $lefts 2] $high]
+  }
+}
 set cut 0
 foreach inst [$block getInsts] {
   if {[string match "*tapvpwrvgnd*" [[$inst getMaster] getName]] && [in_strip [$inst getBBox]]} { odb::dbInst_destroy $inst }
