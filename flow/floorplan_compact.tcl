@@ -73,7 +73,7 @@ if {[info exists core_side]} {
   set side [expr {sqrt(($cell_area / $target_utilization + $macro_area) / (1.0 - $notch_fraction))}]
 }
 set side_x [snap $side $site_width]
-set side_y [snap $side $row_height]
+set side_y [snap [expr {[info exists core_height] ? $core_height : $side}] $row_height]
 lassign $core_margin margin_x margin_y
 set die_area [expr {($side_x + 2 * $margin_x) * ($side_y + 2 * $margin_y)}]
 if {![info exists core_side] && $die_area > $outline_goal_um2} { error "the core of $side um breaks the outline goal" }

@@ -3,7 +3,9 @@ Runs
 
 Each row is one run of the flow at the slow corner (ss, 1.60 V, 100 C) with
 5% OCV. Slack is in ns at 13.333 ns; for the global-route rows it is the
-flow's estimate after the clock tree, and hold is at the fast corner. Before the clock tree, clocks are ideal
+flow's estimate after the clock tree, and hold is at the fast corner. The
+placement rows of record 17 give the overflow of a global route of the
+placed database (``flow/route_probe.tcl``). Before the clock tree, clocks are ideal
 and hold is not judged. Overflow and DRC count global-route overflow and
 detailed-route violations. Area is the placed standard-cell area without
 taps, where it was measured. The record of each run that decided
@@ -34,6 +36,12 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 15     5c25b37  sign-off        0.559           0.023   0         0     520,472   all met but 17 slews (0.831 ns; runs/16)
 16     0664fe5  sign-off        0.559           0.025   0         0     521,012   release run; SIGNOFF PASS (pending list of b82a9e9)
 16     4c9e763  sign-off        0.559           0.025   0         0     521,012   clean-checkout make signoff; SIGNOFF PASS
+17     e55fe17  placement       -0.958  -5.773          153,090         485,284   45% goal, attempt 1; probe of the placement; tree failed
+17     8455755  placement       -7.387  -83.149         172,338         484,572   45% goal, attempt 2; lanes spread along strips
+17     80e376c  placement       -2.263  -16.348         141,140         484,448   45% goal, attempt 3; lanes of rows 0 to 3 west
+17     80e376c  placement       0.316   0.000           49,515          454,380   2300 um; tree legalization failed by ring 0
+17     e2a1af5  placement       0.204   0.000           32,828          439,724   2300 um, taller west arm; same failure
+18     5d2fc43  sign-off                                                          flow and ECO timing equal sign-off's (release database)
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the placement density map of the placement stage in use
