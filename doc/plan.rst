@@ -314,9 +314,10 @@ Floorplan
 
 The outline is an L whose bounding box is near square, with the south-east
 fifth notched out for the chip's bias and reference generator. The free area is
-the core of the L less the macros and a 15 um halo around each. Standard cells
-fill 45% of it at the first synthesis, so the outline follows from that
-synthesis. The notch carries no rows, cells, pins or metal of ours.
+the core of the L less the macros and a 15 um halo around each. The
+specification asks for 45% utilization of the free area at the first
+synthesis, a die of at most 4,930,000 um2. The notch carries no rows, cells,
+pins or metal of ours.
 
 * The north arm holds the nine ring macros in three columns of three, in stage
   order as a serpentine. The west and east columns run north in R0 and the
@@ -328,17 +329,15 @@ synthesis. The notch carries no rows, cells, pins or metal of ours.
   second and third (upper) and along the north edge (top). The top strip
   carries the turn between the first two columns and the output registers by
   the ``sum_*`` pins, the bottom strip the turn between the last two columns.
-* The correction lanes of rows 1 to 7 sit in the strip beside their row's
-  stage, with their gain and offset registers, so that a corrected sample does
-  not cross a macro level. Row 0 stays free, next to the input registers and
-  ring macro 0.
-* The west arm holds the position macro against the west edge, the ADC input
-  registers below it along the south edge, and the slip controller beside it
-  and in the bottom strip above it, between the position macro and ring
-  macro 0.
+* The west arm holds the position macro by the west edge, the ADC input
+  registers along the south edge, the correction lanes of rows 0 to 3, the
+  slip controller and the register port.
+* The lanes of rows 4 to 7 sit in the north arm beside the ring banks that
+  hold their sums. Either a raw or a corrected sample of each lane crosses
+  the first macro level, so the split between the arms is set by their fill.
 
 The scripts find macros, pins and regions by query and compute every
-coordinate from the macro sizes, the track pitches and the synthesized area.
+coordinate from the macro sizes, the track pitches and the settings.
 
 Sizes
 ~~~~~
@@ -346,71 +345,51 @@ Sizes
 A ring macro is 683.1 x 416.54 um and the position macro 455.3 x 446.46 um.
 The ten macros with their halos take 3.10 mm2. The first synthesis gives
 363,376 um2 of cells after scan replacement, so 45% of the free area needs a
-box of 2209.2 um. Rounded down to the row grid, the core is 2208.64 um square
-and the die 2219.68 x 2219.52 um (4,926,633 um2, inside the outline goal of
-4,930,000 um2).
-
-Across the north arm the three columns take 2049.3 um, which leaves 159.3 um
-for two edge corridors and two gaps. Each macro has its port-0 control and
-address pins (ten, on met3) on its west side and port 1's (six) on its east
-side. A corridor gives each of the ten side pins three vertical tracks on met2
-and met4 (3.62 tracks per um together) beside the halo, which is 24.38 um on
-the site grid. It holds no rows. The gaps take the rest, 55.29 um each, and
-carry the sixteen side pins that face each other there and the traffic that
-crosses the macro levels.
-
-The west arm is the position macro, its halo and 40 um of rows beside it,
-534.98 um wide. The notch takes the remaining 1673.48 um of the width and a
-fifth of the box, so it is 582.08 um tall. The north arm is then 1626.56 um
-tall, of which the three macro levels take 1249.62 um and the halos of the
-four strips 90 um. The remaining 286.9 um of rows are shared 1:3:3:1, so the
-bottom and top strips are 50.87 um and the lower and upper strips 137.60 um.
-
-======================= ============ ====================================================
-region                  cells, um2   contents
-======================= ============ ====================================================
-lower strip             about 110k   lanes of rows 1, 5 and 6, ring banks 0, 4 and 6
-upper strip             about 110k   lanes of rows 2, 4 and 7, ring banks 1, 3 and 7
-top strip               about 45k    lanes of row 3, ring banks 2 and 8, output registers
-bottom strip, west arm  about 80k    lanes of row 0, slip controller, input registers,
-                                     register port, ring bank 5, position macro
-======================= ============ ====================================================
-
-The cell areas are those of the first synthesis. Placement, the clock tree and
-repair have added about 43% to them on the earlier 2589 um floorplan, of which
-timing-driven placement kept 12.9% as buffers from its own estimate. The
-placer keeps none of those here, and the strips are sized for about 60% fill
-after the growth that remains.
-
-Crossings
-~~~~~~~~~
+box of 2209.2 um.
 
 No signal layer crosses a macro: met1 to met3 are blocked over the whole
-macro and met4 over 98% of its width. Every net between the levels therefore
-runs through the two corridors and two gaps, about 400 vertical tracks at the
-layer adjustments of global routing. At the lowest level they carry the raw
-samples of the 28 lanes above it (224 bits), the pointer copies to the six
-upper ring macros, the register write bus to the gain and offset registers,
-the valid bits and the scan chains. This is the tightest budget of the
-floorplan, and global routing judges it.
+macro and met4 over 98% of its width. Every net between two macro levels
+therefore runs through the two edge corridors and the two gaps between the
+columns, at 3.26 vertical tracks per um on met2 and met4 (2.39 after the
+layer adjustments of global routing). At the 2209 um box these are 159.6 um
+wide, 381 tracks, and three layouts at that box crossed the first level with
+428 to 484 nets. Their placement added 33% to the cell area, and global
+routing overflowed by 141,000 to 172,000 with met2 at 134 to 137% of its
+tracks (``runs/17-outline-attempts.rst``). The outline goal is not met.
+
+The flow builds the signed-off floorplan (``flow/floorplan.tcl``). Its core
+is 2589.44 um square with a notch of 1480.28 x 905.76 um. Each strip and
+channel is 100.64 um, because the lanes of rows 4 to 7 and the traffic that
+crosses the arm did not fit in 29 um of rows between two halos (global
+routing overflowed by 32,367 at a 2320 um core with 57.2 um channels). The
+west column, the position macro and the east column stand 49.68 um in from
+the core edge, where a corridor without rows carries their side pins. The
+free area is 2.27 mm2 and the utilization 16%.
+
+A smaller outline is being sized from the attempts' figures
+(``flow/floorplan_compact.tcl`` with the settings ``flow/compact_*.tcl``).
+Its corridors give each of the ten port-0 side pins three tracks beside the
+halo (24.38 um), its west arm holds the position macro, the lanes of rows 0
+to 3 and the slip controller, and the lanes of rows 4 to 7 sit in the strips
+at their banks. The best so far has a 2317.94 x 2317.44 um core (30.2%), a
+149.52 um west gap, and the position macro 149 um below ring macro 0. Its
+first macro level is crossed by 208 nets against 642 tracks, yet global
+routing still overflowed by 12,522, because the nets from the west arm to the
+centre and east cut through the notch and those to the west column crossed
+ring macro 0 while the 75 um bottom strip, where they turn, was full.
 
 Pins
 ~~~~
 
-The ADC bus is on the south edge of the west arm in lane order, with
-``adc_valid`` in the middle of the bus, evenly spread between 20 um from the
-core corner and 40 um short of the notch. The column sums stand on the north
-edge over ring macro 8, column by column, two tracks apart. On the west edge
-the encoder, clocks, resets, ``scan_en`` and ``test_mode`` stand below the
-position macro, and the register port in the lower strip. Each scan chain's
-two ends stand together at the free stretch of the west edge nearest its
-band. No pin lies on the notch, the east edge or beside a macro or its halo on
-the west edge, which is left to the macros' own side pins. Signals use met1
-to met4.
-
-The signed-off layout of the base revision has a 2589.44 um core with 100 um
-channels and 50 um corridors (16% utilization). It stays the flow's default
-until this outline reaches global routing without overflow.
+The ADC bus is on the south edge west of the notch, the column sums on the
+north edge, and the encoder, register port, clocks, resets and scan ports on
+the west edge. No pin lies on the notch, the east edge or beside a macro on
+the west edge. In the signed-off floorplan the placer orders the pins within
+those stretches after a first global placement. The smaller outline places
+them by design: the ADC bus in lane order with ``adc_valid`` in the middle,
+the column sums over ring macro 8 column by column, the west-edge groups below
+the position macro one track apart, and each scan chain's two ends together
+at the free stretch nearest its band. Signals use met1 to met4.
 
 Clocks
 ------

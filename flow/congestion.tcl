@@ -32,6 +32,7 @@ if {[llength $lefts] != 3 || [llength $bottoms] != 3} { error "ring macros are n
 # REGION OF A POINT
 proc region_of {x y} {
   if {$y < $::notch_top} {
+    if {$x > $::notch_x} { return "in the notch" }
     lassign $::position left bottom right top
     if {$x > $right && $y > $bottom} { return "west arm, beside the position macro" }
     if {$y >= $bottom} { return "west arm, west corridor" }

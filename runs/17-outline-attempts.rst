@@ -16,9 +16,10 @@ placement (``make check-floorplan`` on the placed database, by region).
 Overflow is the probe's total over met1 to met4. Crossings count the nets
 with pins both below and above a macro level (``flow/crossings.tcl``),
 against the vertical tracks on met2 and met4 in the corridors and gaps after
-the layer adjustments. ``flow/congestion.tcl`` sorts the probe's congested
-gcells by region. Overflow "over a macro" is wiring that found no track
-round the macros and was forced across them.
+the layer adjustments. ``flow/congestion.tcl`` sorts the congested gcells of
+the global route's report by region. Overflow "across a macro" is wiring that
+found no track round the macros and was forced across them, and overflow "in
+the notch" wiring that cut through the notch, where every layer is blocked.
 
 Attempt 1: the plan's serpentine (commit e55fe17)
 -------------------------------------------------
@@ -45,9 +46,10 @@ cells and clock buffers beside the position macro. The probe overflowed by
     met3    203124   164259    80.87%  10 /  3 / 14489
     met4    127466    72110    56.57%   3 /  5 / 10695
 
-The largest shares were forced across the macros at levels 0, 1 and 2 (9,482,
-8,045 and 5,510), beside the position macro (4,381) and in the west corridor
-(2,780). The crossings were 428, 356 and 238 nets against 381 tracks.
+Of the 36,008 that the congestion report places, 8,631, 7,391 and 5,022 were
+forced across the macros at levels 0, 1 and 2, and 4,672 ran through the
+notch, which has no tracks. The crossings were 428, 356 and 238 nets against
+381 tracks.
 
 Attempt 2: the review's fixes (commit 8455755)
 ----------------------------------------------
@@ -62,8 +64,8 @@ The strip-wide regions let a lane's cells spread along its strip: lane 7's
 multiplier took 19.85 ns through 9 repeaters, and placed WNS fell to
 -7.387 ns (TNS -83.149 ns). Fill was the same as before (61.6%; west arm
 70.6%, inside corner 76.1%), and the probe overflowed by 172,338 (met2 at
-137%), with 8,047 beside the position macro, where every west-arm net now
-stood. The crossings were 456, 368 and 227.
+137%), 10,391 of it across level 0 and 8,054 through the notch. The
+crossings were 456, 368 and 227.
 
 Attempt 3: lanes of rows 0 to 3 in the west arm (commit 80e376c)
 ----------------------------------------------------------------
@@ -73,9 +75,10 @@ to 3 beside their input registers in a west arm of 767.74 um (notch
 1441.18 x 674.56 um), rows 4 to 7 in the strips at their banks, each row in a
 region over two columns. Placement left 484,448 um2 (61.4%; west arm 65.1%,
 inside corner 70.1%), WNS -2.263 ns, slip loop 0.041 ns. The probe
-overflowed by 141,140 (met2 at 134%), again mostly across the macros, and the
-crossings rose to 484, 338 and 193: with the west arm full, cells of every
-kind spilled north of the first level.
+overflowed by 141,140 (met2 at 134%), again mostly across the macros (9,534
+at level 0) and through the notch (6,610), and the crossings rose to 484, 338
+and 193: with the west arm full, cells of every kind spilled north of the
+first level.
 
 What limits the goal
 --------------------
@@ -91,11 +94,53 @@ raw samples, the register bus and the pointer copies run 1 to 2 mm and were
 buffered for slew. The free area is then 61% filled on average, and the
 inside corner over 70%.
 
-The sized outline
------------------
+Sized outlines
+--------------
 
-We sized the closing outline from these figures: corridors and gaps wide
-enough that the crossings take about a third to a half of their tracks
-(250.7 um for 600 tracks), and strips and west arm that hold their cells at
-about 55% after the growth measured at placement. The arrangement is that of
-attempt 3, which had the least overflow and met timing best of the three.
+The closing outline was sized from these figures: corridors and gaps wide
+enough that the crossings take a third to a half of their tracks, and regions
+that hold their cells at about 55% after the growth measured at placement.
+The arrangement is that of attempt 3, which had the least overflow and the
+best timing of the three. Each try below changes one thing, read from the
+one before. The first two were probes of the placement; the others ran the
+clock-tree and global-route stages (``make grt``), with the flow's 30
+congestion iterations.
+
+======= ====================================================== ======== ======== ========== =========================================
+commit  layout                                                 placed   placed   overflow   where it sits, and what failed
+                                                               WNS      fill
+======= ====================================================== ======== ======== ========== =========================================
+80e376c 2300 um, west arm 891 um, gaps 101 um                  +0.316   41.7%    49,515     across level 0 (8,847), through the
+                                                                                            notch (7,556); the tree's
+                                                                                            legalization failed by ring macro 0
+e2a1af5 2300 um, west arm 30 um taller                         +0.204   40.4%    32,828     across level 0 (9,994) all along the
+                                                                                            west column, through the notch
+                                                                                            (7,047); the tree failed (5 cells)
+12e1fb3 2318 um, west gap 150 um, east gap 70 um               +0.137   (a)      36,594     across level 0 (8,460), through the
+                                                                                            notch (7,210)
+de506a6 2318 um, position macro 60 um lower (149 um below      +0.364   37.6%    12,522     across level 0 (5,239), through the
+        ring macro 0)                                                                       notch (3,680), west corridor (976)
+52bd7a4 the same, gaps without rows                            (a)      (a)      32,076     stopped after global routing
+c045951 the same with rows in the gaps, box 55 um taller,      (b)      (b)      (b)        (b)
+        bottom strip 129 um
+======= ====================================================== ======== ======== ========== =========================================
+
+(a) not measured. (b) running when this record was written.
+
+Lowering the position macro did most: the slip controller no longer pressed
+against ring macro 0, the slip loop went from 0.137 ns short to 1.457 ns of
+slack, and the global route's wire length fell from 5.47 m to 4.25 m. The
+wider west gap alone did nothing measurable, and gaps without rows made the
+overflow worse, since their cells moved into the west arm and the strips
+beside it. At 2318 um the first level is crossed by 208 nets against 642
+tracks (32%), so the overflow that is left comes from where those nets leave
+the west arm, not from the number of tracks between the levels. Global
+routing took the west arm's nets to the centre and east straight through the
+notch, which has no tracks at all (overflow spread evenly over its first
+550 um), and those to the west column over ring macro 0, because the 75 um
+bottom strip, where they turn east and north, was full.
+
+No sized outline reached global routing without overflow in this session, so
+the signed-off 2589.44 um floorplan stays the flow's default. The outline
+goal and utilization stay open in ``signoff/pending``, with the best figure
+(2318 um, 12,522 of overflow) and this cause.
