@@ -121,8 +121,10 @@ e2a1af5 2300 um, west arm 30 um taller                         +0.204   40.4%   
 de506a6 2318 um, position macro 60 um lower (149 um below      +0.364   37.6%    12,522     across level 0 (5,239), through the
         ring macro 0)                                                                       notch (3,680), west corridor (976)
 52bd7a4 the same, gaps without rows                            (a)      (a)      32,076     stopped after global routing
-c045951 the same with rows in the gaps, box 55 um taller,      (b)      (b)      (b)        (b)
-        bottom strip 129 um
+c045951 de506a6's layout, box 55 um taller (2371.84 um),       +0.445   34.6%    2,308      west-edge pins below the position macro
+        bottom strip 129 um                                                                 and the corridor beside it (1,581),
+                                                                                            the passage beside it (422)
+4ef4801 the same, west-edge pins two tracks apart              (b)      (b)      (b)        (b)
 ======= ====================================================== ======== ======== ========== =========================================
 
 (a) not measured. (b) running when this record was written.
@@ -140,7 +142,14 @@ notch, which has no tracks at all (overflow spread evenly over its first
 550 um), and those to the west column over ring macro 0, because the 75 um
 bottom strip, where they turn east and north, was full.
 
+The taller bottom strip took the overflow from 12,522 to 2,308: 13 were
+left in the notch and none across a macro, and what remained sat
+in the south-west corner of the west arm, where 82 west-edge pins stood one
+met3 track apart below the position macro. The next try spreads them to two
+tracks.
+
 No sized outline reached global routing without overflow in this session, so
 the signed-off 2589.44 um floorplan stays the flow's default. The outline
 goal and utilization stay open in ``signoff/pending``, with the best figure
-(2318 um, 12,522 of overflow) and this cause.
+(2317.94 x 2371.84 um, a die of 5,549,307 um2, 27.9%, 2,308 of overflow)
+and its cause.

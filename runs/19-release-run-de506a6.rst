@@ -39,6 +39,15 @@ Base revision::
 The one open item is the outline goal (die 6,762,080 um2 against
 4,930,000), listed in ``signoff/pending``. Every other check passed.
 
+78 MHz revision::
+
+    SIGNOFF OPEN etowah_tdi_78 (not signed off): 30 passed; open: frozen, goals; not applicable: rebuilt, levels
+
+At 12.82 ns setup is +0.337 ns at the slow corner, +1.340 ns at the typical
+and +1.736 ns at the fast corner, and hold +0.028 ns. Power is 114.8 mW and
+the IR drop 0.035%. The frozen check stops on "frozen.start is the final
+layout itself", as in runs/16, since the ECO changed nothing.
+
 ========================= ============= =============
 mode and corner           setup, ns     hold, ns
 ========================= ============= =============
@@ -63,3 +72,9 @@ The ECO's own timing at 12.82 ns read setup +0.337 ns and hold +0.028 ns
 from its extraction of the routed base, the figures that sign-off gives the
 same layout (below). In the release run of commit 4c9e763 it read +0.106 ns
 against sign-off's +0.337 ns.
+
+The whole run took 103 minutes (``make signoff``, exit 0). Our own checks
+passed on the final database: ``check-floorplan`` with 0 failures,
+``scan-shift`` through the nine chains (613 to 614 flops, 610 in one, and 51
+on ``clk_reg``) from four start states, ``scan-inputs`` on both final
+databases, and ``xcheck``.

@@ -42,6 +42,11 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 17     80e376c  placement       0.316   0.000           49,515          454,380   2300 um; tree legalization failed by ring 0
 17     e2a1af5  placement       0.204   0.000           32,828          439,724   2300 um, taller west arm; same failure
 18     5d2fc43  sign-off                                                          flow and ECO timing equal sign-off's (release database)
+17     12e1fb3  global route                            36,594                     2318 um, west gap 150 um; placed WNS 0.137
+17     de506a6  global route                            12,522          447,410   position macro lower; placed WNS 0.364
+17     52bd7a4  global route                            32,076                     the same with gaps without rows
+17     c045951  global route                            2,308                      box 2372 um tall; placed WNS 0.445
+19     de506a6  sign-off        0.559           0.028   0         0     521,020   release run; SIGNOFF OPEN (goals: outline)
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the placement density map of the placement stage in use
