@@ -17,16 +17,16 @@ Two revisions share the floorplan, the pins, the power grid and the clock tree.
 ========= =========== =========================================== ==============
 revision  ``clk_smp`` built by                                    sign-off
 ========= =========== =========================================== ==============
-base      13.333 ns   every stage from synthesis to GDS           SIGNOFF PASS
+base      13.333 ns   every stage from synthesis to GDS           SIGNOFF OPEN
 78 MHz    12.82 ns    timing ECO rounds on the routed base        SIGNOFF OPEN
 ========= =========== =========================================== ==============
 
-The base revision was signed off in the clean-checkout release run of commit
-4c9e763. The 78 MHz revision meets every slack, clock, electrical, DRC and LVS
-item at 12.82 ns in the same run, and stays open on one tool row (see Open
-items). On the release base the ECO found setup +0.106 ns at 12.82 ns on its
-own extraction and changed no instance, so both revisions have the same
-layout. Their views differ only in the ``clk_smp`` period of the functional
+In the clean-checkout release run of commit de506a6 the base revision passed
+every check of sign-off but the outline goal, and the 78 MHz revision every
+slack, clock, electrical, DRC and LVS item at 12.82 ns; both stay open on the
+outline goal, and the 78 MHz revision on one tool row (see Open items). On
+the release base the ECO read setup +0.337 ns at 12.82 ns, as sign-off does,
+and changed no instance, so both revisions have the same layout. Their views differ only in the ``clk_smp`` period of the functional
 SDC and in the file dates.
 
 Views
@@ -185,7 +185,7 @@ reach only the scan data pins of the first flops, which ignore them with
 input delay (see above).
 
 The read-back of the views (``make views-check`` and ``make views78-check`` on
-the databases of the release run of commit 4c9e763) gives these figures. The
+the databases of the release run of commit de506a6) gives these figures. The
 model figure is the model's clock-to-output arc at 20 fF. The netlist figure is
 OpenSTA on the netlist, SPEF and functional SDC, and is 0.2 to 0.5 ns higher.
 Most of that is the SDC's 5% late derate, which the models do not carry
@@ -197,9 +197,9 @@ arcs.
 corner    ``sum_valid``, ``sum_valid``, setup slack  setup slack  hold slack
           model (ns)     netlist (ns)   base (ns)    78 MHz (ns)  (ns)
 ========= ============== ============== ============ ============ ==========
-slow      7.812          8.305          0.559        0.336        0.318
+slow      7.812          8.306          0.559        0.336        0.318
 typical   4.306          4.578          1.848        1.335        0.086
-fast      2.830          3.009          2.245        1.732        0.027
+fast      2.830          3.009          2.244        1.731        0.029
 ========= ============== ============== ============ ============ ==========
 
 None of these worst paths passes through an SRAM. The SRAMs have only a
@@ -269,7 +269,7 @@ message.
 
 The tables in this document are generated from the final database by
 ``flow/pin_table.tcl`` (``make pin-table``), here from the base revision's
-database of the release run of commit 4c9e763. The 78 MHz revision has the
+database of the release run of commit de506a6. The 78 MHz revision has the
 same outline, pins and straps.
 
 Open items
@@ -280,12 +280,12 @@ These are the rows of the pending list of sign-off (``signoff/pending``).
 * ``etowah_tdi_78:frozen``: the frozen check of the 78 MHz revision stops with
   "frozen.start is the final layout itself" when the ECO changes nothing
   (signoff 1.6d). The ECO stage records 0 touched instances instead, and
-  sign-off's own slack at 12.82 ns is +0.337 ns.
+  its slack at 12.82 ns, +0.337 ns, is sign-off's.
 * ``utilization``: 16.0% of the free area at synthesis against 45% (20.4%
-  placed). The macro stack with 100 um channels and 50 um edge corridors sets
-  the outline.
-* ``etowah_tdi:goals:die_area_um2``: 6,762,080 um2 against 4,930,000 um2. A
-  smaller outline at 45% utilization is being brought up, and the tables here
-  will be regenerated on it.
+  placed). At the goal global routing overflowed in three layouts, and a
+  smaller outline is being sized (the specification, section Sizes).
+* ``etowah_tdi:goals:die_area_um2``: 6,762,080 um2 against 4,930,000 um2.
+  The tables here will be regenerated on the smaller outline once it is the
+  flow's own.
 * ``etowah_tdi_78:goals:die_area_um2``: the 78 MHz revision keeps the base
   floorplan, so it misses the same goal.
