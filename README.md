@@ -27,7 +27,7 @@ sign-off's (+0.337 ns, runs/18), so it found nothing to repair and wrote the
 base unchanged, and the frozen check stops on a layout compared with itself
 (a `tool:` row in `signoff/pending`).
 
-The outline goal was tried in three layouts at 45% and in six sized outlines
+The outline goal was tried in three layouts at 45% and in seven sized outlines
 (runs/17). At 45% global routing overflowed by 141,140 to 172,338: no signal
 layer crosses a macro, so every net between the macro levels shares 381
 tracks in the corridors and gaps, and 428 to 484 nets crossed the first level.
