@@ -371,12 +371,15 @@ A smaller outline is being sized from the attempts' figures
 Its corridors give each of the ten port-0 side pins three tracks beside the
 halo (24.38 um), its west arm holds the position macro, the lanes of rows 0
 to 3 and the slip controller, and the lanes of rows 4 to 7 sit in the strips
-at their banks. The best so far has a 2317.94 x 2317.44 um core (30.2%), a
-149.52 um west gap, and the position macro 149 um below ring macro 0. Its
-first macro level is crossed by 208 nets against 642 tracks, yet global
-routing still overflowed by 12,522, because the nets from the west arm to the
-centre and east cut through the notch and those to the west column crossed
-ring macro 0 while the 75 um bottom strip, where they turn, was full.
+at their banks. At a 2317.94 x 2317.44 um core (30.2%), with a 149.52 um
+west gap and the position macro 149 um below ring macro 0, the first macro
+level is crossed by 208 nets against 642 tracks, yet global routing
+overflowed by 12,522: the nets from the west arm to the centre and east cut
+through the notch, and those to the west column crossed ring macro 0, because
+the 75 um bottom strip where they turn was full. The best so far adds 55 um
+to the height for a 129 um bottom strip and sets the west-edge pins two
+tracks apart (2317.94 x 2371.84 um, 27.9%). It overflowed by 1,258, almost
+all of it in the west arm below and beside the position macro.
 
 Pins
 ~~~~

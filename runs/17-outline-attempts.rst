@@ -124,10 +124,11 @@ de506a6 2318 um, position macro 60 um lower (149 um below      +0.364   37.6%   
 c045951 de506a6's layout, box 55 um taller (2371.84 um),       +0.445   34.6%    2,308      west-edge pins below the position macro
         bottom strip 129 um                                                                 and the corridor beside it (1,581),
                                                                                             the passage beside it (422)
-4ef4801 the same, west-edge pins two tracks apart              (b)      (b)      (b)        (b)
+4ef4801 the same, west-edge pins two tracks apart              +0.807   34.6%    1,258      below and beside the position macro
+                                                                                            (816), west corridor (143)
 ======= ====================================================== ======== ======== ========== =========================================
 
-(a) not measured. (b) running when this record was written.
+(a) not measured.
 
 Lowering the position macro did most: the slip controller no longer pressed
 against ring macro 0, the slip loop went from 0.137 ns short to 1.457 ns of
@@ -145,11 +146,14 @@ bottom strip, where they turn east and north, was full.
 The taller bottom strip took the overflow from 12,522 to 2,308: 13 were
 left in the notch and none across a macro, and what remained sat
 in the south-west corner of the west arm, where 82 west-edge pins stood one
-met3 track apart below the position macro. The next try spreads them to two
-tracks.
+met3 track apart below the position macro. Two tracks apart, they left
+1,258 (met1 129, met2 436, met3 243, met4 450), almost all of it in the west
+arm below and beside the position macro, where the lanes of rows 0 to 3, the
+slip controller and the input registers fill 54.4% of the free area and
+wires from the south and west edges turn north.
 
 No sized outline reached global routing without overflow in this session, so
 the signed-off 2589.44 um floorplan stays the flow's default. The outline
 goal and utilization stay open in ``signoff/pending``, with the best figure
-(2317.94 x 2371.84 um, a die of 5,549,307 um2, 27.9%, 2,308 of overflow)
+(2317.94 x 2371.84 um, a die of 5,549,307 um2, 27.9%, 1,258 of overflow)
 and its cause.

@@ -46,6 +46,7 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 17     de506a6  global route                            12,522          447,410   position macro lower; placed WNS 0.364
 17     52bd7a4  global route                            32,076                     the same with gaps without rows
 17     c045951  global route                            2,308                      box 2372 um tall; placed WNS 0.445
+17     4ef4801  global route                            1,258                      west pins two tracks apart; placed WNS 0.807
 19     de506a6  sign-off        0.559           0.028   0         0     521,020   release run; SIGNOFF OPEN (goals: outline)
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
