@@ -43,7 +43,10 @@ set west_gap_share 0.68
 # strips' share would give: with less, it was filled to 55% and the north strips to 33%. The
 # position macro stands 60 um below the notch line, since the tree's legalization failed
 # between it and ring macro 0 at 84 um apart.
-set position_passage 436.0
+# At 436 um the passage was up to 26 vertical tracks a gcell row short where it starts, beside
+# the lower part of the position macro (runs/20): 11 um at 2.39 adjusted tracks per um, and
+# the cells that the placer puts in a wider passage need their share too.
+set position_passage 466.0
 set position_drop 60.0
 
 # Rows of the top and bottom strips of the north arm; the lower and upper strips share the
@@ -77,7 +80,9 @@ set west_pin_groups {
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set pin_tracks 2
-set west_pin_tracks 2
+# Three tracks apart: at two, the corner below the position macro still overflowed by 256,
+# nearly all of it vertical wiring between the pins (runs/20).
+set west_pin_tracks 3
 set edge_pin_margin 20.0
 
 # POWER GRID
@@ -90,11 +95,10 @@ set met5_strap_pitch 27.2
 # Timing-driven placement kept 49,753 um2 of buffers from its own repair_design on the
 # 2589 um core (12.9% of the cell area); the placed repair that follows is enough.
 # At a target density of 0.66 the placer filled the passage beside the position macro to 63%
-# and the corner below it around the west-edge pins, while the west arm as a whole held 56%
-# and the bottom strip east of it and the channels of the north arm stood nearly empty; the
-# overflow that was left (1,258) sat there. At 0.50 no bin may hold more than half its area,
-# which moves about a tenth of the west arm's cells out into the bottom strip and channels.
-set place_density 0.50
+# and the corner below it around the west-edge pins, while the west arm as a whole held 56%;
+# global routing after the tree overflowed by 1,403 there. At 0.50 the cells spread north
+# over the first macro level and 4,000 overflowed across it; at 0.55, 818 (runs/20).
+set place_density 0.55
 set keep_resize_below_overflow 0.0
 set setup_margin 0.3
 # Sign-off found 0.5 ns less setup slack on one scan-input path than the global-route estimate.
