@@ -330,14 +330,18 @@ pins or metal of ours.
   carries the turn between the first two columns and the output registers by
   the ``sum_*`` pins, the bottom strip the turn between the last two columns.
 * The west arm holds the position macro by the west edge, the ADC input
-  registers along the south edge, the correction lanes of rows 0 to 3, the
-  slip controller and the register port.
-* The lanes of rows 4 to 7 sit in the north arm beside the ring banks that
-  hold their sums. Either a raw or a corrected sample of each lane crosses
-  the first macro level, so the split between the arms is set by their fill.
+  registers along the south edge, the slip controller, the register port and
+  the correction lanes.
+* The plan put the lanes of rows 4 to 7 in the north arm beside the ring
+  banks that hold their sums. The placement regions that were to hold them
+  there were never honoured (no group; ``runs/20``), so in every layout so far
+  most lanes sat in the west arm by their input registers, and only their
+  corrected samples crossed the first macro level. The flow has no regions
+  now: the west arm's fill is held by the placer's target density and the
+  width of the passage beside the position macro.
 
-The scripts find macros, pins and regions by query and compute every
-coordinate from the macro sizes, the track pitches and the settings.
+The scripts find macros and pins by query and compute every coordinate from
+the macro sizes, the track pitches and the settings.
 
 Sizes
 ~~~~~
@@ -357,29 +361,24 @@ wide, 381 tracks, and three layouts at that box crossed the first level with
 routing overflowed by 141,000 to 172,000 with met2 at 134 to 137% of its
 tracks (``runs/17-outline-attempts.rst``). The outline goal is not met.
 
-The flow builds the signed-off floorplan (``flow/floorplan.tcl``). Its core
-is 2589.44 um square with a notch of 1480.28 x 905.76 um. Each strip and
-channel is 100.64 um, because the lanes of rows 4 to 7 and the traffic that
-crosses the arm did not fit in 29 um of rows between two halos (global
-routing overflowed by 32,367 at a 2320 um core with 57.2 um channels). The
-west column, the position macro and the east column stand 49.68 um in from
-the core edge, where a corridor without rows carries their side pins. The
-free area is 2.27 mm2 and the utilization 16%.
+The signed-off floorplan of the release runs up to commit de506a6 had a
+2589.44 um square core with a notch of 1480.28 x 905.76 um, 100.64 um strips
+and channels, 49.68 um edge corridors, and 16% utilization.
 
-A smaller outline is being sized from the attempts' figures
-(``flow/floorplan_compact.tcl`` with the settings ``flow/compact_*.tcl``).
-Its corridors give each of the ten port-0 side pins three tracks beside the
-halo (24.38 um), its west arm holds the position macro, the lanes of rows 0
-to 3 and the slip controller, and the lanes of rows 4 to 7 sit in the strips
-at their banks. At a 2317.94 x 2317.44 um core (30.2%), with a 149.52 um
-west gap and the position macro 149 um below ring macro 0, the first macro
-level is crossed by 208 nets against 642 tracks, yet global routing
-overflowed by 12,522: the nets from the west arm to the centre and east cut
-through the notch, and those to the west column crossed ring macro 0, because
-the 75 um bottom strip where they turn was full. The best so far adds 55 um
-to the height for a 129 um bottom strip and sets the west-edge pins two
-tracks apart (2317.94 x 2371.84 um, 27.9%). It overflowed by 1,258, almost
-all of it in the west arm below and beside the position macro.
+The flow's default (``flow/floorplan.tcl``, from commit 5f448a4) is a box
+sized from the attempts' figures. Its corridors give each of the ten port-0
+side pins three tracks beside the halo (24.38 um), the west gap takes 68% of
+the width between the columns (149.52 um), and the position macro stands 60
+um below the notch line, 149 um below ring macro 0. At a 2317.94 x 2317.44 um
+core (30.2%) the first macro level is crossed by 208 nets against 642 tracks,
+yet global routing overflowed by 12,522: the nets from the west arm to the
+centre and east cut through the notch, and those to the west column crossed
+ring macro 0, because the 75 um bottom strip where they turn was full. The box
+is therefore 54 um taller, 2317.94 x 2371.84 um, for a 129 um bottom strip
+(overflow 2,308), with the west-edge pins three tracks apart, the passage
+beside the position macro 466 um wide (notch 1357.00 x 807.84 um) and a
+target density of 0.55 (``runs/17``, ``runs/20``). The die is 5,549,307 um2
+and the utilization 27.9% at synthesis, so the outline goal is not met.
 
 Pins
 ~~~~
@@ -387,12 +386,10 @@ Pins
 The ADC bus is on the south edge west of the notch, the column sums on the
 north edge, and the encoder, register port, clocks, resets and scan ports on
 the west edge. No pin lies on the notch, the east edge or beside a macro on
-the west edge. In the signed-off floorplan the placer orders the pins within
-those stretches after a first global placement. The smaller outline places
-them by design: the ADC bus in lane order with ``adc_valid`` in the middle,
-the column sums over ring macro 8 column by column, the west-edge groups below
-the position macro one track apart, and each scan chain's two ends together
-at the free stretch nearest its band. Signals use met1 to met4.
+the west edge. The floorplan places them by design: the ADC bus in lane order
+with ``adc_valid`` in the middle, the column sums over ring macro 8 column by
+column, the west-edge groups below the position macro three tracks apart, and
+each scan chain's two ends together at the free stretch nearest its band. Signals use met1 to met4.
 
 Clocks
 ------

@@ -48,11 +48,16 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 17     c045951  global route                            2,308                      box 2372 um tall; placed WNS 0.445
 17     4ef4801  global route                            1,258                      west pins two tracks apart; placed WNS 0.807
 19     de506a6  sign-off        0.559           0.028   0         0     521,020   release run; SIGNOFF OPEN (goals: outline)
+20     f26b7cb  global route                            1,403                      probe r3 (as 4ef4801); regions had no effect
+20     f26b7cb  global route                            1,887                      west-edge pins above the position macro
+20     f26b7cb  global route                            818                        target density 0.55
+20     5f448a4  global route                            4,000                      outline as default, density 0.50; stopped
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
-``layout.png`` is the placement density map of the placement stage in use
-since commit aaa874d, written by ``make picture PICTURE_ODB=...``
-(``flow/picture.tcl``) from the placed database of record 15. The sign-off row gives sign-off's own slack, with
+``layout.png`` is the routed layout of the base revision's final database in
+the release run of commit de506a6 (record 19), written by ``make picture``
+(``flow/picture.tcl``). The rows of record 20 are probes of the clock tree's
+database; their placed slack is in that record. The sign-off row gives sign-off's own slack, with
 extracted parasitics: setup at the slow corner in functional mode and the
 worst hold-type check (removal in shift mode). Its DRC column is the
 detailed router's count, and its area the placed cell area without macros.

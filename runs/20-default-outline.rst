@@ -1,0 +1,124 @@
+The sized outline as the default
+================================
+
+The best sized outline of ``runs/17-outline-attempts.rst`` (core 2317.94 x
+2371.84 um, die 5,549,307 um2, 27.9% at synthesis) overflowed global routing
+by 1,258, almost all of it in the west arm below and beside the position
+macro. This record gives the runs that followed from that congestion map and
+the change of the flow's default to that outline.
+
+Every probe ran with 4 threads from a copy of one synthesis and scan database,
+in a build folder of its own, through placement and the clock tree, and then
+globally routed the database of the tree with the layer adjustments of the
+global-route stage (``flow/route_probe.tcl``). Overflow is the total over met1
+to met4; ``flow/congestion.tcl`` sorts it by region. Utilization after
+placement is ``flow/check_floorplan.tcl`` on the placed database.
+
+Runs
+----
+
+======= =================================================== ======== ======= ====================== ======== ==========================================
+run     change from the best sized outline                  placed   slip    placed utilization:    overflow where it sat
+                                                            WNS, ns  loop,   total, west arm,
+                                                                     ns      north arm, corner
+======= =================================================== ======== ======= ====================== ======== ==========================================
+r3      lane row 3 added to the bottom strip's region       +0.807   +1.027  34.6, 54.4, 22.0, 58.0 1,403    below the position macro (521), west
+                                                                                                             corridor (293), beside it (256)
+r1, r2  west-edge pins between the position macro and ring  +0.364   +2.299  34.3, 51.4, 23.5, 60.6 1,887    west corridor by the pins (795),
+        macro 0 (r1 also with lane row 3's region)                                                           beside the position macro (429), notch
+                                                                                                             (318)
+g1      lane regions bound through groups                   (a)                                     (a)      global placement diverged (GPL-0307)
+h1      target density 0.55 (0.66 before)                   +0.327   +1.449  34.8, 50.5, 24.9, 52.7 818      below the position macro (257), beside
+                                                                                                             it (219), west corridor (53)
+5f448a4 target density 0.50, regions removed; 8 threads     (b)              (b)                    4,000    across ring macros of level 0 (2,443),
+                                                                                                             beside the position macro (307)
+======= =================================================== ======== ======= ====================== ======== ==========================================
+
+(a) no placement. (b) not recorded: the run was stopped at its global route
+and its folder reused.
+
+Placement regions
+-----------------
+
+r1 and r2 gave the same global route to the last track, although r1 put the
+four lanes of row 3 in the bottom strip's region and r2 did not. The
+placement regions had never been bound: the floorplan added each lane's
+instances to a region with ``dbRegion::addInst``, and this OpenROAD honours a
+region only for the members of a group of that region (``dbGroup``). Neither
+global nor detailed placement saw them, so the lanes went where their nets
+pulled them. In r2 (cell counts of each lane row; the west arm is west of the
+notch and below its top, 936.56 x 796.96 um):
+
+=== ====== ================ =================
+row cells  centre, um       in the west arm
+=== ====== ================ =================
+0   4,428  (427, 147)       4,428
+1   4,428  (559, 529)       4,378
+2   4,428  (647, 852)       1,112
+3   4,428  (724, 707)       3,214
+4   4,428  (829, 553)       3,382
+5   4,428  (814, 135)       4,380
+6   4,426  (879, 892)       908
+7   4,428  (890, 543)       4,000
+=== ====== ================ =================
+
+So the lanes of rows 4, 5 and 7, meant for the strips of the north arm, sat in
+the west arm, next to their input registers. The regions of the three attempts
+at the goal, of every sized outline and of the signed-off 2589.44 um
+floorplan were built the same way, the slip controller's too, and so had no
+effect either (read from their scripts, not measured in each).
+Bound through groups (g1), global placement set each strip's target density
+below zero ("Target density 0.6600 is too low for the available free area.
+Automatically adjusting to uniform density -0.0300") and diverged 360
+iterations in. The regions were taken out of the flow with commit 5f448a4.
+Since they had no effect, the placements above do not change with them.
+
+West-edge pins above the position macro
+---------------------------------------
+
+r1 and r2 moved the west-edge group (encoder, register port, clocks, resets,
+82 pins) from below the position macro to the stretch between it and ring
+macro 0, beside the slip controller. The overflow rose from 1,403 to 1,887:
+the pins' nets now crowded the west corridor there (795), and the wiring to
+the register-file bits in the west arm cut through the notch (318). The pins
+stay below the position macro.
+
+Target density
+--------------
+
+At 0.66 the placer packed the passage beside the position macro (63% of its
+free area in the best sized outline) and the corner round the west-edge pins,
+while the north arm held 22%. At 0.55 (h1) the west arm fell from 54.4% to
+50.5% and the overflow from 1,403 to 818. At 0.50 (commit 5f448a4, the first
+run of the new default, 8 threads) the cells spread north over the first
+macro level, and global routing after the tree overflowed by 4,000 (met1 98,
+met2 2,546, met3 211, met4 1,145), 2,443 of it across the ring macros of that
+level. Global placement gave the same wire length at 4 and 8 threads iteration
+by iteration (h2 at 0.50, stopped), so the probes at 4 threads stand for the
+flow at 8.
+
+What h1 left: 256 of the 818 in the corner below the position macro, nearly
+all vertical, between the 82 west-edge pins two tracks (1.36 um) apart, and
+up to 26 vertical tracks a gcell row in the passage where it starts, beside
+the lower part of the position macro (y 250 to 400 um).
+
+The default from commit d4e52b9
+-------------------------------
+
+The flow's default is the sized outline from commit 5f448a4: its scripts
+replace those of the 2589.44 um floorplan (``flow/floorplan.tcl``,
+``flow/pins.tcl``; the settings are merged into ``flow/settings.tcl``), and
+the regions are gone. Commit d4e52b9 then put into one run every change that
+h1's map supports:
+
+* target density 0.55, the best of 0.50, 0.55 and 0.66;
+* the passage 30 um wider (466 um): 26 tracks at 2.39 adjusted vertical
+  tracks per um need 11 um, and the cells that the placer puts in a wider
+  passage need their share. The box is unchanged, so the notch becomes
+  1357.00 x 807.84 um (still a fifth of the box) and each middle strip
+  65.36 um;
+* the west-edge pins three tracks (2.04 um) apart, 165 um of the 212 um
+  below the position macro.
+
+Its floorplan report: core 2317.94 x 2371.84 um, die 5,549,307 um2, west arm
+960.94 um, free area 1,304,469 um2, utilization 27.9% at synthesis.
