@@ -120,10 +120,10 @@ F9    low      The region table left 18.4k um2 of cells in no   Table completed 
 F10   low      The core width was off the site grid, so the     Core width and column positions on the site      floorplan report
                notch and the gaps were computed from            grid
                different widths
-F11   high     Found after the review, by two probes that gave  Regions taken out of the flow (bound through     ``runs/20``: placement of each
-               the same global route with and without a lane    groups, global placement diverged); the west     lane row in probe r2; probes h1
-               row's region: no region was ever honoured (no    arm's fill is held by the target density and     and g1; global route of the
-               ``dbGroup``), so the lanes of rows 4, 5 and 7    the passage's width instead                      release run of commit d4e52b9
-               sat in the west arm, and the fixes of F5, F6,
-               F7 and F9 did not take effect
+F11   high     Found after the review, by two probes that gave  Regions not bound (bound through groups,         ``runs/20``: placement of each
+               the same global route with and without a lane    global placement diverged); in the sized         lane row in probe r2; probes h1
+               row's region: no region was ever honoured (no    outline the west arm's fill is held by the       and g1; global route of the
+               ``dbGroup``), so the lanes of rows 4, 5 and 7    target density and the passage's width. The      run of commit d4e52b9
+               sat in the west arm, and the fixes of F5, F6,    region scripts stay, without effect, until
+               F7 and F9 did not take effect                    that outline is the default
 ===== ======== ================================================ ================================================ ==================================

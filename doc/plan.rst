@@ -336,12 +336,13 @@ pins or metal of ours.
   banks that hold their sums. The placement regions that were to hold them
   there were never honoured (no group; ``runs/20``), so in every layout so far
   most lanes sat in the west arm by their input registers, and only their
-  corrected samples crossed the first macro level. The flow has no regions
-  now: the west arm's fill is held by the placer's target density and the
-  width of the passage beside the position macro.
+  corrected samples crossed the first macro level. The region scripts are
+  still in the flow and have no effect; in the sized outline the west arm's
+  fill is held by the placer's target density and the width of the passage
+  beside the position macro.
 
-The scripts find macros and pins by query and compute every coordinate from
-the macro sizes, the track pitches and the settings.
+The scripts find macros, pins and regions by query and compute every
+coordinate from the macro sizes, the track pitches and the settings.
 
 Sizes
 ~~~~~
@@ -361,12 +362,15 @@ wide, 381 tracks, and three layouts at that box crossed the first level with
 routing overflowed by 141,000 to 172,000 with met2 at 134 to 137% of its
 tracks (``runs/17-outline-attempts.rst``). The outline goal is not met.
 
-The signed-off floorplan of the release runs up to commit de506a6 had a
-2589.44 um square core with a notch of 1480.28 x 905.76 um, 100.64 um strips
-and channels, 49.68 um edge corridors, and 16% utilization.
+The flow builds the signed-off floorplan (``flow/floorplan.tcl``). Its core
+is 2589.44 um square with a notch of 1480.28 x 905.76 um, 100.64 um strips
+and channels, 49.68 um edge corridors without rows, a free area of 2.27 mm2
+and 16% utilization.
 
-The flow's default (``flow/floorplan.tcl``, from commit 5f448a4) is a box
-sized from the attempts' figures. Its corridors give each of the ten port-0
+A smaller outline is sized from the attempts' figures
+(``flow/floorplan_compact.tcl`` with the settings ``flow/compact_*.tcl``, the
+latest ``flow/compact_density.tcl``). It stays out of the default until it
+routes. Its corridors give each of the ten port-0
 side pins three tracks beside the halo (24.38 um), the west gap takes 68% of
 the width between the columns (149.52 um), and the position macro stands 60
 um below the notch line, 149 um below ring macro 0. At a 2317.94 x 2317.44 um
@@ -379,6 +383,9 @@ is therefore 54 um taller, 2317.94 x 2371.84 um, for a 129 um bottom strip
 beside the position macro 466 um wide (notch 1357.00 x 807.84 um) and a
 target density of 0.55 (``runs/17``, ``runs/20``). The die is 5,549,307 um2
 and the utilization 27.9% at synthesis, so the outline goal is not met.
+Its first run to detailed routing (commit d4e52b9, ``runs/20``) overflowed
+global routing by 211 beside the position macro and left 66 router markers
+in the corner at the west-edge pins.
 
 Pins
 ~~~~
@@ -386,7 +393,9 @@ Pins
 The ADC bus is on the south edge west of the notch, the column sums on the
 north edge, and the encoder, register port, clocks, resets and scan ports on
 the west edge. No pin lies on the notch, the east edge or beside a macro on
-the west edge. The floorplan places them by design: the ADC bus in lane order
+the west edge. In the signed-off floorplan the placer orders the pins within
+those stretches after a first global placement. The sized outline places them
+by design: the ADC bus in lane order
 with ``adc_valid`` in the middle, the column sums over ring macro 8 column by
 column, the west-edge groups below the position macro three tracks apart, and
 each scan chain's two ends together at the free stretch nearest its band. Signals use met1 to met4.

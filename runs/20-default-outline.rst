@@ -1,11 +1,11 @@
-The sized outline as the default
-================================
+The sized outline run to detailed routing
+=========================================
 
 The best sized outline of ``runs/17-outline-attempts.rst`` (core 2317.94 x
 2371.84 um, die 5,549,307 um2, 27.9% at synthesis) overflowed global routing
 by 1,258, almost all of it in the west arm below and beside the position
-macro. This record gives the runs that followed from that congestion map and
-the change of the flow's default to that outline.
+macro. This record gives the runs that followed from that congestion map, and
+the first run of that outline through detailed routing.
 
 Every probe ran with 4 threads from a copy of one synthesis and scan database,
 in a build folder of its own, through placement and the clock tree, and then
@@ -70,8 +70,9 @@ effect either (read from their scripts, not measured in each).
 Bound through groups (g1), global placement set each strip's target density
 below zero ("Target density 0.6600 is too low for the available free area.
 Automatically adjusting to uniform density -0.0300") and diverged 360
-iterations in. The regions were taken out of the flow with commit 5f448a4.
-Since they had no effect, the placements above do not change with them.
+iterations in. Commit 5f448a4 took the regions out together with the switch
+of the default to the sized outline; that switch was reverted (below), so the
+region scripts stand in the flow again, without effect.
 
 West-edge pins above the position macro
 ---------------------------------------
@@ -102,14 +103,12 @@ all vertical, between the 82 west-edge pins two tracks (1.36 um) apart, and
 up to 26 vertical tracks a gcell row in the passage where it starts, beside
 the lower part of the position macro (y 250 to 400 um).
 
-The default from commit d4e52b9
--------------------------------
+The run of commit d4e52b9
+-------------------------
 
-The flow's default is the sized outline from commit 5f448a4: its scripts
-replace those of the 2589.44 um floorplan (``flow/floorplan.tcl``,
-``flow/pins.tcl``; the settings are merged into ``flow/settings.tcl``), and
-the regions are gone. Commit d4e52b9 then put into one run every change that
-h1's map supports:
+Commit 5f448a4 made the sized outline the flow's default (its scripts in place
+of those of the 2589.44 um floorplan, the settings merged, the regions out),
+and commit d4e52b9 put into one run every change that h1's map supports:
 
 * target density 0.55, the best of 0.50, 0.55 and 0.66;
 * the passage 30 um wider (466 um): 26 tracks at 2.39 adjusted vertical
@@ -120,5 +119,42 @@ h1's map supports:
 * the west-edge pins three tracks (2.04 um) apart, 165 um of the 212 um
   below the position macro.
 
-Its floorplan report: core 2317.94 x 2371.84 um, die 5,549,307 um2, west arm
+Floorplan report: core 2317.94 x 2371.84 um, die 5,549,307 um2, west arm
 960.94 um, free area 1,304,469 um2, utilization 27.9% at synthesis.
+
+``make signoff`` ran on a clean clone of d4e52b9 (empty ``build/``, 8
+threads), started at 13:44 UTC:
+
+================= ======= ===============================================================
+stage             time, s figures
+================= ======= ===============================================================
+place             2,132   WNS +0.327 ns, TNS 0, slip loop +1.205 ns; placed utilization
+                          34.7% (west arm 49.9%, north arm 23.8%, inside corner 50.8%;
+                          ``flow/check_floorplan.tcl``, 0 failures)
+cts               107
+grt               3,078   overflow 211 after the tree (met2 4, met3 75, met4 132; the
+                          congestion report's gcells beside and below the position
+                          macro); repair_design resized 7,017 cells and added 1,131
+                          buffers for 7,562 slews; then WNS +0.206 ns with the 0.3 ns
+                          margin unmet (RSZ-0062), hold -0.078 ns, slip loop +0.206 ns,
+                          short of its 0.51 ns margin
+route             (a)     first detailed route, 20 iterations: 66 markers (49 shorts, 17
+                          spacing, on met1, met2 and met3), all in one patch 3.8 to
+                          56.5 um from the west edge and 76 to 118 um from the south
+                          edge, at the west-edge pins, on nets of the slip
+                          controller's position registers and of buffers;
+                          579 nets over the antenna ratio, whose repair was running
+================= ======= ===============================================================
+
+(a) the stage had not ended when this record was written; the run was
+stopped with the session.
+
+Since global routing still overflowed (211) and the first detailed route left
+shorts, the switch of the default was reverted: the signed-off 2589.44 um
+floorplan is the flow's default again, and the sized outline runs as before
+from ``flow/floorplan_compact.tcl``, now with ``flow/compact_density.tcl``,
+which holds the three changes of d4e52b9 and rebuilds its floorplan exactly
+(same report). What the next run changes, from these figures: the corner at
+the west-edge pins needs room for pin access (the markers sit where the port
+buffers and the slip controller's registers crowd the pins), and the passage
+beside the position macro the rest of its tracks.
