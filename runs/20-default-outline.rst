@@ -158,3 +158,12 @@ which holds the three changes of d4e52b9 and rebuilds its floorplan exactly
 the west-edge pins needs room for pin access (the markers sit where the port
 buffers and the slip controller's registers crowd the pins), and the passage
 beside the position macro the rest of its tracks.
+
+The frozen check, tried again
+-----------------------------
+
+``signoff run signoff/etowah_tdi_78.toml --only frozen`` (signoff 1.6d, own
+output folder) on the databases of the release run of commit de506a6, where
+the ECO touched no instance: "OPEN frozen 0 of 1 items passed; error run:
+frozen.start is the final layout itself", as before. The row stays in
+``signoff/pending``.
