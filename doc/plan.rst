@@ -380,12 +380,14 @@ centre and east cut through the notch, and those to the west column crossed
 ring macro 0, because the 75 um bottom strip where they turn was full. The box
 is therefore 54 um taller, 2317.94 x 2371.84 um, for a 129 um bottom strip
 (overflow 2,308), with the west-edge pins three tracks apart, the passage
-beside the position macro 466 um wide (notch 1357.00 x 807.84 um) and a
+beside the position macro 486 um wide (notch 1337.22 x 821.44 um) and a
 target density of 0.55 (``runs/17``, ``runs/20``). The die is 5,549,307 um2
 and the utilization 27.9% at synthesis, so the outline goal is not met.
-Its first run to detailed routing (commit d4e52b9, ``runs/20``) overflowed
-global routing by 211 beside the position macro and left 66 router markers
-in the corner at the west-edge pins.
+Its first run to detailed routing (commit d4e52b9, with a 466 um passage,
+``runs/20``) overflowed global routing by 211 beside the position macro and
+left 66 router markers in the corner at the west-edge pins. With the 486 um
+passage the global route of the tree's database had no overflow (probe p1);
+it has not been routed in detail.
 
 Pins
 ~~~~

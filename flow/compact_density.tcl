@@ -7,8 +7,10 @@ source [file join [file dirname [info script]] compact_pins.tcl]
 # the cells spread north over the first macro level and 4,000 overflowed across it; at 0.55,
 # 818. What 0.55 left: up to 26 vertical tracks a gcell row short where the passage starts
 # (11 um at 2.39 adjusted tracks per um, and the cells that a wider passage draws need their
-# share), and 256 between the west-edge pins two tracks apart (runs/20). The box is unchanged,
-# so the notch becomes 1357.00 x 807.84 um, still a fifth of it.
+# share), and 256 between the west-edge pins two tracks apart (runs/20). At 466 um the first
+# run to detailed routing still overflowed by 211 beside and below the position macro; at
+# 486 um the global route of the tree's database had none. The box is unchanged, so the notch
+# becomes 1337.22 x 821.44 um, still a fifth of it.
 set place_density 0.55
-set position_passage 466.0
+set position_passage 486.0
 set west_pin_tracks 3

@@ -32,6 +32,7 @@ h1      target density 0.55 (0.66 before)                   +0.327   +1.449  34.
                                                                                                              it (219), west corridor (53)
 5f448a4 target density 0.50, regions removed; 8 threads     (b)              (b)                    4,000    across ring macros of level 0 (2,443),
                                                                                                              beside the position macro (307)
+p1      d4e52b9's changes (below) with a 486 um passage     +0.309   +1.358  34.6, 49.5, 22.9, 51.6 0        none
 ======= =================================================== ======== ======= ====================== ======== ==========================================
 
 (a) no placement. (b) not recorded: the run was stopped at its global route
@@ -153,11 +154,25 @@ Since global routing still overflowed (211) and the first detailed route left
 shorts, the switch of the default was reverted: the signed-off 2589.44 um
 floorplan is the flow's default again, and the sized outline runs as before
 from ``flow/floorplan_compact.tcl``, now with ``flow/compact_density.tcl``,
-which holds the three changes of d4e52b9 and rebuilds its floorplan exactly
-(same report). What the next run changes, from these figures: the corner at
-the west-edge pins needs room for pin access (the markers sit where the port
-buffers and the slip controller's registers crowd the pins), and the passage
-beside the position macro the rest of its tracks.
+which holds the three changes of d4e52b9 and rebuilt its floorplan exactly
+(same report).
+
+The passage 20 um wider again
+-----------------------------
+
+Probe p1 (4 threads, from commit 2be9af1, where the sized outline was the
+default) took d4e52b9's settings with a 486 um passage, for the 211 of
+overflow left beside and below the position macro. The notch becomes
+1337.22 x 821.44 um (a fifth of the unchanged box) and each middle strip
+58.56 um. The global route of the tree's database had **no overflow** on any
+layer, with placed WNS +0.309 ns, TNS 0, the slip loop +1.358 ns, the pointer
+copies +8.950 ns and the read capture +4.043 ns; placed utilization 34.6%
+(west arm 49.5%, north arm 22.9%, inside corner 51.6%).
+``flow/compact_density.tcl`` now holds the 486 um passage and rebuilds p1's
+floorplan exactly (same report). It has not been routed in detail. The
+markers that d4e52b9's first detailed route left at the west-edge pins are
+not addressed by it: that corner needs room for pin access, where the port
+buffers and the slip controller's registers crowd the pins.
 
 The frozen check, tried again
 -----------------------------

@@ -52,6 +52,8 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 20     f26b7cb  global route                            1,887                      west-edge pins above the position macro
 20     f26b7cb  global route                            818                        target density 0.55
 20     5f448a4  global route                            4,000                      outline as default, density 0.50; stopped
+20     d4e52b9  detailed route                          211       66              density 0.55, passage 466 um; stopped
+20     2be9af1  global route                            0                          probe p1: passage 486 um
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in

@@ -34,12 +34,14 @@ signal layer crosses a macro, so every net between the macro levels shares
 level. The sized outlines run in `flow/floorplan_compact.tcl` with the
 settings `flow/compact_*.tcl`, the latest `flow/compact_density.tcl`. Its box
 is 2317.94 x 2371.84 um (a die of 5,549,307 um2, 27.9%), with a target
-density of 0.55, a 466 um passage beside the position macro and the west-edge
-pins three tracks apart. Its first run to detailed routing, `make signoff` on
-a clean clone of commit d4e52b9 (where it was briefly the default), overflowed
-global routing by 211 beside the position macro and left 66 router markers in
-the corner at the west-edge pins after the first detailed route; the run was
-stopped in antenna repair (runs/20). The placement regions that were to put
+density of 0.55, a 486 um passage beside the position macro and the west-edge
+pins three tracks apart. With a 466 um passage, its first run to detailed
+routing (`make signoff` on a clean clone of commit d4e52b9, where it was
+briefly the default) overflowed global routing by 211 beside the position
+macro and left 66 router markers in the corner at the west-edge pins after
+the first detailed route; the run was stopped in antenna repair. With 486 um
+the global route of the tree's database had no overflow and placed WNS was
++0.309 ns (probe p1); that layout has not been routed in detail (runs/20). The placement regions that were to put
 the lanes of rows 4 to 7 in the north arm were never honoured, in any layout
 (no group; review finding F11). Until an outline routes without overflow, the
 signed-off 2589.44 um floorplan stays the flow's default.
@@ -61,7 +63,7 @@ that measured each. Records of the runs are in `runs/`, and what is open is in
 | throughput | one set per cycle | 100% | same run |
 | cells | about 36,000 | 43,922 synthesized | same run |
 | outline | near-square L, south-east fifth notched; die at most 4,930,000 um2 | core 2589.44 um square, notch 1480.28 x 905.76 um (20.0%); die 2600.48 x 2600.32 um, 6,762,080 um2; **missed** | same run; attempts in runs/17 |
-| utilization | 45% of the free area | 16.0% synthesized; 20.4% placed (west arm 31.2%, north arm 14.8%); **missed**. Best sized outline so far: 27.9% (34.7% placed), global-route overflow 211, 66 router markers after the first detailed route | `make check-floorplan` in the same run; runs/17, runs/20 |
+| utilization | 45% of the free area | 16.0% synthesized; 20.4% placed (west arm 31.2%, north arm 14.8%); **missed**. Best sized outline so far: 27.9% (34.6% placed), no global-route overflow at placement and tree (probe), not yet routed in detail; with a 20 um narrower passage, overflow 211 and 66 router markers after the first detailed route | `make check-floorplan` in the same run; runs/17, runs/20 |
 | routing | no overflow, no violation | global-route overflow 0, no router marker, routing check passed | same run |
 | antennas | none | none | same run |
 | slew and capacitance | Liberty and 0.75 ns | every pin met; worst slew 0.708 ns at the slow corner (an SRAM address pin); 14 repeaters on routed wires and 30 hold buffers after routing | same run |
