@@ -171,8 +171,13 @@ copies +8.950 ns and the read capture +4.043 ns; placed utilization 34.6%
 ``flow/compact_density.tcl`` now holds the 486 um passage and rebuilds p1's
 floorplan exactly (same report). It has not been routed in detail. The
 markers that d4e52b9's first detailed route left at the west-edge pins are
-not addressed by it: that corner needs room for pin access, where the port
-buffers and the slip controller's registers crowd the pins.
+not addressed by it. In d4e52b9's database after global routing, the window
+of the markers (0 to 60 um from the west edge, 70 to 125 um up, 27 of the
+west-edge pins) holds 240 cells with 2,750 um2 in its 3,300 um2 (83%): 102
+delay cells (``dlygate4sd3_1``) of hold repair, 17 port buffers (``buf_4``),
+26 scan flops and their logic. The hold cells of the west-edge inputs are
+legalized next to the pins that they delay, so that corner needs either
+fewer of them there or room kept free for pin access.
 
 The frozen check, tried again
 -----------------------------
