@@ -147,8 +147,9 @@ route             (a)     first detailed route, 20 iterations: 66 markers (49 sh
                           579 nets over the antenna ratio, whose repair was running
 ================= ======= ===============================================================
 
-(a) the stage had not ended when this record was written; the run was
-stopped with the session.
+(a) the stage had not ended when this record was written (17:02 UTC): the
+detailed route after the first antenna repair, which started at 25,829
+markers, stood at 1,500. The run was stopped with the session.
 
 Since global routing still overflowed (211) and the first detailed route left
 shorts, the switch of the default was reverted: the signed-off 2589.44 um
