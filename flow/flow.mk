@@ -70,7 +70,7 @@ scan: synth
 FLOORPLAN_TCL ?= $(FLOW_DIR)/floorplan.tcl
 floorplan: scan
 	@SCAN_ODB=$(FLOW_OUT)/scan/scan.odb \
-	  $(STAGE) floorplan $(FLOW_OUT)/scan.stamp "$(FLOORPLAN_TCL) $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/pins_compact.tcl $(FLOW_DIR)/regions_compact.tcl $(COMMON_TCL)" "$(SETTINGS)" \
+	  $(STAGE) floorplan $(FLOW_OUT)/scan.stamp "$(FLOORPLAN_TCL) $(FLOW_DIR)/pins.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOORPLAN_TCL)
 	@grep "utilization_pct\|core_side_um" $(FLOW_OUT)/floorplan/floorplan.rpt
 
@@ -79,7 +79,7 @@ pdn: floorplan
 	  $(OPENROAD_RUN) $(FLOW_DIR)/pdn.tcl
 
 place: pdn
-	@PDN_ODB=$(FLOW_OUT)/pdn/pdn.odb $(STAGE) place $(FLOW_OUT)/pdn.stamp "$(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/report_loops.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
+	@PDN_ODB=$(FLOW_OUT)/pdn/pdn.odb $(STAGE) place $(FLOW_OUT)/pdn.stamp "$(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/report_loops.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl
 
 cts: place
@@ -133,7 +133,7 @@ eco78-gds: eco78 $(FLOW_OUT)/gds/klayout.lyt
 # Through global placement and its legalization only; the stage fails on unconstrained endpoints, constraints that
 # match nothing, illegal macros and unconnected supplies.
 flow-ci: pdn
-	@PDN_ODB=$(FLOW_OUT)/pdn/pdn.odb $(STAGE) place_ci $(FLOW_OUT)/pdn.stamp "$(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/pins.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS) PLACE_STOP=global" \
+	@PDN_ODB=$(FLOW_OUT)/pdn/pdn.odb $(STAGE) place_ci $(FLOW_OUT)/pdn.stamp "$(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS) PLACE_STOP=global" \
 	  env PLACE_STOP=global $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl
 	@GLOBAL_ODB=$(FLOW_OUT)/place_ci/global.odb $(STAGE) legal_ci $(FLOW_OUT)/place_ci.stamp "$(FLOW_DIR)/legalize.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/legalize.tcl
@@ -154,7 +154,7 @@ test-check-floorplan: flow-ci
 	@if CHECK_ODB=$(FLOW_OUT)/legal_ci/legal.odb FLOW_SETTINGS=tests/cases/wide_corridor.tcl timeout 600 $(OPENROAD_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(FLOW_OUT)/test_check_corridor.log 2>&1; then \
 	  echo "check-floorplan accepted tests/cases/wide_corridor.tcl" >&2; exit 1; \
 	fi
-	@grep -q "FAIL macros: west column 49.68 um from the core edge" $(FLOW_OUT)/test_check_corridor.log || { cat $(FLOW_OUT)/test_check_corridor.log >&2; exit 1; }
+	@grep -q "FAIL macros: west column 24.38 um from the core edge" $(FLOW_OUT)/test_check_corridor.log || { cat $(FLOW_OUT)/test_check_corridor.log >&2; exit 1; }
 	@echo "check-floorplan rejects tests/cases/wide_corridor.tcl"
 
 flow-clean:

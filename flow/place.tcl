@@ -7,15 +7,8 @@ read_sdc constraints/flow.sdc
 set_dont_use $dont_use_cells
 
 # GLOBAL PLACEMENT
-# Without a designed pin order, a first pass without pins lets the pin placer see where the
-# logic went.
-if {$pin_order ne "designed"} {
-  global_placement -skip_io -density $place_density
-  source $::env(FLOW_DIR)/pins.tcl
-  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$pin_excludes
-}
 # Timing-driven, so that a register of the slip loop is not pulled away from the loop toward
-# the distant macros that it feeds.
+# the distant macros that it feeds. The pins stand where the floorplan put them.
 global_placement -density $place_density -timing_driven -routability_driven -keep_resize_below_overflow $keep_resize_below_overflow
 
 # SCAN CHAINS
