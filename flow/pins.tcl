@@ -100,8 +100,25 @@ dict for {group ports} $west_pin_groups {
   # rows. Without this, the first detailed route left 66 markers within 57 um of the pins of
   # enc_pos, where the port buffers and the hold delay cells of the position registers had
   # been legalized beside the pins and filled the corner to 83% (runs/20).
-  set core_left [expr {[$core xMin] / double($dbu)}]
-  create_blockage -region [list $core_left [expr {($low + $high) / 2.0 - $used}] [expr {$core_left + $west_pin_apron}] [expr {($low + $high) / 2.0 + $used}]]
+  # The blockage leaves out the columns of tap cells that it crosses, since a fixed cell inside
+  # a blockage fails the placement check.
+  set bottom [expr {round((($low + $high) / 2.0 - $used) * $dbu)}]
+  set top [expr {round((($low + $high) / 2.0 + $used) * $dbu)}]
+  set apron_right [expr {[$core xMin] + round($west_pin_apron * $dbu)}]
+  set taps {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[string match "*tapvpwrvgnd*" [[$inst getMaster] getName]] && [$box xMin] < $apron_right && [$box yMax] > $bottom && [$box yMin] < $top} {
+      lappend taps [list [$box xMin] [$box xMax]]
+    }
+  }
+  set from [$core xMin]
+  foreach tap [lsort -unique -integer -index 0 $taps] {
+    lassign $tap tap_left tap_right
+    if {$tap_left > $from} { create_blockage -region [list [expr {$from / double($dbu)}] [expr {$bottom / double($dbu)}] [expr {$tap_left / double($dbu)}] [expr {$top / double($dbu)}]] }
+    set from [expr {max($from, $tap_right)}]
+  }
+  create_blockage -region [list [expr {$from / double($dbu)}] [expr {$bottom / double($dbu)}] [expr {$apron_right / double($dbu)}] [expr {$top / double($dbu)}]]
 }
 
 # SCAN PINS
