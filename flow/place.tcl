@@ -9,10 +9,13 @@ set_dont_use $dont_use_cells
 # GLOBAL PLACEMENT
 # Timing-driven, so that a register of the slip loop is not pulled away from the loop toward
 # the distant macros that it feeds. The pins stand where the floorplan put them.
-# The CI stop checks constraints, supplies and the floorplan, not routability, so it leaves out
-# the routability passes, which took 24 of its 26 minutes on the sized outline.
-set routability [expr {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global" ? {} : {-routability_driven}}]
-global_placement -density $place_density -timing_driven {*}$routability -keep_resize_below_overflow $keep_resize_below_overflow
+# The CI stop checks constraints, supplies, taps and the floorplan, not the quality of the
+# placement, so it places without the timing and routability passes.
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+  global_placement -density $place_density
+} else {
+  global_placement -density $place_density -timing_driven -routability_driven -keep_resize_below_overflow $keep_resize_below_overflow
+}
 
 # SCAN CHAINS
 source $::env(FLOW_DIR)/stitch.tcl
