@@ -121,9 +121,9 @@ F10   low      The core width was off the site grid, so the     Core width and c
                notch and the gaps were computed from            grid
                different widths
 F11   high     Found after the review, by two probes that gave  Regions not bound (bound through groups,         ``runs/20``: placement of each
-               the same global route with and without a lane    global placement diverged); in the sized         lane row in probe r2; probes h1
-               row's region: no region was ever honoured (no    outline the west arm's fill is held by the       and g1; global route of the
-               ``dbGroup``), so the lanes of rows 4, 5 and 7    target density and the passage's width. The      run of commit d4e52b9
-               sat in the west arm, and the fixes of F5, F6,    region scripts stay, without effect, until
-               F7 and F9 did not take effect                    that outline is the default
+               the same global route with and without a lane    global placement diverged) and dropped from      lane row in probe r2; probes h1
+               row's region: no region was ever honoured (no    the flow; the west arm's fill is held by the     and g1; global route of the
+               ``dbGroup``), so the lanes of rows 4, 5 and 7    target density and the passage's width           run of commit d4e52b9
+               sat in the west arm, and the fixes of F5, F6,
+               F7 and F9 did not take effect
 ===== ======== ================================================ ================================================ ==================================

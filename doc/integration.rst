@@ -97,8 +97,12 @@ Pins
 
 Signal pins stand on the west, south and north edges, on met3 at the west edge
 and met2 at the south and north edges. No pin lies on the east edge or on the
-edges of the notch. Each interface has its own stretch of edge, and within it
-the pins were placed at random, so bus bits are not in index order.
+edges of the notch. Each interface has its own stretch of edge. The ADC bus
+runs along the south edge in lane order with ``adc_valid`` in its middle, the
+column sums along the north edge column by column, and the encoder, clocks,
+resets, test controls and register port in one group on the west edge below
+the position macro, three met3 tracks apart. The two ends of each scan chain
+sit together on the west edge by the chain's band.
 
 .. include:: pin_table.rst
    :start-after: .. pin-summary-start
