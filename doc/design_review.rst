@@ -121,9 +121,14 @@ F10   low      The core width was off the site grid, so the     Core width and c
                notch and the gaps were computed from            grid
                different widths
 F11   high     Found after the review, by two probes that gave  Regions not bound (bound through groups,         ``runs/20``: placement of each
-               the same global route with and without a lane    global placement diverged) and dropped from      lane row in probe r2; probes h1
-               row's region: no region was ever honoured (no    the flow; the west arm's fill is held by the     and g1; global route of the
-               ``dbGroup``), so the lanes of rows 4, 5 and 7    target density and the passage's width           run of commit d4e52b9
-               sat in the west arm, and the fixes of F5, F6,
-               F7 and F9 did not take effect
+               the same global route with and without a lane    global placement diverged); in the sized         lane row in probe r2; probes h1
+               row's region: no region was ever honoured (no    outline the west arm's fill is held by the       and g1; global route of the
+               ``dbGroup``), so the lanes of rows 4, 5 and 7    target density and the passage's width. The      run of commit d4e52b9
+               sat in the west arm, and the fixes of F5, F6,    region scripts stay, without effect, until
+               F7 and F9 did not take effect                    that outline is the default
+F12   high     Found after the review, in the first detailed    Placement blockage 20 um deep in front of the    ``runs/21``: no marker at the
+               route of the sized outline: 66 markers at the    west-edge pin group and a free site beside       west-edge pins in the first
+               west-edge pins, where the position registers'    each hold delay cell                             detailed route of commit f229970
+               hold cells (two or three a bit of ``enc_pos``)   (``flow/compact_apron.tcl``)
+               filled the corner to 83%
 ===== ======== ================================================ ================================================ ==================================

@@ -97,12 +97,8 @@ Pins
 
 Signal pins stand on the west, south and north edges, on met3 at the west edge
 and met2 at the south and north edges. No pin lies on the east edge or on the
-edges of the notch. Each interface has its own stretch of edge. The ADC bus
-runs along the south edge in lane order with ``adc_valid`` in its middle, the
-column sums along the north edge column by column, and the encoder, clocks,
-resets, test controls and register port in one group on the west edge below
-the position macro, three met3 tracks apart. The two ends of each scan chain
-sit together on the west edge by the chain's band.
+edges of the notch. Each interface has its own stretch of edge, and within it
+the pins were placed at random, so bus bits are not in index order.
 
 .. include:: pin_table.rst
    :start-after: .. pin-summary-start
@@ -286,8 +282,9 @@ These are the rows of the pending list of sign-off (``signoff/pending``).
   (signoff 1.6d). The ECO stage records 0 touched instances instead, and
   its slack at 12.82 ns, +0.337 ns, is sign-off's.
 * ``utilization``: 16.0% of the free area at synthesis against 45% (20.4%
-  placed). At the goal global routing overflowed in three layouts, and a
-  smaller outline is being sized (the specification, section Sizes).
+  placed). At the goal global routing overflowed in three layouts. A smaller
+  outline (5,549,307 um2, 27.9%) routes to GDS but does not yet sign off (the
+  specification, section Sizes).
 * ``etowah_tdi:goals:die_area_um2``: 6,762,080 um2 against 4,930,000 um2.
   The tables here will be regenerated on the smaller outline once it is the
   flow's own.

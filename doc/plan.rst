@@ -336,11 +336,12 @@ pins or metal of ours.
   banks that hold their sums. The placement regions that were to hold them
   there were never honoured (no group; ``runs/20``), so in every layout so far
   most lanes sat in the west arm by their input registers, and only their
-  corrected samples crossed the first macro level. The regions were dropped.
-  The west arm's fill is now set by the placer's target density and the width
-  of the passage beside the position macro.
+  corrected samples crossed the first macro level. The region scripts are
+  still in the flow and have no effect; in the sized outline the west arm's
+  fill is held by the placer's target density and the width of the passage
+  beside the position macro.
 
-The scripts find macros and pins by query and compute every
+The scripts find macros, pins and regions by query and compute every
 coordinate from the macro sizes, the track pitches and the settings.
 
 Sizes
@@ -361,23 +362,45 @@ wide, 381 tracks, and three layouts at that box crossed the first level with
 routing overflowed by 141,000 to 172,000 with met2 at 134 to 137% of its
 tracks (``runs/17-outline-attempts.rst``). The outline goal is not met.
 
-The flow builds a smaller outline, sized from the attempts' figures
-(``flow/floorplan.tcl``). Its corridors give each of the ten port-0 side pins
-three tracks beside the halo (24.38 um), the west gap takes 68% of the width
-between the columns (149.52 um), and the position macro stands 60 um below the
-notch line. At a 2317.94 x 2317.44 um core (30.2%) the first macro level is
-crossed by 208 nets against 642 tracks, yet global routing overflowed by
-12,522: the nets from the west arm to the centre and east cut through the
-notch, and those to the west column crossed ring macro 0, because the 75 um
-bottom strip where they turn was full. The core is therefore 54 um taller,
-2317.94 x 2371.84 um, for a 129 um bottom strip (``runs/17``). The passage
-beside the position macro is 486 um wide, which makes the notch 1337.22 x
-821.44 um, and the placer's target density is 0.55 (``runs/20``). The die is
-5,549,307 um2 and the utilization 27.9% at synthesis, so the outline goal is
-not met.
+The flow builds the signed-off floorplan (``flow/floorplan.tcl``). Its core
+is 2589.44 um square with a notch of 1480.28 x 905.76 um, 100.64 um strips
+and channels, 49.68 um edge corridors without rows, a free area of 2.27 mm2
+and 16% utilization.
 
-The outline signed off before it, a 2589.44 um square core with 16%
-utilization, is described in ``runs/19-release-run-de506a6.rst``.
+A smaller outline is sized from the attempts' figures
+(``flow/floorplan_compact.tcl`` with the settings ``flow/compact_*.tcl``, the
+latest ``flow/compact_apron.tcl``). It stays out of the default until it
+signs off. Its corridors give each of the ten port-0
+side pins three tracks beside the halo (24.38 um), the west gap takes 68% of
+the width between the columns (149.52 um), and the position macro stands 60
+um below the notch line, 149 um below ring macro 0. At a 2317.94 x 2317.44 um
+core (30.2%) the first macro level is crossed by 208 nets against 642 tracks,
+yet global routing overflowed by 12,522: the nets from the west arm to the
+centre and east cut through the notch, and those to the west column crossed
+ring macro 0, because the 75 um bottom strip where they turn was full. The box
+is therefore 54 um taller, 2317.94 x 2371.84 um, for a 129 um bottom strip
+(overflow 2,308), with the west-edge pins three tracks apart, the passage
+beside the position macro 486 um wide (notch 1337.22 x 821.44 um) and a
+target density of 0.55 (``runs/17``, ``runs/20``). The die is 5,549,307 um2
+and the utilization 27.9% at synthesis, so the outline goal is not met.
+Its first run to detailed routing (commit d4e52b9, with a 466 um passage,
+``runs/20``) overflowed global routing by 211 beside the position macro and
+left 66 router markers in the corner at the west-edge pins. With the 486 um
+passage the global route of the tree's database had no overflow (probe p1).
+
+The markers at the pins came from hold cells. ``enc_pos`` has a minimum input
+delay of zero against the mean clock arrival, and the position registers'
+gated clock arrives about 0.7 ns after the mean at the fast corner, so each
+bit takes two or three hold delay cells, and these were legalized next to the
+pins. ``flow/compact_apron.tcl`` keeps a placement blockage 20 um deep in
+front of the west-edge pin group (tap columns excepted) and a free site on
+each side of every hold delay cell. Its first sign-off run (commit f229970,
+``runs/21``) left no marker at the pins and failed on four items: setup
+-0.020 ns on the slip loop, the port skew of the ``sum_valid`` register
+(0.846 ns), slew and capacitance on the read-data nets of ring macro 6, and
+the recorded figures. Global routing overflowed by 339 where the west and
+east gaps enter the first macro level, and one net there crossed ring macro
+0 after detailed routing (51 markers), which the reroute stage clears.
 
 Pins
 ~~~~
@@ -385,20 +408,12 @@ Pins
 The ADC bus is on the south edge west of the notch, the column sums on the
 north edge, and the encoder, register port, clocks, resets and scan ports on
 the west edge. No pin lies on the notch, the east edge or beside a macro on
-the west edge. The floorplan places them by design: the ADC bus in lane order
+the west edge. In the signed-off floorplan the placer orders the pins within
+those stretches after a first global placement. The sized outline places them
+by design: the ADC bus in lane order
 with ``adc_valid`` in the middle, the column sums over ring macro 8 column by
 column, the west-edge groups below the position macro three tracks apart, and
-each scan chain's two ends together at the free stretch nearest its band.
-Signals use met1 to met4.
-
-The position registers take ``enc_pos`` with a minimum input delay of zero
-against the mean clock arrival, and their gated clock arrives about 0.7 ns
-later at the fast corner. Each bit therefore carries two or three hold delay
-cells, and these are legalized next to the pins. A placement blockage 20 um
-deep in front of the west-edge group (tap columns excepted) and a free site on
-each side of every hold delay cell keep the pins reachable. Without them the
-corner filled to 83% and the first detailed route left 66 markers there
-(``runs/20``).
+each scan chain's two ends together at the free stretch nearest its band. Signals use met1 to met4.
 
 Clocks
 ------

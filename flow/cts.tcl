@@ -68,10 +68,8 @@ foreach clock_port {clk_smp clk_reg} {
 }
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-# Hold delay cells keep a free site on each side: the position registers' cells, legalized
-# beside the west-edge pins, filled that corner to 83% and the router left 66 markers
-# there (runs/20).
-set_placement_padding -masters sky130_fd_sc_hd__dlygate4sd3_1 -left 1 -right 1
+# With hold_cell_padding, hold delay cells keep a free site on each side (see settings).
+if {$hold_cell_padding} { set_placement_padding -masters sky130_fd_sc_hd__dlygate4sd3_1 -left 1 -right 1 }
 detailed_placement
 
 # Port budgets count from the registers' mean clock arrival, so the constraints are read again

@@ -11,7 +11,6 @@ foreach lib [[ord::get_db] getLibs] {
 }
 proc um {value} { return [expr {round($value * $::dbu)}] }
 proc snap {value step} { return [expr {floor($value / $step + 1e-9) * $step}] }
-proc snap_up {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] }
 
 # CELL AND MACRO AREA
 set cell_area 0.0
@@ -45,7 +44,9 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set halo $macro_halo
 set macro_area [expr {9 * ($ring_width + 2 * $halo) * ($ring_height + 2 * $halo) + ($position_width + 2 * $halo) * ($position_height + 2 * $halo)}]
 
-# SIDE PINS
+# CHANNELS
+# A channel between stacked macros carries one horizontal track for each connected pin on the
+# two facing edges (read edge below, write edge above), on met3 and half of met1, inside the halos.
 proc edge_pins {inst edge} {
   set count 0
   set width [[$inst getMaster] getWidth]
@@ -61,57 +62,49 @@ proc edge_pins {inst edge} {
   }
   return $count
 }
-set side_pins [expr {max([edge_pins [dict get $ring_macros 0] left], [edge_pins [dict get $ring_macros 0] right], [edge_pins $position_macro left])}]
+set facing 0
+foreach index {0 1 3 4 6 7} {
+  set below [dict get $ring_macros $index]
+  set above [dict get $ring_macros [expr {$index + 1}]]
+  set facing [expr {max($facing, [edge_pins $below top] + [edge_pins $above bottom])}]
+}
+set horizontal_per_um [expr {1.0 / [[$tech findLayer met3] getPitchY] * $dbu + 0.5 / [[$tech findLayer met1] getPitchY] * $dbu}]
+set channel [expr {2 * $halo + ceil(double($facing) / $horizontal_per_um / $row_height) * $row_height}]
+
+# The channels also carry the lanes of the north rows and the traffic that crosses the arm, so
+# none is narrower than min_channel (global routing overflowed at 59 um).
+set channel [expr {max($channel, ceil($min_channel / $row_height) * $row_height)}]
+
+# Vertical gaps carry the side pins and the pointer copies of the six macros beside them.
+set side_pins [expr {[edge_pins [dict get $ring_macros 0] left] + [edge_pins [dict get $ring_macros 0] right]}]
 set vertical_per_um [expr {1.0 / [[$tech findLayer met2] getPitchX] * $dbu + 1.0 / [[$tech findLayer met4] getPitchX] * $dbu}]
-set corridor [snap_up [expr {$halo + $corridor_tracks_per_pin * $side_pins / $vertical_per_um}] $site_width]
+set min_gap [expr {2 * $halo + ceil(6.0 * $side_pins / $vertical_per_um)}]
 
 # OUTLINE
-# The box gives target_utilization of the free area, rounded down to the site and row grids.
-if {[info exists core_side]} {
-  set side $core_side
-} else {
-  set side [expr {sqrt(($cell_area / $target_utilization + $macro_area) / (1.0 - $notch_fraction))}]
-}
-set side_x [snap $side $site_width]
-set side_y [snap [expr {[info exists core_height] ? $core_height : $side}] $row_height]
-lassign $core_margin margin_x margin_y
-set die_area [expr {($side_x + 2 * $margin_x) * ($side_y + 2 * $margin_y)}]
-if {![info exists core_side] && $die_area > $outline_goal_um2} { error "the core of $side um breaks the outline goal" }
-
-# The west arm holds the position macro beside the west corridor, and a passage beside it for
-# the ADC bus on its way north. The notch takes the rest of the width and a fifth of the box.
-set west_width [snap_up [expr {$corridor + $position_width + $halo + $position_passage}] $site_width]
-set notch_width [expr {$side_x - $west_width}]
-set notch_height [snap [expr {$notch_fraction * $side_x * $side_y / $notch_width}] $row_height]
-# The west gap carries the nets from the west arm to the north arm, so it may take more than
-# half of what the columns and corridors leave.
-if {![info exists west_gap_share]} { set west_gap_share 0.5 }
-set gaps [expr {$side_x - 3 * $ring_width - 2 * $corridor}]
-set gap [expr {$west_gap_share * $gaps}]
-if {min($gap, $gaps - $gap) < 2 * $halo + 10} { error "columns leave only [expr {min($gap, $gaps - $gap)}] um between them" }
-
-# STRIPS
-# The north arm above the notch holds three macro levels and four strips: along the notch
-# (bottom), between the levels (lower, upper) and along the north edge (top). The top and
-# bottom strips have their rows set; the lower and upper strips share the rest.
-set rows_left [expr {floor(($side_y - $notch_height - 3 * $ring_height - 6 * $halo) / $row_height)}]
-set middle_rows [expr {($rows_left - [dict get $strip_rows top] - [dict get $strip_rows bottom]) / 2.0}]
-if {$middle_rows < 8} { error "the north arm leaves $middle_rows rows for each middle strip" }
-set strip_height [dict create \
-  bottom [expr {$halo + [dict get $strip_rows bottom] * $row_height}] \
-  lower [expr {2 * $halo + $middle_rows * $row_height}] \
-  upper [expr {2 * $halo + $middle_rows * $row_height}] \
-  top [expr {$halo + [dict get $strip_rows top] * $row_height}]]
-set free_area [expr {$side_x * $side_y - $notch_width * $notch_height - $macro_area}]
+# The core is an L: a square box less a notch of notch_fraction of its area in the south-east
+# corner. Cells fill target_utilization of the core less macros, halos and notch.
+set notch_height_ratio [expr {sqrt($notch_fraction / $notch_aspect)}]
+set side_by_area [expr {sqrt(($cell_area / $target_utilization + $macro_area) / (1.0 - $notch_fraction))}]
+set stack [expr {3 * $ring_height + 4 * $channel + 4 * 6.9}]
+set side_by_north_arm [expr {$stack / (1.0 - $notch_height_ratio)}]
+set corridor [snap $edge_corridor $site_width]
+set side_by_width [expr {3 * $ring_width + 2 * $min_gap + 2 * $corridor}]
+set side [expr {max($side_by_area, $side_by_north_arm, $side_by_width)}]
+set side [expr {ceil($side / $row_height) * $row_height}]
+set notch_height [expr {floor($side * $notch_height_ratio / $row_height) * $row_height}]
+set notch_width [snap [expr {$side * $notch_fraction / ($notch_height / $side)}] $site_width]
+set free_area [expr {$side * $side - $notch_width * $notch_height - $macro_area}]
 set utilization [expr {$cell_area / $free_area}]
-puts [format "floorplan: cell area %.0f um2, macros with halos %.0f um2, free area %.0f um2" $cell_area $macro_area $free_area]
-puts [format "floorplan: core %.2f x %.2f um, die %.0f um2, notch %.2f x %.2f um, west arm %.2f um wide, utilization %.1f%%" \
-  $side_x $side_y $die_area $notch_width $notch_height $west_width [expr {100 * $utilization}]]
-puts [format "floorplan: corridor %.2f um, west gap %.2f um, east gap %.2f um, strips %s" $corridor $gap [expr {$gaps - $gap}] $strip_height]
+puts [format "floorplan: cell area %.0f um2, macros with halos %.0f um2" $cell_area $macro_area]
+puts [format "floorplan: %.0f%% utilization gives a core of %.1f um, the macro stack needs %.1f um, the width %.1f um" \
+  [expr {100 * $target_utilization}] $side_by_area $side_by_north_arm $side_by_width]
+puts [format "floorplan: core %.2f x %.2f um, notch %.2f x %.2f um, channel %.2f um, utilization %.1f%%" \
+  $side $side $notch_width $notch_height $channel [expr {100 * $utilization}]]
 
+lassign $core_margin margin_x margin_y
 initialize_floorplan -site [$site getName] \
-  -die_area [list 0 0 [expr {$side_x + 2 * $margin_x}] [expr {$side_y + 2 * $margin_y}]] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $side_x}] [expr {$margin_y + $side_y}]]
+  -die_area [list 0 0 [expr {$side + 2 * $margin_x}] [expr {$side + 2 * $margin_y}]] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $side}] [expr {$margin_y + $side}]]
 set core [$block getCoreArea]
 set x0 [expr {[$core xMin] / double($dbu)}]
 set y0 [expr {[$core yMin] / double($dbu)}]
@@ -121,8 +114,9 @@ source $::env(PLATFORM_DIR)/make_tracks.tcl
 
 # NOTCH
 # Rows stop at the notch, and placement and routing blockages on every layer keep it empty
-# for the chip's bias and reference generator. Rows end three sites short of the notch, since
-# pins of a cell at the very end stood within met1 spacing of the blockage.
+# for the chip's bias and reference generator. The row just above the notch stops there too,
+# because its lower rail would cross the routing blockage. Rows end three sites short of the
+# notch, since pins of a cell at the very end stood within met1 spacing of the blockage.
 set notch_clearance [expr {3 * [$site getWidth]}]
 set notch_x [expr {$x1 - $notch_width}]
 set notch_top [expr {$y0 + $notch_height}]
@@ -151,40 +145,39 @@ foreach layer [$tech getLayers] {
 proc align_top {top} { return [expr {floor(($top - 0.8) / 6.9) * 6.9 + 0.8}] }
 set column_x [dict create \
   west [expr {$x0 + $corridor}] \
-  centre [snap [expr {$x0 + $corridor + $ring_width + $gap}] $site_width] \
-  east [expr {$x1 - $corridor - $ring_width}]]
-set bottom [expr {$notch_top + [dict get $strip_height bottom]}]
-set level_bottoms {}
-foreach strip {lower upper top} {
-  set aligned [align_top [expr {$bottom + $ring_height}]]
-  lappend level_bottoms [expr {$aligned - $ring_height}]
-  set bottom [expr {$aligned + [dict get $strip_height $strip]}]
+  east [expr {$x1 - $corridor - $ring_width}] \
+  centre [snap [expr {($x0 + $x1) / 2.0 - $ring_width / 2.0}] $site_width]]
+set top [align_top [expr {$y1 - $channel}]]
+set row_bottoms {}
+for {set level 2} {$level >= 0} {incr level -1} {
+  set bottom [expr {$top - $ring_height}]
+  set row_bottoms [linsert $row_bottoms 0 $bottom]
+  set top [align_top [expr {$bottom - $channel}]]
 }
-if {[lindex $level_bottoms 2] + $ring_height > $y1 - $halo} { error "the top macro level leaves no north strip" }
+if {[lindex $row_bottoms 0] - $channel < $notch_top - 1e-6} { error "ring macros overlap the notch strip" }
 dict for {column spec} $ring_columns {
   set level 0
   foreach index [dict get $spec macros] {
     set inst [dict get $ring_macros $index]
-    place_macro -macro_name [$inst getName] -location [list [dict get $column_x $column] [lindex $level_bottoms $level]] \
+    place_macro -macro_name [$inst getName] -location [list [dict get $column_x $column] [lindex $row_bottoms $level]] \
       -orientation [dict get $spec orient] -exact
     incr level
   }
 }
 
 # POSITION MACRO
-# Against the west corridor, position_drop below the notch line, so that its read port faces
-# the slip controller above it and its write port the input registers below.
-if {![info exists position_drop]} { set position_drop 0.0 }
-set position_top [align_top [expr {$notch_top - $halo - $position_drop}]]
+# In line with the west column, below the slip controller, which sits under ring macro 0.
+set position_top [align_top [expr {[lindex $row_bottoms 0] - $channel - 2 * $halo}]]
 set position_y [expr {$position_top - $position_height}]
 place_macro -macro_name [$position_macro getName] -location [list [expr {$x0 + $corridor}] $position_y] -orientation R0 -exact
 
 # TAPS
+# Rows under macros and halos are cut first, so that each short row still gets its taps.
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo -halo_width_y $halo
 
 # EDGE CORRIDORS
 # The strips between the outer macros and the core edge carry the macros' side pins and hold
-# no rows.
+# no rows: cells placed there filled them (global routing overflow beside ring macro 0).
 set strips {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -194,6 +187,7 @@ foreach inst [$block getInsts] {
   if {[$box xMin] - [$core xMin] <= [um [expr {$corridor + 1.0}]]} { lappend strips [list [$core xMin] $low [$box xMin] $high] }
   if {[$core xMax] - [$box xMax] <= [um [expr {$corridor + 1.0}]]} { lappend strips [list [$box xMax] $low [$core xMax] $high] }
 }
+# A row piece that reaches into the halo's height goes too, since the tap cell skipped it.
 proc in_strip {box} {
   foreach strip $::strips {
     lassign $strip left bottom right top
@@ -213,18 +207,14 @@ puts "floorplan: $cut rows removed from the edge corridors"
 
 # PINS
 source $::env(FLOW_DIR)/pins.tcl
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -random -random_seed 1 {*}$pin_excludes
 
-# PLACEMENT REGIONS
-# None. Earlier floorplans added the lanes of rows 4 to 7 and the slip controller to regions
-# of their own, but this OpenROAD binds an instance to a region only through a group of that
-# region, so neither placer honoured them: the lanes went where their nets pulled them, most
-# of them into the west arm. With groups, global placement diverged (GPL-0307) on a target
-# density below zero that it set for each strip (runs/20).
+# LANE REGIONS
+source $::env(FLOW_DIR)/regions.tcl
 
 # RECORD
 set report [open $::env(STAGE_DIR)/floorplan.rpt w]
-puts $report [format "core_width_um %.2f\ncore_height_um %.2f\ndie_area_um2 %.0f\nnotch_width_um %.2f\nnotch_height_um %.2f\nwest_arm_um %.2f\ncorridor_um %.2f\ngap_um %.2f\ncell_area_um2 %.0f\nfree_area_um2 %.0f\nutilization_pct %.1f" \
-  $side_x $side_y $die_area $notch_width $notch_height $west_width $corridor $gap $cell_area $free_area [expr {100 * $utilization}]]
-dict for {strip height} $strip_height { puts $report [format "strip_%s_um %.2f" $strip $height] }
+puts $report [format "core_side_um %.2f\nnotch_width_um %.2f\nnotch_height_um %.2f\nchannel_um %.2f\ncell_area_um2 %.0f\nutilization_pct %.1f\nside_by_area_um %.1f\nside_by_stack_um %.1f" \
+  $side $notch_width $notch_height $channel $cell_area [expr {100 * $utilization}] $side_by_area $side_by_north_arm]
 close $report
 write_db $::env(STAGE_DIR)/floorplan.odb

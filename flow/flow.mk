@@ -33,9 +33,10 @@ OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS)
 STAGE = $(FLOW_DIR)/stage.sh
 SETTINGS = NUM_THREADS=$(NUM_THREADS) CLK_SMP_PERIOD=$(CLK_SMP_PERIOD) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
-COMMON_TCL := $(FLOW_DIR)/load.tcl $(FLOW_SETTINGS)
+# The settings files source one another, so all of them count as inputs.
+COMMON_TCL := $(FLOW_DIR)/load.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/settings.tcl $(wildcard $(FLOW_DIR)/compact*.tcl)
 
-.PHONY: synth scan floorplan pdn place cts grt route finish gds views eco78 eco78-gds flow-ci check-floorplan test-check-floorplan flow-clean picture
+.PHONY: synth scan floorplan pdn place cts grt route reroute finish gds views eco78 eco78-gds flow-ci check-floorplan test-check-floorplan flow-clean picture
 
 # SRAM VIEWS
 # The run-time Liberty copies drop the 0.04 ns pin limit that no cell meets at the slow corner.
@@ -70,7 +71,7 @@ scan: synth
 FLOORPLAN_TCL ?= $(FLOW_DIR)/floorplan.tcl
 floorplan: scan
 	@SCAN_ODB=$(FLOW_OUT)/scan/scan.odb \
-	  $(STAGE) floorplan $(FLOW_OUT)/scan.stamp "$(FLOORPLAN_TCL) $(FLOW_DIR)/pins.tcl $(COMMON_TCL)" "$(SETTINGS)" \
+	  $(STAGE) floorplan $(FLOW_OUT)/scan.stamp "$(FLOORPLAN_TCL) $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/pins_compact.tcl $(FLOW_DIR)/regions_compact.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOORPLAN_TCL)
 	@grep "utilization_pct\|core_side_um" $(FLOW_OUT)/floorplan/floorplan.rpt
 
@@ -79,7 +80,7 @@ pdn: floorplan
 	  $(OPENROAD_RUN) $(FLOW_DIR)/pdn.tcl
 
 place: pdn
-	@PDN_ODB=$(FLOW_OUT)/pdn/pdn.odb $(STAGE) place $(FLOW_OUT)/pdn.stamp "$(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/report_loops.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
+	@PDN_ODB=$(FLOW_OUT)/pdn/pdn.odb $(STAGE) place $(FLOW_OUT)/pdn.stamp "$(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/report_loops.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl
 
 cts: place
@@ -95,8 +96,14 @@ route: grt
 	@GRT_ODB=$(FLOW_OUT)/grt/grt.odb $(STAGE) route $(FLOW_OUT)/grt.stamp "$(FLOW_DIR)/route.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/repeaters.py $(FLOW_DIR)/extract.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func_scan.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/route.tcl
 
-finish: route
-	@ROUTE_ODB=$(FLOW_OUT)/route/route.odb $(STAGE) final $(FLOW_OUT)/route.stamp "$(FLOW_DIR)/finish.tcl $(COMMON_TCL)" "$(SETTINGS)" \
+# Nets that the route stage leaves with router markers get new guides and are routed again in a
+# session of their own; without markers the database passes unchanged.
+reroute: route
+	@ROUTE_ODB=$(FLOW_OUT)/route/route.odb ROUTE_DRC=$(FLOW_OUT)/route/drc.rpt $(STAGE) reroute $(FLOW_OUT)/route.stamp "$(FLOW_DIR)/reroute.tcl eco/route.tcl $(FLOW_DIR)/routing.tcl $(COMMON_TCL)" "$(SETTINGS)" \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/reroute.tcl
+
+finish: reroute
+	@ROUTE_ODB=$(FLOW_OUT)/reroute/routed.odb $(STAGE) final $(FLOW_OUT)/reroute.stamp "$(FLOW_DIR)/finish.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/finish.tcl
 
 # The kit's layer map reads the LEFs named in a run-time copy of its technology file.
@@ -133,7 +140,7 @@ eco78-gds: eco78 $(FLOW_OUT)/gds/klayout.lyt
 # Through global placement and its legalization only; the stage fails on unconstrained endpoints, constraints that
 # match nothing, illegal macros and unconnected supplies.
 flow-ci: pdn
-	@PDN_ODB=$(FLOW_OUT)/pdn/pdn.odb $(STAGE) place_ci $(FLOW_OUT)/pdn.stamp "$(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS) PLACE_STOP=global" \
+	@PDN_ODB=$(FLOW_OUT)/pdn/pdn.odb $(STAGE) place_ci $(FLOW_OUT)/pdn.stamp "$(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/pins.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS) PLACE_STOP=global" \
 	  env PLACE_STOP=global $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl
 	@GLOBAL_ODB=$(FLOW_OUT)/place_ci/global.odb $(STAGE) legal_ci $(FLOW_OUT)/place_ci.stamp "$(FLOW_DIR)/legalize.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/legalize.tcl
@@ -154,7 +161,7 @@ test-check-floorplan: flow-ci
 	@if CHECK_ODB=$(FLOW_OUT)/legal_ci/legal.odb FLOW_SETTINGS=tests/cases/wide_corridor.tcl timeout 600 $(OPENROAD_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(FLOW_OUT)/test_check_corridor.log 2>&1; then \
 	  echo "check-floorplan accepted tests/cases/wide_corridor.tcl" >&2; exit 1; \
 	fi
-	@grep -q "FAIL macros: west column 24.38 um from the core edge" $(FLOW_OUT)/test_check_corridor.log || { cat $(FLOW_OUT)/test_check_corridor.log >&2; exit 1; }
+	@grep -q "FAIL macros: west column 49.68 um from the core edge" $(FLOW_OUT)/test_check_corridor.log || { cat $(FLOW_OUT)/test_check_corridor.log >&2; exit 1; }
 	@echo "check-floorplan rejects tests/cases/wide_corridor.tcl"
 
 flow-clean:

@@ -47,8 +47,7 @@ repair_timing -setup -setup_margin $route_setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-# As in the clock-tree stage: a free site on each side of a hold delay cell.
-set_placement_padding -masters sky130_fd_sc_hd__dlygate4sd3_1 -left 1 -right 1
+if {$hold_cell_padding} { set_placement_padding -masters sky130_fd_sc_hd__dlygate4sd3_1 -left 1 -right 1 }
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -allow_congestion

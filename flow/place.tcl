@@ -7,8 +7,15 @@ read_sdc constraints/flow.sdc
 set_dont_use $dont_use_cells
 
 # GLOBAL PLACEMENT
+# Without a designed pin order, a first pass without pins lets the pin placer see where the
+# logic went.
+if {$pin_order ne "designed"} {
+  global_placement -skip_io -density $place_density
+  source $::env(FLOW_DIR)/pins.tcl
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$pin_excludes
+}
 # Timing-driven, so that a register of the slip loop is not pulled away from the loop toward
-# the distant macros that it feeds. The pins stand where the floorplan put them.
+# the distant macros that it feeds.
 # The CI stop checks constraints, supplies, taps and the floorplan, not the quality of the
 # placement, so it places without the timing and routability passes.
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {

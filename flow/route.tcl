@@ -85,8 +85,7 @@ for {set round 1} {1} {incr round} {
   puts "route: post-route repair changed $round_changed instances in round $round"
   incr changed $round_changed
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  # As in the clock-tree stage: a free site on each side of a hold delay cell.
-  set_placement_padding -masters sky130_fd_sc_hd__dlygate4sd3_1 -left 1 -right 1
+  if {$hold_cell_padding} { set_placement_padding -masters sky130_fd_sc_hd__dlygate4sd3_1 -left 1 -right 1 }
   detailed_placement
   foreach inst $still { $inst setPlacementStatus PLACED }
   global_route -end_incremental -allow_congestion

@@ -25,8 +25,7 @@ setattr -unset init
 hierarchy -check -top $top
 
 # Lanes and the slip controller stay apart until the netlist is mapped, so that their cells
-# carry the instance name (the run records count cells by it), and no register is shared
-# between lanes.
+# carry the instance name for the placement regions, and no register is shared between lanes.
 setattr -set keep_hierarchy 1 $top/c:gen_lane* $top/c:u_slip
 
 # GENERIC SYNTHESIS

@@ -54,6 +54,7 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 20     5f448a4  global route                            4,000                      outline as default, density 0.50; stopped
 20     d4e52b9  detailed route                          211       66              density 0.55, passage 466 um; stopped
 20     2be9af1  global route                            0                          probe p1: passage 486 um
+21     f229970  sign-off        -0.020  -0.020  0.027   339       51    537,278   outline as default, apron; SIGNOFF FAIL
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in

@@ -28,23 +28,27 @@ base unchanged, and the frozen check stops on a layout compared with itself
 (a `tool:` row in `signoff/pending`).
 
 The outline goal was tried in three layouts at 45% and in sized outlines
-(runs/17, runs/20). At 45% global routing overflowed by 141,140 to 172,338: no
-signal layer crosses a macro, so every net between the macro levels shares
-381 tracks in the corridors and gaps, and 428 to 484 nets crossed the first
-level. The sized outlines run in `flow/floorplan_compact.tcl` with the
-settings `flow/compact_*.tcl`, the latest `flow/compact_density.tcl`. Its box
-is 2317.94 x 2371.84 um (a die of 5,549,307 um2, 27.9%), with a target
-density of 0.55, a 486 um passage beside the position macro and the west-edge
-pins three tracks apart. With a 466 um passage, its first run to detailed
-routing (`make signoff` on a clean clone of commit d4e52b9, where it was
-briefly the default) overflowed global routing by 211 beside the position
-macro and left 66 router markers in the corner at the west-edge pins after
-the first detailed route; the run was stopped in antenna repair. With 486 um
-the global route of the tree's database had no overflow and placed WNS was
-+0.309 ns (probe p1); that layout has not been routed in detail (runs/20). The placement regions that were to put
-the lanes of rows 4 to 7 in the north arm were never honoured, in any layout
-(no group; review finding F11). Until an outline routes without overflow, the
-signed-off 2589.44 um floorplan stays the flow's default.
+(runs/17, runs/20, runs/21). At 45% global routing overflowed by 141,140 to
+172,338: no signal layer crosses a macro, so every net between the macro
+levels shares 381 tracks in the corridors and gaps, and 428 to 484 nets
+crossed the first level. The sized outline runs in
+`flow/floorplan_compact.tcl` with the settings `flow/compact_*.tcl`, the
+latest `flow/compact_apron.tcl`: a 2317.94 x 2371.84 um box (a die of
+5,549,307 um2, 27.9%), target density 0.55, a 486 um passage beside the
+position macro, the west-edge pins three tracks apart with a 20 um placement
+blockage in front of them, and a free site beside each hold delay cell. Its
+first sign-off run (`make signoff` on a clean clone of commit f229970, where
+it was briefly the default; runs/21) gave **SIGNOFF FAIL etowah_tdi: 26
+passed; failed: slack, clocks, electrical, record; open: goals**. Setup
+missed by 0.020 ns on the slip loop, one port register's clock arrived
+0.846 ns before the mean, 24 pins broke the slew limit (worst 1.413 ns) and 6
+the capacitance limit on the read-data nets of ring macro 6, and the recorded
+figures are the 2589.44 um floorplan's. DRC, LVS, routing, antennas, IR drop
+and power passed. The 78 MHz ECO stopped in its first repair (RSZ-0074). The
+placement regions that were to put the lanes of rows 4 to 7 in the north arm
+were never honoured, in any layout (no group; review finding F11). Until the
+sized outline signs off, the signed-off 2589.44 um floorplan stays the flow's
+default.
 
 **RTL freeze** is declared at commit 0664fe5, the first commit whose
 clean-checkout `make signoff` ran through (runs/16). The RTL has not changed since commit
@@ -63,7 +67,7 @@ that measured each. Records of the runs are in `runs/`, and what is open is in
 | throughput | one set per cycle | 100% | same run |
 | cells | about 36,000 | 43,922 synthesized | same run |
 | outline | near-square L, south-east fifth notched; die at most 4,930,000 um2 | core 2589.44 um square, notch 1480.28 x 905.76 um (20.0%); die 2600.48 x 2600.32 um, 6,762,080 um2; **missed** | same run; attempts in runs/17 |
-| utilization | 45% of the free area | 16.0% synthesized; 20.4% placed (west arm 31.2%, north arm 14.8%); **missed**. Best sized outline so far: 27.9% (34.6% placed), no global-route overflow at placement and tree (probe), not yet routed in detail; with a 20 um narrower passage, overflow 211 and 66 router markers after the first detailed route | `make check-floorplan` in the same run; runs/17, runs/20 |
+| utilization | 45% of the free area | 16.0% synthesized; 20.4% placed (west arm 31.2%, north arm 14.8%); **missed**. Best sized outline so far: 27.9% synthesized, 34.6% placed, routed to GDS but not signed off (setup -0.020 ns, port skew, slew and capacitance) | `make check-floorplan` in the same run; runs/17, runs/20; sized outline: `make signoff` on a clean clone of commit f229970 (runs/21) |
 | routing | no overflow, no violation | global-route overflow 0, no router marker, routing check passed | same run |
 | antennas | none | none | same run |
 | slew and capacitance | Liberty and 0.75 ns | every pin met; worst slew 0.708 ns at the slow corner (an SRAM address pin); 14 repeaters on routed wires and 30 hold buffers after routing | same run |
@@ -120,7 +124,7 @@ make test        # what CI runs: model checks, bench, sign-off function checks, 
 make bench       # the testbench on the RTL (ten runs, about 3 s)
 make place       # synthesis, scan, floorplan, grid and placement
 make grt         # clock tree and global routing
-make gds         # detailed routing with antenna and post-route repair, fill and GDS
+make gds         # detailed routing with antenna and post-route repair, marker nets routed again, fill and GDS
 make views       # abstract, timing models and parasitics per corner, netlist and SDC (views78 for 78 MHz)
 make views-check # read each view back with the tool that consumes it
 make eco78       # timing ECO rounds at 78 MHz on the routed base database
@@ -129,4 +133,6 @@ make signoff     # every stage to GDS, our own checks, then the sign-off command
 ```
 
 Build output goes to `build/`. Each flow stage reruns only when the content of
-its inputs changes.
+its inputs changes. The sized outline is built with
+`FLOW_SETTINGS=flow/compact_apron.tcl FLOORPLAN_TCL=flow/floorplan_compact.tcl`
+on the make command line.
