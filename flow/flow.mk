@@ -36,7 +36,7 @@ SETTINGS = NUM_THREADS=$(NUM_THREADS) CLK_SMP_PERIOD=$(CLK_SMP_PERIOD) PDK_ROOT=
 # The settings files source one another, so all of them count as inputs.
 COMMON_TCL := $(FLOW_DIR)/load.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/settings.tcl $(wildcard $(FLOW_DIR)/compact*.tcl)
 
-.PHONY: synth scan floorplan pdn place cts grt route reroute finish gds views eco78 eco78-gds flow-ci check-floorplan test-check-floorplan flow-clean picture
+.PHONY: synth scan floorplan pdn place cts grt route reroute finish gds views eco-base eco-base-gds eco78 eco78-gds flow-ci check-floorplan test-check-floorplan flow-clean picture
 
 # SRAM VIEWS
 # The run-time Liberty copies drop the 0.04 ns pin limit that no cell meets at the slow corner.
@@ -99,7 +99,7 @@ route: grt
 # Nets that the route stage leaves with router markers get new guides and are routed again in a
 # session of their own; without markers the database passes unchanged.
 reroute: route
-	@ROUTE_ODB=$(FLOW_OUT)/route/route.odb ROUTE_DRC=$(FLOW_OUT)/route/drc.rpt $(STAGE) reroute $(FLOW_OUT)/route.stamp "$(FLOW_DIR)/reroute.tcl eco/route.tcl $(FLOW_DIR)/routing.tcl $(COMMON_TCL)" "$(SETTINGS)" \
+	@ROUTE_ODB=$(FLOW_OUT)/route/route.odb ROUTE_DRC=$(FLOW_OUT)/route/drc.rpt $(STAGE) reroute $(FLOW_OUT)/route.stamp "$(FLOW_DIR)/reroute.tcl eco/route.tcl eco/route_retry.tcl $(FLOW_DIR)/routing.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/reroute.tcl
 
 finish: reroute
@@ -116,6 +116,22 @@ gds: finish $(FLOW_OUT)/gds/klayout.lyt
 	  klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FLOW_OUT)/final/final.def \
 	    -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)" \
 	    -rd seal_file="" -rd out_file=$(FLOW_OUT)/final/final.gds -rd tech_file=$(FLOW_OUT)/gds/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py
+
+# BASE ECO
+# Slew, the sum_valid register's clock and setup on the routed base of the sized outline,
+# the items that its first sign-off missed (runs/21). The result is $(BASE_ECO_OUT)/routed.*.
+BASE_ECO_OUT ?= build/eco_base
+eco-base: gds
+	@FLOW_OUT=$(dir $(BASE_ECO_OUT)) BASE_ODB=$(FLOW_OUT)/final/final.odb SPEF_DIR=$(FLOW_OUT)/route \
+	  $(STAGE) $(notdir $(BASE_ECO_OUT)) $(FLOW_OUT)/gds.stamp "eco/base_fix.tcl eco/route.tcl eco/route_retry.tcl $(FLOW_DIR)/routing.tcl $(COMMON_TCL) constraints/flow.sdc constraints/flow_hold.sdc constraints/func.sdc constraints/func_scan.sdc" "$(SETTINGS)" \
+	  $(OPENROAD_RUN) eco/base_fix.tcl
+
+eco-base-gds: eco-base $(FLOW_OUT)/gds/klayout.lyt
+	@FLOW_OUT=$(dir $(BASE_ECO_OUT)) $(STAGE) $(notdir $(BASE_ECO_OUT))_gds $(BASE_ECO_OUT).stamp "$(FLOW_OUT)/gds/klayout.lyt" "$(SETTINGS)" \
+	  klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(BASE_ECO_OUT)/routed.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)" \
+	    -rd seal_file="" -rd out_file=$(BASE_ECO_OUT)/routed.gds -rd tech_file=$(FLOW_OUT)/gds/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py
 
 # 78 MHZ REVISION

@@ -127,6 +127,7 @@ make grt         # clock tree and global routing
 make gds         # detailed routing with antenna and post-route repair, marker nets routed again, fill and GDS
 make views       # abstract, timing models and parasitics per corner, netlist and SDC (views78 for 78 MHz)
 make views-check # read each view back with the tool that consumes it
+make eco-base    # slew, capacitance, port-register clock and setup on the routed base (sized outline)
 make eco78       # timing ECO rounds at 78 MHz on the routed base database
 make scan-inputs # proof behind the functional-mode setup exception on scan_in (SCAN_ODB=...)
 make signoff     # every stage to GDS, our own checks, then the sign-off command
