@@ -103,18 +103,70 @@ detailed route of this run (4 threads), it met DRT-1231 on one register pin in
 the first attempt, cleared the nets around it and left **0 markers** in the
 second. Without markers the stage passes the database on unchanged.
 
+Base ECO on this run's databases
+--------------------------------
+
+``eco/base_fix.tcl`` (``make eco-base``) works on the routed base with the
+route stage's extraction, for the three items that the layout missed:
+
+* each net with a pin over 0.70 ns of slew at the slow corner gets its driver
+  one size up, in two passes (24 pins over 0.75 ns in the flow's view, then
+  3, then 0);
+* each macro output over its capacitance limit gets a ``buf_4`` at the pin
+  (the six ``dout1`` pins of ring macro 6);
+* a ``clkdlybuf4s50_1`` goes in front of the ``sum_valid`` register's clock
+  pin, whose clock net drives that register alone;
+* setup is repaired by sizing alone (rebuffering stopped the 78 MHz ECO):
+  two cells of the slip loop one size up, +0.056 ns in the flow's view on
+  the old extraction.
+
+The changed nets lose their wires, get their pins' box as guide, and are
+routed in sessions of their own, as in the reroute stage. Both tries hit
+DRT-1231 on the same register pin in the first attempt and ended with 0
+markers in the second. Sign-off ran on the result in place of the run's
+final database (same clone, 8 cores, own output folder). Both verdicts list
+slack, electrical and record as failed and goals as open; DRC, LVS, routing
+and every other check passed:
+
+========== ======== ======================================================
+try        touched  sign-off
+========== ======== ======================================================
+1 (no      16       SIGNOFF FAIL, 27 passed; clocks now pass; slew 8 pins
+macro               (worst 0.957 ns on ``g1253``); capacitance 6 pins as
+buffers)            before; setup **-0.107 ns** on the slip loop
+2          22       SIGNOFF FAIL, 27 passed; slew 9 pins (worst 0.920 ns on
+                    ``g3209``); capacitance 5 pins, ``dout1[6]`` now
+                    43.31 fF; setup **-0.124 ns**; clocks pass
+========== ======== ======================================================
+
+The buffers at the ring macro 6 outputs did not help: legalization put them
+outside the 15 um halo and beyond, and the wire from each pin to its buffer
+stayed long. The upsized drivers moved the slew misses to other nets of the
+same strip above ring macro 6.
+
+Setup got worse, not better. In sign-off's path the two resized cells of the
+slip loop (``g3098`` to ``nand2_4`` and ``g3128`` to ``a21oi_4``) gained
+0.05 ns at the first and lost 0.06 ns at the second, and their drivers
+slowed by 0.02 and 0.08 ns. The repair judged the sizes on the old
+extraction, before legalization moved the larger cells and the nets were
+routed again. A repair of this kind needs the extraction in the loop, as the
+78 MHz ECO has it.
+
 What is next on this outline
 ----------------------------
 
-* The read-data nets of ring macro 6 carry up to 40.84 fF from the macro's
-  ``dout1`` pins, so their wires are long. A buffer at each pin, or capture
-  registers held near the pins, would bring them under the limit. Where the
-  registers were placed was not traced.
-* The ``sum_valid`` register's clock arrives 0.85 ns before the mean, after
-  the clock-tree stage's alignment of the port registers. Not traced.
-* The slip loop, 0.020 ns short after routing (it had +0.956 ns placed).
-* The ECO's resizer stops in its rebuffering on the slip controller; a round
-  without rebuffering.
+* The read-data nets of ring macro 6 carry up to 43 fF from the macro's
+  ``dout1`` pins through the strip above it. Buffers placed in the ECO ended
+  too far away; the capture registers or their buffers must be held near the
+  pins before routing (a region or fixed cells), not added afterwards.
+* The ``sum_valid`` register's clock arrived 0.85 ns before the mean after
+  the clock-tree stage. A delay cell in front of its clock pin passed the
+  clock check; the clock-tree stage should do this itself.
+* The slip loop, 0.020 ns short after routing (it had +0.956 ns placed). A
+  sizing repair without extraction in the loop made it worse; the next
+  attempt must re-extract after each change, as the 78 MHz ECO does.
+* The 78 MHz ECO's resizer stops in its rebuffering on the slip controller
+  (RSZ-0074); a round without rebuffering.
 
 Since the outline does not sign off, the 2589.44 um floorplan is the flow's
 default again. This run's configuration is ``flow/compact_apron.tcl`` with

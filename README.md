@@ -44,7 +44,11 @@ missed by 0.020 ns on the slip loop, one port register's clock arrived
 0.846 ns before the mean, 24 pins broke the slew limit (worst 1.413 ns) and 6
 the capacitance limit on the read-data nets of ring macro 6, and the recorded
 figures are the 2589.44 um floorplan's. DRC, LVS, routing, antennas, IR drop
-and power passed. The 78 MHz ECO stopped in its first repair (RSZ-0074). The
+and power passed. The 78 MHz ECO stopped in its first repair (RSZ-0074). A
+base ECO on that run's databases (`make eco-base`, two tries, runs/21) passed
+the clock check with a delay cell at the register's clock pin, but left 8 to
+9 slew pins and 5 to 6 capacitance pins, and sizing on the old extraction
+took setup to -0.107 and -0.124 ns. The
 placement regions that were to put the lanes of rows 4 to 7 in the north arm
 were never honoured, in any layout (no group; review finding F11). Until the
 sized outline signs off, the signed-off 2589.44 um floorplan stays the flow's
