@@ -101,7 +101,9 @@ guide of its pins' box widened by 10 um on every signal layer, and routes in a
 session of its own through ``eco/route.tcl``. Run on the database of the first
 detailed route of this run (4 threads), it met DRT-1231 on one register pin in
 the first attempt, cleared the nets around it and left **0 markers** in the
-second. Without markers the stage passes the database on unchanged.
+second. On the route stage's final database (``route.odb``, the same 51
+markers) it did the same: DRT-1231 on the same pin, then 0 markers. Without
+markers the stage passes the database on unchanged.
 
 Base ECO on this run's databases
 --------------------------------
