@@ -18,7 +18,10 @@ exit 0; runs/19) gave **SIGNOFF OPEN etowah_tdi: 30 passed; open: goals**.
 The die is 6,762,080 um2 against at most 4,930,000 um2, and utilization is
 16.0% against 45%. Both stay open in `signoff/pending`. The same layout gave
 SIGNOFF PASS in the release run of commit 4c9e763, before the goal was added
-(runs/16).
+(runs/16). Since de506a6 the flow gained the reroute stage (which passes a
+database without router markers on unchanged), a plain global placement for
+the CI stop and a hold-cell padding setting that is off for this floorplan;
+the default has not been run through sign-off again since.
 
 The 78 MHz revision is **not signed off**: SIGNOFF OPEN etowah_tdi_78, 30
 passed, open: frozen and goals. Every slack, clock, electrical, DRC and LVS
