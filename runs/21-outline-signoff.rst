@@ -103,7 +103,9 @@ detailed route of this run (4 threads), it met DRT-1231 on one register pin in
 the first attempt, cleared the nets around it and left **0 markers** in the
 second. On the route stage's final database (``route.odb``, the same 51
 markers) it did the same: DRT-1231 on the same pin, then 0 markers. Without
-markers the stage passes the database on unchanged.
+markers the stage passes the database on unchanged (tried with an empty
+report), and a marker that names no signal net stops it (tried with a report
+of one short between VPWR and VGND: "1 markers name no signal net").
 
 Base ECO on this run's databases
 --------------------------------
