@@ -6,7 +6,7 @@ DESIGN_JSON ?= design.json
 CLK_SMP_PERIOD ?= 13.333
 FLOW_OUT ?= build/flow
 FLOW_DIR := flow
-FLOW_SETTINGS ?= $(FLOW_DIR)/settings.tcl
+FLOW_SETTINGS ?= $(FLOW_DIR)/compact_apron.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -68,7 +68,7 @@ scan: synth
 	  $(STAGE) scan $(FLOW_OUT)/synth.stamp "$(FLOW_DIR)/scan.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scan.tcl
 
-FLOORPLAN_TCL ?= $(FLOW_DIR)/floorplan.tcl
+FLOORPLAN_TCL ?= $(FLOW_DIR)/floorplan_compact.tcl
 floorplan: scan
 	@SCAN_ODB=$(FLOW_OUT)/scan/scan.odb \
 	  $(STAGE) floorplan $(FLOW_OUT)/scan.stamp "$(FLOORPLAN_TCL) $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/pins_compact.tcl $(FLOW_DIR)/regions_compact.tcl $(COMMON_TCL)" "$(SETTINGS)" \
@@ -177,7 +177,7 @@ test-check-floorplan: flow-ci
 	@if CHECK_ODB=$(FLOW_OUT)/legal_ci/legal.odb FLOW_SETTINGS=tests/cases/wide_corridor.tcl timeout 600 $(OPENROAD_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(FLOW_OUT)/test_check_corridor.log 2>&1; then \
 	  echo "check-floorplan accepted tests/cases/wide_corridor.tcl" >&2; exit 1; \
 	fi
-	@grep -q "FAIL macros: west column 49.68 um from the core edge" $(FLOW_OUT)/test_check_corridor.log || { cat $(FLOW_OUT)/test_check_corridor.log >&2; exit 1; }
+	@grep -q "FAIL macros: west column 24.38 um from the core edge" $(FLOW_OUT)/test_check_corridor.log || { cat $(FLOW_OUT)/test_check_corridor.log >&2; exit 1; }
 	@echo "check-floorplan rejects tests/cases/wide_corridor.tcl"
 
 flow-clean:

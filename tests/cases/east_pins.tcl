@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source flow/compact_apron.tcl
 
 # Column sums moved to the east edge, which the floorplan reserves for the chip's neighbour
 dict set pin_edges sum_data east
