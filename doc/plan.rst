@@ -448,9 +448,43 @@ Setup is repaired to 0.3 ns after placement, the tree and global routing.
 After detailed routing the routing stage extracts both corners with the kit's
 rules, repairs slew, capacitance, setup (to 0.05 ns) and hold (to 0.02 ns),
 moves only the new and resized cells and routes again, all in the same
-session. A detailed route started from a routed database in a new session
-stopped on wires that it read back as diagonal, so the 78 MHz ECO routes
-every signal net again after each repair round.
+session. The reroute stage then gives every net that the router left with a
+marker a new guide (its pins' box, 10 um wider, on every signal layer) and
+routes it again in a session of its own.
+
+The close stage (``eco/rounds.tcl`` with ``ECO_ELECTRICAL=1``) takes the
+routed base through the same rounds as the 78 MHz ECO, at 13.333 ns. Each
+round extracts the layout as sign-off does, times both modes at the three
+corners in sessions of their own, and stops once setup has 0.02 ns, hold is
+met, no pin is over its slew or capacitance limit and every register on a
+port path arrives within 0.4 ns of the mean clock arrival. Otherwise it
+repairs on that extraction (``eco/repair.tcl``, ``eco/electrical.tcl``):
+
+* a register on a port path whose clock arrives more than 0.4 ns early gets
+  a delay cell (``clkdlybuf4s50_1``, about 0.8 ns at the slow corner) in front
+  of its clock pin; in the sized outline's first sign-off the ``sum_valid``
+  register arrived 0.846 ns before the mean;
+* a register off the port paths with less than 0.6 ns of setup slack gets as
+  many delay cells as its launched paths (0.5 ns kept) and its hold slack
+  (0.1 ns kept at each corner) allow. The slip loop's ``gap_e1`` register is
+  clocked 0.94 ns before the position register that starts the loop, whose
+  branch the tree delays for the encoder port's budget, and the 78 MHz
+  revision keeps the base's tree, so the 0.6 ns are left here for the shorter
+  period;
+* a macro output over its capacitance limit gets a ``buf_4`` just outside the
+  halo level with the pin. The rows there were full, so the widest repeater
+  within 40 um whose output slew is under 0.35 ns goes one size down and the
+  buffer takes its sites; the buffers are legalized before any other change
+  and held there;
+* the driver of every net with a pin over 0.70 ns at the slow corner goes one
+  size up;
+* setup is repaired by sizing only and hold by the resizer.
+
+Only new and resized cells move, and only the nets whose pins changed are
+routed again, in a session of their own with the DRT-1231 retries. The
+rebuffering of the resizer is not used: a session that starts from a routed
+database has no global route for a net with wires (``global_route`` routes 0
+nets there), and rebuffering stopped on RSZ-0074 on such a net.
 
 Power
 -----

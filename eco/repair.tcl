@@ -74,8 +74,28 @@ foreach inst [$block getInsts] { dict set start [$inst getName] [instance_state 
 set before [net_signatures]
 remove_fillers
 global_route -start_incremental
+
+# ELECTRICAL AND PORT CLOCKS (close stage of the base only, eco/electrical.tcl)
+set clock_delays 0
+set macro_buffers 0
+set slew_resized 0
+set room_resized 0
+if {$::env(ECO_ELECTRICAL)} {
+  source eco/electrical.tcl
+  set clock_delays [align_port_clocks $::env(ECO_PORT_SKEW_NS)]
+  incr clock_delays [skew_setup_endpoints $::env(ECO_SKEW_TARGET) 0.5 $::env(ECO_SKEW_CELL_DELAY)]
+  lassign [buffer_macro_outputs] macro_buffers room_resized
+  # Buffers at macro outputs change the input slew of the nets behind them, so drivers are
+  # sized for slew only in a round that adds none, on the extraction that shows their effect.
+  if {!$macro_buffers} { set slew_resized [size_up_slews 0.70] }
+}
+
 if {![hold_clock_tree 1]} { error "no clock tree found" }
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+# Sizing only. In a session that starts from a routed database the global router holds no route
+# for a net that has wires (global_route routes 0 nets there), and rebuffering such a net
+# stopped on RSZ-0074 ("found route to 1 pins, expected 3") in the 78 MHz ECO of the sized
+# outline's base (runs/21) and again with a fresh global route in front.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_buffering
 repair_timing -hold -hold_margin $post_route_hold_margin
 
 # Only new and resized cells move in legalization. conb_1 keeps a free site on each side
@@ -93,6 +113,7 @@ foreach inst [$block getInsts] {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst $still { $inst setPlacementStatus PLACED }
+foreach inst [$block getInsts] { if {[$inst getPlacementStatus] eq "FIRM" && [string match "macro_output_buffer*" [$inst getName]]} { $inst setPlacementStatus PLACED } }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 hold_clock_tree 0
@@ -127,6 +148,15 @@ dict for {name pins} $after {
   incr rerouted
 }
 global_route -end_incremental -allow_congestion
+source eco/guides.tcl
+set boxed 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  if {[detour_guides [$block findNet $name] 50.0 20.0]} {
+    puts "eco: $name guided by the box of its pins"
+    incr boxed
+  }
+}
 write_db $::env(STAGE_DIR)/placed.odb
 
 set summary [open $::env(STAGE_DIR)/repair.txt w]
@@ -136,5 +166,10 @@ puts $summary "added $added"
 puts $summary "resized $resized"
 puts $summary "moved $moved"
 puts $summary "rerouted_nets $rerouted"
+puts $summary "boxed_nets $boxed"
+puts $summary "clock_delays $clock_delays"
+puts $summary "macro_buffers $macro_buffers"
+puts $summary "slew_resized $slew_resized"
+puts $summary "room_resized $room_resized"
 close $summary
 puts "eco: [llength $in_round] instances touched in the round ($added added, $resized resized, $moved moved), [llength $in_total] in all, $rerouted nets to route again"

@@ -28,10 +28,23 @@ sta::set_gated_clk_checks_enabled 1
 read_spef $spef
 
 # FIGURES
+# Slack, the pins over their slew and capacitance limits, and in functional mode the port
+# register farthest from the sample clock's mean arrival (eco/port_registers.tcl).
+set skew 0.0
+set skew_register -
+if {$mode eq "func"} {
+  source eco/port_registers.tcl
+  dict for {register corners} [port_register_offsets clk_smp] {
+    set offset [lindex [dict values $corners] 0]
+    if {abs($offset) > abs($skew)} { set skew $offset; set skew_register $register }
+  }
+}
 set out [open $::env(TIMING_DIR)/timing_${mode}_$corner.txt w]
-puts $out [format "%s %s setup %.4f %.4f hold %.4f %.4f" $mode $corner \
-  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+puts $out [format "%s %s setup %.4f %.4f hold %.4f %.4f slew %d cap %d skew %.4f %s" $mode $corner \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $skew $skew_register]
 close $out
+report_check_types -max_slew -max_capacitance -violators > $::env(TIMING_DIR)/electrical_${mode}_$corner.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 4 \
   > $::env(TIMING_DIR)/setup_${mode}_$corner.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 4 \

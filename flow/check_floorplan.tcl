@@ -116,6 +116,34 @@ set west [lsort -unique [dict get $column_x west]]
 set centre [lsort -unique [dict get $column_x centre]]
 set east_column [lsort -unique [dict get $column_x east]]
 result [expr {[llength $west] == 1 && [llength $centre] == 1 && [llength $east_column] == 1 && $west < $centre && $centre < $east_column}] macros "three aligned columns, west to east"
+# The sized outline derives its edge corridors from the side pins (flow/floorplan_compact.tcl):
+# the halo plus corridor_tracks_per_pin vertical tracks on met2 and met4 for each signal pin on
+# a side edge of ring macro 0 or on the west edge of the position macro, rounded up to a site.
+if {[info exists corridor_tracks_per_pin]} {
+  proc side_pins {inst edges} {
+    set width [[$inst getMaster] getWidth]
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      set found 0
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {("left" in $edges && [$box xMin] == 0) || ("right" in $edges && [$box xMax] == $width)} { set found 1 }
+        }
+      }
+      incr count $found
+    }
+    return $count
+  }
+  set position_inst ""
+  foreach inst [$block getInsts] { if {[[$inst getMaster] getName] eq $position_master} { set position_inst $inst } }
+  if {$position_inst eq ""} { error "no position macro in $::env(CHECK_ODB)" }
+  set tech [ord::get_db_tech]
+  set pins [expr {max([side_pins [dict get $ring 0] left], [side_pins [dict get $ring 0] right], [side_pins $position_inst left])}]
+  set per_um [expr {1.0 / [[$tech findLayer met2] getPitchX] * $dbu + 1.0 / [[$tech findLayer met4] getPitchX] * $dbu}]
+  set site_um [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+  set edge_corridor [expr {ceil(($macro_halo + $corridor_tracks_per_pin * $pins / $per_um) / $site_um - 1e-9) * $site_um}]
+}
 set corridor [expr {$west - [$core xMin]}]
 set east_gap [expr {[$core xMax] - $east_column - [[[dict get $ring 6] getBBox] getDX]}]
 result [expr {$corridor >= round($edge_corridor * $dbu) - round(0.46 * $dbu) && $corridor <= round(($edge_corridor + 0.46) * $dbu)}] macros \

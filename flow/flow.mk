@@ -36,7 +36,7 @@ SETTINGS = NUM_THREADS=$(NUM_THREADS) CLK_SMP_PERIOD=$(CLK_SMP_PERIOD) PDK_ROOT=
 # The settings files source one another, so all of them count as inputs.
 COMMON_TCL := $(FLOW_DIR)/load.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/settings.tcl $(wildcard $(FLOW_DIR)/compact*.tcl)
 
-.PHONY: synth scan floorplan pdn place cts grt route reroute finish gds views eco-base eco-base-gds eco78 eco78-gds flow-ci check-floorplan test-check-floorplan flow-clean picture
+.PHONY: synth scan floorplan pdn place cts grt route reroute finish gds views close eco78 eco78-gds flow-ci check-floorplan test-check-floorplan flow-clean picture
 
 # SRAM VIEWS
 # The run-time Liberty copies drop the 0.04 ns pin limit that no cell meets at the slow corner.
@@ -102,8 +102,27 @@ reroute: route
 	@ROUTE_ODB=$(FLOW_OUT)/route/route.odb ROUTE_DRC=$(FLOW_OUT)/route/drc.rpt $(STAGE) reroute $(FLOW_OUT)/route.stamp "$(FLOW_DIR)/reroute.tcl eco/route.tcl eco/route_retry.tcl $(FLOW_DIR)/routing.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/reroute.tcl
 
-finish: reroute
-	@ROUTE_ODB=$(FLOW_OUT)/reroute/routed.odb $(STAGE) final $(FLOW_OUT)/reroute.stamp "$(FLOW_DIR)/finish.tcl $(COMMON_TCL)" "$(SETTINGS)" \
+# CLOSE
+# Sign-off's timing, slew, capacitance and port-register clock arrivals on the routed base,
+# repaired in rounds on each round's extraction (eco/rounds.tcl with ECO_ELECTRICAL=1). The
+# first sign-off of the sized outline missed setup by 0.020 ns, one port register's clock by
+# 0.346 ns, and slew and capacitance on ring macro 6's read data (runs/21). Unmet figures after
+# the last round are reported and left to sign-off.
+CLOSE_ROUNDS ?= 4
+# clkdlybuf4s50_1 at the slow corner: 0.78 to 0.82 ns into 4.5 fF from 0.08 ns of input slew
+# (the kit's ss_100C_1v60 Liberty table).
+CLOSE_SKEW_CELL_DELAY := 0.80
+CLOSE_SETTINGS = ECO_ROUNDS=$(CLOSE_ROUNDS) ECO_SETUP_MARGIN=0.02 ECO_ELECTRICAL=1 ECO_PORT_SKEW_NS=0.4 ECO_SKEW_TARGET=0.6 ECO_SKEW_CELL_DELAY=$(CLOSE_SKEW_CELL_DELAY) ECO_TOUCH_LIMIT=0 ECO_REQUIRE_MET=0
+ECO_INPUTS = eco/rounds.tcl eco/repair.tcl eco/electrical.tcl eco/port_registers.tcl eco/guides.tcl eco/route.tcl eco/timing.tcl \
+  $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/extract.tcl $(COMMON_TCL) constraints/flow_hold.sdc constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc
+close: reroute
+	@BASE_ODB=$(FLOW_OUT)/reroute/routed.odb $(CLOSE_SETTINGS) STAGE_TIMEOUT=9000 \
+	  $(STAGE) close $(FLOW_OUT)/reroute.stamp "$(ECO_INPUTS)" "$(SETTINGS) $(CLOSE_SETTINGS)" \
+	  $(OPENROAD_RUN) eco/rounds.tcl
+	@cat $(FLOW_OUT)/close/rounds.rpt
+
+finish: close
+	@ROUTE_ODB=$(FLOW_OUT)/close/final.odb $(STAGE) final $(FLOW_OUT)/close.stamp "$(FLOW_DIR)/finish.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/finish.tcl
 
 # The kit's layer map reads the LEFs named in a run-time copy of its technology file.
@@ -118,31 +137,16 @@ gds: finish $(FLOW_OUT)/gds/klayout.lyt
 	    -rd seal_file="" -rd out_file=$(FLOW_OUT)/final/final.gds -rd tech_file=$(FLOW_OUT)/gds/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py
 
-# BASE ECO
-# Slew, the sum_valid register's clock and setup on the routed base of the sized outline,
-# the items that its first sign-off missed (runs/21). The result is $(BASE_ECO_OUT)/routed.*.
-BASE_ECO_OUT ?= build/eco_base
-eco-base: gds
-	@FLOW_OUT=$(dir $(BASE_ECO_OUT)) BASE_ODB=$(FLOW_OUT)/final/final.odb SPEF_DIR=$(FLOW_OUT)/route \
-	  $(STAGE) $(notdir $(BASE_ECO_OUT)) $(FLOW_OUT)/gds.stamp "eco/base_fix.tcl eco/route.tcl eco/route_retry.tcl $(FLOW_DIR)/routing.tcl $(COMMON_TCL) constraints/flow.sdc constraints/flow_hold.sdc constraints/func.sdc constraints/func_scan.sdc" "$(SETTINGS)" \
-	  $(OPENROAD_RUN) eco/base_fix.tcl
-
-eco-base-gds: eco-base $(FLOW_OUT)/gds/klayout.lyt
-	@FLOW_OUT=$(dir $(BASE_ECO_OUT)) $(STAGE) $(notdir $(BASE_ECO_OUT))_gds $(BASE_ECO_OUT).stamp "$(FLOW_OUT)/gds/klayout.lyt" "$(SETTINGS)" \
-	  klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(BASE_ECO_OUT)/routed.def \
-	    -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)" \
-	    -rd seal_file="" -rd out_file=$(BASE_ECO_OUT)/routed.gds -rd tech_file=$(FLOW_OUT)/gds/klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py
-
 # 78 MHZ REVISION
 # Timing ECO rounds on the routed base database, with the sample clock at 12.82 ns.
 ECO_OUT ?= build/eco78
 ECO_ROUNDS ?= 4
 ECO_SETUP_MARGIN ?= 0.05
+ECO78_SETTINGS = ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ELECTRICAL=0 ECO_PORT_SKEW_NS=0.4 ECO_SKEW_TARGET=0 ECO_SKEW_CELL_DELAY=0 ECO_TOUCH_LIMIT=0.05 ECO_REQUIRE_MET=1
 eco78: gds
-	@FLOW_OUT=$(dir $(ECO_OUT)) BASE_ODB=$(FLOW_OUT)/final/final.odb CLK_SMP_PERIOD=12.82 ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  $(STAGE) $(notdir $(ECO_OUT)) $(FLOW_OUT)/gds.stamp "eco/eco_78.tcl eco/repair.tcl eco/route.tcl eco/timing.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/extract.tcl $(COMMON_TCL) constraints/flow_hold.sdc constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc" "$(SETTINGS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)" \
-	  $(OPENROAD_RUN) eco/eco_78.tcl
+	@FLOW_OUT=$(dir $(ECO_OUT)) BASE_ODB=$(FLOW_OUT)/final/final.odb CLK_SMP_PERIOD=12.82 $(ECO78_SETTINGS) \
+	  $(STAGE) $(notdir $(ECO_OUT)) $(FLOW_OUT)/gds.stamp "$(ECO_INPUTS)" "$(SETTINGS) $(ECO78_SETTINGS)" \
+	  $(OPENROAD_RUN) eco/rounds.tcl
 	@cat $(ECO_OUT)/rounds.rpt
 
 eco78-gds: eco78 $(FLOW_OUT)/gds/klayout.lyt

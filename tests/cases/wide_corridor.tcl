@@ -1,4 +1,4 @@
 source flow/compact_apron.tcl
 
-# Edge corridors wider than the ones that the floorplan left
-set edge_corridor 80.0
+# Edge corridors with more tracks a side pin than the floorplan left room for
+set corridor_tracks_per_pin 6

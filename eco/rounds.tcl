@@ -1,13 +1,30 @@
+# Timing ECO rounds on a routed database. Each round is timed as sign-off times it, repaired on
+# that round's extraction (eco/repair.tcl) and routed again where it changed (eco/route.tcl).
+# Used by the base's close stage at 13.333 ns and by the 78 MHz revision at 12.82 ns.
+#   BASE_ODB           the routed database the rounds start from
+#   ECO_ROUNDS         at most this many repair rounds
+#   ECO_SETUP_MARGIN   setup slack that ends the rounds
+#   ECO_ELECTRICAL     1: slew and capacitance must be met too, and port registers within
+#                      ECO_PORT_SKEW_NS of the mean arrival; the repair may add clock delay cells
+#   ECO_SKEW_TARGET    with ECO_ELECTRICAL, setup slack that a register off the port paths is given
+#                      by clock delay cells of ECO_SKEW_CELL_DELAY ns each, where its other paths allow
+#   ECO_TOUCH_LIMIT    fraction of the cells that all rounds may touch; 0 for no limit
+#   ECO_REQUIRE_MET    1: unmet timing at the end stops the stage; 0: it is reported and the
+#                      database is written for sign-off to judge
 read_db $::env(BASE_ODB)
 set block [ord::get_db_block]
 set stage $::env(STAGE_DIR)
 set max_rounds $::env(ECO_ROUNDS)
 set setup_target $::env(ECO_SETUP_MARGIN)
 set threads $::env(NUM_THREADS)
+set electrical $::env(ECO_ELECTRICAL)
+set skew_limit $::env(ECO_PORT_SKEW_NS)
+set touch_fraction $::env(ECO_TOUCH_LIMIT)
+set require_met $::env(ECO_REQUIRE_MET)
 
 # BASE STATE
-# Every instance of the frozen database with its master and place. The rounds may touch at
-# most 5% of the cells, taps and fill not counted.
+# Every instance of the starting database with its master and place. Taps and fill are not
+# counted against the touch limit.
 set logic_cells 0
 set listing [open $stage/base_state.txt w]
 foreach inst [$block getInsts] {
@@ -17,8 +34,13 @@ foreach inst [$block getInsts] {
   if {![string match "*tapvpwrvgnd*" $master] && ![string match "*decap*" $master]} { incr logic_cells }
 }
 close $listing
-set touch_limit [expr {int(0.05 * $logic_cells)}]
-puts "eco: $logic_cells cells without taps and fill, at most $touch_limit may change"
+if {$touch_fraction > 0} {
+  set touch_limit [expr {int($touch_fraction * $logic_cells)}]
+  puts "eco: $logic_cells cells without taps and fill, at most $touch_limit may change"
+} else {
+  set touch_limit [expr {2 * $logic_cells}]
+  puts "eco: $logic_cells cells without taps and fill, no limit on the cells touched"
+}
 
 # Each step runs in an OpenROAD session of its own; a failed session or an error in its log
 # stops the stage, except where the caller reads the log itself.
@@ -35,7 +57,9 @@ proc session {script log args} {
 # SIGN-OFF TIMING
 # The round's layout is extracted as sign-off extracts it (flow/extract.tcl), and each mode is
 # timed at each corner in a session of its own, as sign-off times it (eco/timing.tcl). Returns
-# the worst setup slack, the worst mode and corner's total, and the worst hold slack.
+# the worst setup slack, the worst mode and corner's total, the worst hold slack, the most pins
+# over their slew and over their capacitance limits in one mode and corner, and the port register
+# offset from the mean clock arrival that is largest in size (functional mode).
 proc signoff_timing {odb dir} {
   if {[session $::env(FLOW_DIR)/extract.tcl $dir/extract.log EXTRACT_ODB=$odb EXTRACT_DIR=$dir EXTRACT_TYPICAL=1]} {
     error "eco: extraction of $odb failed, see $dir/extract.log"
@@ -50,6 +74,9 @@ proc signoff_timing {odb dir} {
   set setup {}
   set totals {}
   set hold {}
+  set slews {}
+  set caps {}
+  set skew 0.0
   set table [open $dir/timing.txt w]
   foreach job $jobs {
     lassign $job mode corner
@@ -62,16 +89,20 @@ proc signoff_timing {odb dir} {
     set handle [open $dir/timing_${mode}_$corner.txt]
     set line [gets $handle]
     close $handle
-    if {![regexp {^\S+ \S+ setup (\S+) (\S+) hold (\S+) (\S+)$} $line -> wns tns hold_wns hold_tns]} {
+    if {![regexp {^\S+ \S+ setup (\S+) (\S+) hold (\S+) (\S+) slew (\d+) cap (\d+) skew (\S+) \S+$} $line -> wns tns hold_wns hold_tns slew cap offset]} {
       error "eco: cannot read $dir/timing_${mode}_$corner.txt"
     }
     puts $table $line
     lappend setup $wns
     lappend totals $tns
     lappend hold $hold_wns
+    lappend slews $slew
+    lappend caps $cap
+    if {abs($offset) > abs($skew)} { set skew $offset }
   }
   close $table
-  return [list [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$totals] [tcl::mathfunc::min {*}$hold]]
+  return [list [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$totals] [tcl::mathfunc::min {*}$hold] \
+    [tcl::mathfunc::max {*}$slews] [tcl::mathfunc::max {*}$caps] $skew]
 }
 
 # DRT-1231 names each pin without an access point; those pins' neighbourhoods are cleared and
@@ -103,7 +134,7 @@ proc route_round {dir} {
 }
 
 set record [open $stage/rounds.rpt w]
-puts $record "round setup_wns_ns setup_tns_ns hold_wns_ns touched_round touched_total action"
+puts $record "round setup_wns_ns setup_tns_ns hold_wns_ns slew_pins cap_pins port_skew_ns touched_round touched_total action"
 set odb $::env(BASE_ODB)
 set touched_round 0
 set touched_total 0
@@ -111,15 +142,19 @@ set action "routed base, unchanged"
 for {set round 0} {1} {incr round} {
   set dir $stage/round$round
   file mkdir $dir
-  lassign [signoff_timing $odb $dir] setup_wns setup_tns hold_wns
-  puts $record [format "%d %.3f %.3f %.3f %d %d %s" $round $setup_wns $setup_tns $hold_wns $touched_round $touched_total $action]
+  lassign [signoff_timing $odb $dir] setup_wns setup_tns hold_wns slew_pins cap_pins port_skew
+  puts $record [format "%d %.3f %.3f %.3f %d %d %.3f %d %d %s" $round $setup_wns $setup_tns $hold_wns $slew_pins $cap_pins $port_skew \
+    $touched_round $touched_total $action]
   flush $record
-  if {($setup_wns >= $setup_target && $hold_wns >= 0.0) || $round == $max_rounds} break
+  set met [expr {$setup_wns >= $setup_target && $hold_wns >= 0.0}]
+  if {$electrical && ($slew_pins || $cap_pins || abs($port_skew) > $skew_limit)} { set met 0 }
+  if {$met || $round == $max_rounds} break
 
   # REPAIR
   set next $stage/round[expr {$round + 1}]
   file mkdir $next
-  if {[session eco/repair.tcl $next/repair.log ROUND_ODB=$odb SPEF_DIR=$dir STAGE_DIR=$next ECO_BASE_STATE=$stage/base_state.txt]} {
+  if {[session eco/repair.tcl $next/repair.log ROUND_ODB=$odb SPEF_DIR=$dir STAGE_DIR=$next ECO_BASE_STATE=$stage/base_state.txt \
+    ECO_ELECTRICAL=$electrical ECO_PORT_SKEW_NS=$skew_limit ECO_SKEW_TARGET=$::env(ECO_SKEW_TARGET) ECO_SKEW_CELL_DELAY=$::env(ECO_SKEW_CELL_DELAY)]} {
     error "eco: repair of round [expr {$round + 1}] failed, see $next/repair.log"
   }
   set summary [open $next/repair.txt]
@@ -139,6 +174,10 @@ for {set round 0} {1} {incr round} {
   if {$touched_total > $touch_limit} { error "eco: round [expr {$round + 1}] brings the touched instances to $touched_total, over the limit of $touch_limit" }
   set action [format "%d resized, %d buffers added, %d moved, %d antenna diodes; %d nets routed again" \
     [dict get $counts resized] [dict get $counts added] [dict get $counts moved] [dict get $routed diodes] [dict get $counts rerouted_nets]]
+  if {[dict get $counts clock_delays] || [dict get $counts macro_buffers] || [dict get $counts slew_resized]} {
+    append action [format "; of these %d clock delay cells, %d macro output buffers, %d repeaters sized down for their room, %d drivers sized up for slew" \
+      [dict get $counts clock_delays] [dict get $counts macro_buffers] [dict get $counts room_resized] [dict get $counts slew_resized]]
+  }
   if {[llength $blocked_pins]} {
     append action [format "; nets near %d pins cleared for DRT-1231 (%d failed routes)" [llength $blocked_pins] $retries]
   }
@@ -160,4 +199,7 @@ if {$odb eq $::env(BASE_ODB)} {
   file copy -force [file rootname $odb].def $stage/final.def
   file copy -force [file rootname $odb].v $stage/final.v
 }
-if {$setup_wns < 0 || $hold_wns < 0} { error "timing is not met after $round rounds" }
+if {$setup_wns < 0 || $hold_wns < 0 || ($electrical && ($slew_pins || $cap_pins || abs($port_skew) > $skew_limit))} {
+  if {$require_met} { error "timing is not met after $round rounds" }
+  puts "eco: WARNING timing is not met after $round rounds; the database is written for sign-off to judge"
+}

@@ -131,16 +131,19 @@ make test        # what CI runs: model checks, bench, sign-off function checks, 
 make bench       # the testbench on the RTL (ten runs, about 3 s)
 make place       # synthesis, scan, floorplan, grid and placement
 make grt         # clock tree and global routing
-make gds         # detailed routing with antenna and post-route repair, marker nets routed again, fill and GDS
+make gds         # detailed routing with antenna and post-route repair, marker nets routed again,
+                 # the close stage (sign-off's timing, slew, capacitance and port-register clocks
+                 # repaired in rounds), fill and GDS
 make views       # abstract, timing models and parasitics per corner, netlist and SDC (views78 for 78 MHz)
 make views-check # read each view back with the tool that consumes it
-make eco-base    # slew, capacitance, port-register clock and setup on the routed base (sized outline)
 make eco78       # timing ECO rounds at 78 MHz on the routed base database
 make scan-inputs # proof behind the functional-mode setup exception on scan_in (SCAN_ODB=...)
 make signoff     # every stage to GDS, our own checks, then the sign-off command
 ```
 
 Build output goes to `build/`. Each flow stage reruns only when the content of
-its inputs changes. The sized outline is built with
-`FLOW_SETTINGS=flow/compact_apron.tcl FLOORPLAN_TCL=flow/floorplan_compact.tcl`
-on the make command line.
+its inputs changes. The flow builds the sized outline
+(`flow/floorplan_compact.tcl` with `flow/compact_apron.tcl`); the signed-off
+2589.44 um floorplan of the earlier releases is built with
+`FLOW_SETTINGS=flow/settings.tcl FLOORPLAN_TCL=flow/floorplan.tcl` on the make
+command line.
