@@ -1,0 +1,74 @@
+Close stage on the sized outline's first databases
+==================================================
+
+The first sign-off of the sized outline (``runs/21``, commit f229970) failed
+on four items: setup -0.020 ns on the slip loop, the port skew of the
+``sum_valid`` register (0.846 ns), slew (24 pins, worst 1.413 ns) and
+capacitance (6 pins) on the read-data nets of ring macro 6, and the recorded
+figures. This record is the development of the close stage (``make close``,
+between the reroute and finish stages) on that run's databases: the reroute
+stage's result on its final ``route.odb`` (51 markers to 0, probe ``rr2`` of
+``runs/21``) for the base, and its ``final.odb`` for the 78 MHz ECO. Each try
+ran ``eco/rounds.tcl`` by hand with the settings of ``flow/flow.mk`` at 4
+threads, from a copy of the scripts, on the run's Liberty and LEF copies.
+
+Causes read first
+-----------------
+
+* **Slew on ring macro 6's read data.** ``g2905`` (``nor2_1``) drives 46 fF
+  over a 169 um path to ``read_capture[5]``; its own drive, not its input
+  slew, set the 1.413 ns: a buffer at the macro pin left it at 1.41 ns. The
+  route stage's repeaters do not serve nets shorter than their spacing, and
+  its repair resizes only for timing.
+* **Capacitance at ring macro 6's ``dout1`` pins.** The first loads stood up
+  to 130 um along the channel between ring macros 6 and 7, whose first seven
+  rows beside the pins were 93% full (175 cells in 130 x 65 um, 41 of them
+  ``buf_16`` repeaters of long nets). A buffer legalized from the pin landed
+  130 um away (try A, ``buf_2``).
+* **Port skew.** The ``sum_valid`` register's clock net drives it alone from a
+  short branch; it arrives 0.846 ns before the mean of the sample clock's
+  registers at the slow corner.
+* **Setup.** The slip loop ends at ``gap_e1``, clocked 0.94 ns before the
+  position register that starts it (7.606 against 6.669 ns at 12.82 ns): the
+  tree delays the position registers' branch for the encoder port's budget.
+  The paths that ``gap_e1`` launches had 2.43 ns to spare at 12.82 ns.
+
+The stage's own figures equal sign-off's on the base: round 0 read setup
+-0.020 ns, hold +0.028 ns, 24 slew pins, 6 capacitance pins and
+``sum_valid`` at -0.846 ns, as sign-off did (``eco/timing.tcl`` with
+``eco/port_registers.tcl``). The number of port registers that the stage
+finds was not compared with sign-off's 341.
+
+Tries
+-----
+
+======= ====================================================== ====================================================
+try     change                                                  result
+======= ====================================================== ====================================================
+A       ``buf_2`` at each macro pin over its limit, driver one  buffers legalized 130 um from the pins; stopped by
+        size up for slew, delay cell at ``sum_valid``            a name lookup (bus brackets) before routing
+A3      room made by sizing the nearest wide repeater down,      round 1: setup +0.311, hold +0.016, capacitance
+        buffers legalized first, useful skew at ``gap_e1``       3, slew **58**: a resized cell moved 52 um and its
+                                                                 incremental global route went 450 um up the
+                                                                 channel (0.43 pF); 44 antenna diodes on 8 nets
+A4      every changed net guided by the box of its pins          161 shorts left on three repeater nets whose pins
+                                                                 lie on both sides of a macro; stopped
+A5      box guides only for a net whose global route reaches     round 1: setup +0.311, hold +0.016, capacitance 0,
+        50 um beyond its pins and whose box holds no macro;      port skew -0.395, slew 24; round 2 (13 drivers one
+        drivers sized for slew only in a round without new       size up): slew 13; round 3: slew 2 (``g1272``, a
+        macro buffers                                            net that round 3 routed again, 1.12 ns)
+A6      drivers sized to slew / 0.6 of their drive in one step   see below
+======= ====================================================== ====================================================
+
+Three rounds of A5 touched 32 instances: two clock delay cells
+(``sum_valid`` and ``gap_e1``), six macro output buffers, six repeaters sized
+down for their room, one hold buffer and 17 drivers sized up. Hold stayed at
++0.016 to +0.028 ns. The worst setup after the first round is a register-port
+path (``u_reg_file.read_data[9]``, +0.311 ns), which the useful-skew step
+leaves alone because its hold slack is 0.361 ns.
+
+The 78 MHz ECO on the unchanged first base (try B, sizing only, at 12.82 ns):
+-0.533, -0.260, -0.172, -0.172 ns in rounds 0 to 3, 20 instances touched,
+then "timing is not met"; the slip loop cannot be closed by sizing on that
+base. Its rebuffering stopped on RSZ-0074 on the first try, and again with a
+full global route in front, which routes no net that has wires.
