@@ -102,10 +102,32 @@ repair_timing -hold -hold_margin $post_route_hold_margin
 # (npc.2) while cells are legalized. The padding is cleared before the placement check: in the
 # base database, antenna diodes that the router's repair placed abut 16 tie cells, which the
 # check counts against the padding although sign-off DRC passed there.
+# The unchanged cells within 10 um in x and 5.44 um (two rows) in y of a grown or new cell stay
+# movable too, so that the legalizer can shift them a few sites: with every unchanged cell
+# locked, cells sized up in the full channel beside ring macro 6 moved up to 83 um, and a
+# register moved 71 um broke the slew limit on three nets that had met it (runs/22).
+set dbu [$block getDbUnitsPerMicron]
+set windows {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [dict get $start $name] eq [instance_state $inst]} continue
+  set box [$inst getBBox]
+  lappend windows [list [expr {[$box xMin] - 10 * $dbu}] [expr {[$box yMin] - round(5.44 * $dbu)}] \
+    [expr {[$box xMax] + 10 * $dbu}] [expr {[$box yMax] + round(5.44 * $dbu)}]]
+}
+proc in_window {inst} {
+  set box [$inst getBBox]
+  foreach window $::windows {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { return 1 }
+  }
+  return 0
+}
 set still {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start $name] && [dict get $start $name] eq [instance_state $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[in_window $inst] && ![string match "*tapvpwrvgnd*" [[$inst getMaster] getName]]} continue
     $inst setPlacementStatus LOCKED
     lappend still $inst
   }

@@ -57,7 +57,15 @@ A5      box guides only for a net whose global route reaches     round 1: setup 
         50 um beyond its pins and whose box holds no macro;      port skew -0.395, slew 24; round 2 (13 drivers one
         drivers sized for slew only in a round without new       size up): slew 13; round 3: slew 2 (``g1272``, a
         macro buffers                                            net that round 3 routed again, 1.12 ns)
-A6      drivers sized to slew / 0.6 of their drive in one step   see below
+A6      drivers sized to slew / 0.6 of their drive in one step   from A5's round 1: slew 24 to 8 pins in one round,
+                                                                 then 8 again: a register sized up moved 71 um and
+                                                                 broke the limit on three of its nets (``g1272``,
+                                                                 1.10 ns)
+A7      unchanged cells within 10 um and two rows of a grown     from A6's round 1: slew 8 to **0** in one round
+        or new cell stay movable in legalization                 (4 sized up, 24 neighbours moved, largest move
+                                                                 38.5 um in a trial of the repair alone); setup
+                                                                 +0.311, hold +0.028, capacitance 0, port skew
+                                                                 -0.395 ns: every item of the stage met
 ======= ====================================================== ====================================================
 
 Three rounds of A5 touched 32 instances: two clock delay cells
@@ -66,6 +74,14 @@ down for their room, one hold buffer and 17 drivers sized up. Hold stayed at
 +0.016 to +0.028 ns. The worst setup after the first round is a register-port
 path (``u_reg_file.read_data[9]``, +0.311 ns), which the useful-skew step
 leaves alone because its hold slack is 0.361 ns.
+
+The committed stage is A7's: A5's first round, A6's sizing and A7's
+legalization, in up to four rounds. It was not run end to end on these
+databases; the release run's close stage is its first whole run (``runs/23``).
+
+The 78 MHz ECO on A5's result (try B2, 12.82 ns): round 0 read setup +0.140
+ns and hold +0.028 ns, met, so it touched nothing; two slew pins of that base
+remained (A5's ``g1272``).
 
 The 78 MHz ECO on the unchanged first base (try B, sizing only, at 12.82 ns):
 -0.533, -0.260, -0.172, -0.172 ns in rounds 0 to 3, 20 instances touched,
