@@ -92,8 +92,10 @@ grt: cts
 	  $(OPENROAD_RUN) $(FLOW_DIR)/grt.tcl
 	@grep -A6 "^Layer" $(FLOW_OUT)/grt/log | tail -7
 
+# The route stage took 80 minutes at 8 threads on the sized outline and ran into the default
+# 90-minute stage limit when the machine was shared; it gets 150.
 route: grt
-	@GRT_ODB=$(FLOW_OUT)/grt/grt.odb $(STAGE) route $(FLOW_OUT)/grt.stamp "$(FLOW_DIR)/route.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/repeaters.py $(FLOW_DIR)/extract.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func_scan.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
+	@GRT_ODB=$(FLOW_OUT)/grt/grt.odb STAGE_TIMEOUT=9000 $(STAGE) route $(FLOW_OUT)/grt.stamp "$(FLOW_DIR)/route.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/repeaters.py $(FLOW_DIR)/extract.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func_scan.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/route.tcl
 
 # Nets that the route stage leaves with router markers get new guides and are routed again in a
