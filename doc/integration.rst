@@ -285,8 +285,10 @@ These are the rows of the pending list of sign-off (``signoff/pending``).
   placed). At the goal global routing overflowed in three layouts. A smaller
   outline (5,549,307 um2, 27.9%) routes to GDS but does not yet sign off (the
   specification, section Sizes).
-* ``etowah_tdi:goals:die_area_um2``: 6,762,080 um2 against 4,930,000 um2.
-  The tables here will be regenerated on the smaller outline once it is the
-  flow's own.
+* ``etowah_tdi:goals:die_area_um2``: 6,762,080 um2 against 4,930,000 um2 on
+  the signed-off floorplan. The smaller outline (5,549,307 um2) is the flow's
+  default since commit 1bf21d1; the tables here are still those of the
+  signed-off floorplan and are regenerated from the smaller outline's final
+  database once it is signed off.
 * ``etowah_tdi_78:goals:die_area_um2``: the 78 MHz revision keeps the base
   floorplan, so it misses the same goal.

@@ -362,15 +362,16 @@ wide, 381 tracks, and three layouts at that box crossed the first level with
 routing overflowed by 141,000 to 172,000 with met2 at 134 to 137% of its
 tracks (``runs/17-outline-attempts.rst``). The outline goal is not met.
 
-The flow builds the signed-off floorplan (``flow/floorplan.tcl``). Its core
-is 2589.44 um square with a notch of 1480.28 x 905.76 um, 100.64 um strips
+The signed-off floorplan of the earlier releases (``flow/floorplan.tcl``) has a
+core 2589.44 um square with a notch of 1480.28 x 905.76 um, 100.64 um strips
 and channels, 49.68 um edge corridors without rows, a free area of 2.27 mm2
 and 16% utilization.
 
 A smaller outline is sized from the attempts' figures
 (``flow/floorplan_compact.tcl`` with the settings ``flow/compact_*.tcl``, the
-latest ``flow/compact_apron.tcl``). It stays out of the default until it
-signs off. Its corridors give each of the ten port-0
+latest ``flow/compact_apron.tcl``). It is the flow's default since commit
+1bf21d1; the 2589.44 um floorplan above is built with ``flow/settings.tcl``
+and ``flow/floorplan.tcl``. Its corridors give each of the ten port-0
 side pins three tracks beside the halo (24.38 um), the west gap takes 68% of
 the width between the columns (149.52 um), and the position macro stands 60
 um below the notch line, 149 um below ring macro 0. At a 2317.94 x 2317.44 um

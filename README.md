@@ -11,51 +11,56 @@ with about 44,000 cells, nine 512x32 ring macros and one 1024x8 position macro.
 
 ![Routed layout of the base revision from the release run of commit de506a6 (runs/19): nine ring macros in three columns in the north arm, the position macro in the west arm, the standard cells and their wires in the west arm and the channels, the notch at the south-east](runs/layout.png)
 
-The base revision (75 MHz) meets every check of the sign-off command but the
-outline goal, which joined the locked limits at RTL freeze: `make signoff` on
-a clean checkout of commit de506a6 (empty `build/`, 8 threads, 103 minutes,
-exit 0; runs/19) gave **SIGNOFF OPEN etowah_tdi: 30 passed; open: goals**.
-The die is 6,762,080 um2 against at most 4,930,000 um2, and utilization is
-16.0% against 45%. Both stay open in `signoff/pending`. The same layout gave
-SIGNOFF PASS in the release run of commit 4c9e763, before the goal was added
-(runs/16). Since de506a6 the flow gained the reroute stage (which passes a
-database without router markers on unchanged), a plain global placement for
-the CI stop and a hold-cell padding setting that is off for this floorplan;
-the default has not been run through sign-off again since.
+The flow's default is now the sized outline (`flow/floorplan_compact.tcl`
+with `flow/compact_apron.tcl`, since commit 1bf21d1): a 2317.94 x 2371.84 um
+core, a die of 5,549,307 um2 against the goal of at most 4,930,000 um2, and
+27.9% utilization at synthesis against 45%. The outline goal and the
+utilization stay open in `signoff/pending` with their cause.
 
-The 78 MHz revision is **not signed off**: SIGNOFF OPEN etowah_tdi_78, 30
-passed, open: frozen and goals. Every slack, clock, electrical, DRC and LVS
-item is met at 12.82 ns (setup +0.337 ns). The ECO's own timing now equals
-sign-off's (+0.337 ns, runs/18), so it found nothing to repair and wrote the
-base unchanged, and the frozen check stops on a layout compared with itself
-(a `tool:` row in `signoff/pending`).
+Its first sign-off (`make signoff` on a clean clone of commit f229970;
+runs/21) gave **SIGNOFF FAIL etowah_tdi: 26 passed; failed: slack, clocks,
+electrical, record; open: goals**: setup missed by 0.020 ns on the slip loop,
+the `sum_valid` register's clock arrived 0.846 ns before the mean, 24 pins
+broke the slew limit (worst 1.413 ns) and 6 the capacitance limit on the
+read-data nets of ring macro 6, and the recorded figures were the 2589.44 um
+floorplan's. DRC, LVS, routing, antennas, IR drop and power passed.
+
+The close stage (`make close`, between the reroute and finish stages;
+`eco/rounds.tcl` at 13.333 ns) was written for those four items and tried on
+that run's databases (runs/22). Each round times the layout as sign-off does
+and repairs on that extraction: a delay cell in front of a port register's
+clock pin when it arrives over 0.4 ns early, delay cells at a register off
+the port paths whose setup slack is under 0.6 ns (the slip loop's `gap_e1`,
+for the 78 MHz revision's frozen tree), a buffer in a repeater's freed room at
+each macro output over its capacitance limit, and drivers sized to slew /
+0.6 of their drive. On those databases it took setup from -0.020 to +0.311
+ns, the port skew to 0.395 ns and capacitance to 0 pins, and the slew pins
+from 24 to 0 over three rounds of successive tries; the 78 MHz ECO then read
++0.140 ns at 12.82 ns in its round 0. The committed stage has not yet been
+through a whole clean-checkout run and sign-off.
+
+The signed-off layout is still the 2589.44 um floorplan of the release run of
+commit de506a6 (8 threads, 103 minutes, exit 0; runs/19): **SIGNOFF OPEN
+etowah_tdi: 30 passed; open: goals**, with the die at 6,762,080 um2 and 16.0%
+utilization; the same layout gave SIGNOFF PASS in the release run of commit
+4c9e763, before the outline goal was added (runs/16). That floorplan is built
+with `FLOW_SETTINGS=flow/settings.tcl FLOORPLAN_TCL=flow/floorplan.tcl`. Its
+78 MHz revision is **not signed off**: SIGNOFF OPEN etowah_tdi_78, 30 passed,
+open: frozen and goals; every slack, clock, electrical, DRC and LVS item is
+met at 12.82 ns (setup +0.337 ns), its ECO found nothing to repair, and the
+frozen check stops on a layout compared with itself (a `tool:` row in
+`signoff/pending`).
 
 The outline goal was tried in three layouts at 45% and in sized outlines
 (runs/17, runs/20, runs/21). At 45% global routing overflowed by 141,140 to
 172,338: no signal layer crosses a macro, so every net between the macro
 levels shares 381 tracks in the corridors and gaps, and 428 to 484 nets
-crossed the first level. The sized outline runs in
-`flow/floorplan_compact.tcl` with the settings `flow/compact_*.tcl`, the
-latest `flow/compact_apron.tcl`: a 2317.94 x 2371.84 um box (a die of
-5,549,307 um2, 27.9%), target density 0.55, a 486 um passage beside the
-position macro, the west-edge pins three tracks apart with a 20 um placement
-blockage in front of them, and a free site beside each hold delay cell. Its
-first sign-off run (`make signoff` on a clean clone of commit f229970, where
-it was briefly the default; runs/21) gave **SIGNOFF FAIL etowah_tdi: 26
-passed; failed: slack, clocks, electrical, record; open: goals**. Setup
-missed by 0.020 ns on the slip loop, one port register's clock arrived
-0.846 ns before the mean, 24 pins broke the slew limit (worst 1.413 ns) and 6
-the capacitance limit on the read-data nets of ring macro 6, and the recorded
-figures are the 2589.44 um floorplan's. DRC, LVS, routing, antennas, IR drop
-and power passed. The 78 MHz ECO stopped in its first repair (RSZ-0074). A
-base ECO on that run's databases (`make eco-base`, two tries, runs/21) passed
-the clock check with a delay cell at the register's clock pin, but left 8 to
-9 slew pins and 5 to 6 capacitance pins, and sizing on the old extraction
-took setup to -0.107 and -0.124 ns. The
-placement regions that were to put the lanes of rows 4 to 7 in the north arm
-were never honoured, in any layout (no group; review finding F11). Until the
-sized outline signs off, the signed-off 2589.44 um floorplan stays the flow's
-default.
+crossed the first level. The sized outline's global route still overflows by
+339 where the west and east gaps enter the first macro level; the detailed
+router resolves it, and the reroute stage clears the 51 markers left on one
+net across ring macro 0's corner (runs/21). The placement regions that were
+to put the lanes of rows 4 to 7 in the north arm were never honoured, in any
+layout (no group; review finding F11).
 
 **RTL freeze** is declared at commit 0664fe5, the first commit whose
 clean-checkout `make signoff` ran through (runs/16). The RTL has not changed since commit
