@@ -93,13 +93,27 @@ proc room_beside {x y} {
   puts [format "eco: %s %s to %s for room beside a macro pin, %.1f um from it" [$best getName] $master $smaller $best_distance]
   return [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
-proc buffer_macro_outputs {} {
+# Pins over their capacitance limit, and macro pins within `fraction` of it, worst first, as
+# {pin limit capacitance} in pF. A close-stage result that this stage read as met had ring
+# macro 5's dout1[5] at 27.58 fF against 27.56 in sign-off (runs/23), so the stage holds the
+# macro pins 3% under the limit.
+proc near_cap_limit {fraction} {
   sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
+  report_check_types -max_capacitance -max_count 500 -digits 6
   set text [sta::redirect_string_end]
+  set near {}
+  foreach {match name limit cap} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+ \((?:MET|VIOLATED)\)} $text] {
+    if {$limit <= 0 || $cap <= (1.0 - $fraction) * $limit} continue
+    set macro [[[sta::sta_to_db_pin [pin_named $name]] getInst] getMaster]
+    if {$cap > $limit || [$macro isBlock]} { lappend near [list $name $limit $cap] }
+  }
+  return $near
+}
+proc buffer_macro_outputs {} {
   set added 0
   set resized 0
-  foreach {match name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+  foreach entry [near_cap_limit 0.03] {
+    set name [lindex $entry 0]
     set pin [pin_named $name]
     set iterm [sta::sta_to_db_pin $pin]
     if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} continue

@@ -39,10 +39,14 @@ if {$mode eq "func"} {
     if {abs($offset) > abs($skew)} { set skew $offset; set skew_register $register }
   }
 }
+# Capacitance counts the pins within 3% of their limit (eco/electrical.tcl), as the repair
+# does, since sign-off's extraction read a pin 0.02 fF over that this one read as met.
+source eco/electrical.tcl
+set cap_pins [llength [near_cap_limit 0.03]]
 set out [open $::env(TIMING_DIR)/timing_${mode}_$corner.txt w]
 puts $out [format "%s %s setup %.4f %.4f hold %.4f %.4f slew %d cap %d skew %.4f %s" $mode $corner \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min] \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $skew $skew_register]
+  [sta::max_slew_violation_count] $cap_pins $skew $skew_register]
 close $out
 report_check_types -max_slew -max_capacitance -violators > $::env(TIMING_DIR)/electrical_${mode}_$corner.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 4 \

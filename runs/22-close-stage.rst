@@ -75,9 +75,40 @@ down for their room, one hold buffer and 17 drivers sized up. Hold stayed at
 path (``u_reg_file.read_data[9]``, +0.311 ns), which the useful-skew step
 leaves alone because its hold slack is 0.361 ns.
 
-The committed stage is A7's: A5's first round, A6's sizing and A7's
-legalization, in up to four rounds. It was not run end to end on these
-databases; the release run's close stage is its first whole run (``runs/23``).
+Try A8 ran the committed stage of commit 24a7df1 end to end on the same base
+(4 threads, up to four rounds):
+
+===== ========= ======== ========= ========= =========== ======= ================================================
+round setup, ns hold, ns slew pins cap. pins port skew, touched done
+                                             ns          in all
+===== ========= ======== ========= ========= =========== ======= ================================================
+0     -0.020    +0.028   24        6         -0.846      0       routed base
+1     +0.311    +0.016   24        0         -0.395      14      2 clock delay cells, 6 macro output buffers, 6
+                                                                 repeaters sized down for their room
+2     +0.311    +0.028   2         0         -0.395      99      13 drivers sized up, 73 neighbours moved, 1 hold
+                                                                 buffer
+3     +0.311    +0.028   0         0         -0.395      103     2 drivers sized up, 24 neighbours moved
+===== ========= ======== ========= ========= =========== ======= ================================================
+
+Its result went through finish-equivalent steps by hand (the GDS from its DEF
+with the flow's KLayout step) and sign-off (``signoff run
+signoff/etowah_tdi.toml -D flow=... -j 6``, from commit c94c480)::
+
+    SIGNOFF FAIL etowah_tdi (not signed off): 27 passed; failed: macros, electrical, record; open: goals
+
+* macros: the run-time LEF copies were not in that folder (a fault of the
+  trial's set-up, not of the layout);
+* electrical: ring macro 5's ``dout1[5]`` at 27.58 fF against 27.56 at the
+  slow corner, which the stage had counted as met:
+  ``sta::max_capacitance_violation_count`` gave 0 on its own extraction,
+  where ``report_check_types`` lists the pin at 27.579 fF. Commit 3f5f0ad
+  (below) counts from the report and holds macro pins 3% under their limit;
+  a repair of that round then put a buffer at that pin;
+* record: the recorded figures are the 2589.44 um floorplan's;
+* goals: the die area.
+
+Slack (setup +0.311 ns, hold +0.028 ns), clocks, slew, DRC, LVS, routing,
+antennas, IR and power passed.
 
 The 78 MHz ECO on A5's result (try B2, 12.82 ns): round 0 read setup +0.140
 ns and hold +0.028 ns, met, so it touched nothing; two slew pins of that base
