@@ -101,8 +101,8 @@ signoff/etowah_tdi.toml -D flow=... -j 6``, from commit c94c480)::
 * electrical: ring macro 5's ``dout1[5]`` at 27.58 fF against 27.56 at the
   slow corner, which the stage had counted as met:
   ``sta::max_capacitance_violation_count`` gave 0 on its own extraction,
-  where ``report_check_types`` lists the pin at 27.579 fF. Commit 3f5f0ad
-  (below) counts from the report and holds macro pins 3% under their limit;
+  where ``report_check_types`` lists the pin at 27.579 fF. Commit 439b279
+  counts from the report and holds macro pins 3% under their limit;
   a repair of that round then put a buffer at that pin;
 * record: the recorded figures are the 2589.44 um floorplan's;
 * goals: the die area.
