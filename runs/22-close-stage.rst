@@ -119,3 +119,16 @@ The 78 MHz ECO on the unchanged first base (try B, sizing only, at 12.82 ns):
 then "timing is not met"; the slip loop cannot be closed by sizing on that
 base. Its rebuffering stopped on RSZ-0074 on the first try, and again with a
 full global route in front, which routes no net that has wires.
+
+The frozen check, tried again
+-----------------------------
+
+``signoff run signoff/etowah_tdi_78.toml --only frozen`` on B2's result, with
+A5's result as the frozen start (a clone of commit 7731baa, ``build/eco78``
+linked to B2's folder, ``-D flow=`` a folder holding A5's ``final.odb``)::
+
+    OPEN  frozen       0 of 1 items passed, 6 s
+            error run: frozen.start is the final layout itself
+
+The ECO had changed no cell, so the command again compared a layout with
+itself; the ``tool:`` row stays, with this try named in it.

@@ -55,6 +55,8 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 20     d4e52b9  detailed route                          211       66              density 0.55, passage 466 um; stopped
 20     2be9af1  global route                            0                          probe p1: passage 486 um
 21     f229970  sign-off        -0.020  -0.020  0.027   339       51    537,278   outline as default, apron; SIGNOFF FAIL
+22     24a7df1  close stage     0.311   0.000   0.028   339       0               A8: every item of the close stage met
+22     c94c480  sign-off        0.311           0.028   339       0     537,330   A8's result; 1 macro pin 0.02 fF over
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in

@@ -1,0 +1,31 @@
+Clean-checkout run of the sized outline with the close stage
+============================================================
+
+The run
+-------
+
+A clean clone of commit 1bf21d1 (the sized outline as the flow's default, new
+empty ``build/`` under ``/var/cache``, 8 threads, empty ``HOME``) ran ``make
+gds``. Its stages repeated those of the run of commit f229970 (``runs/21``):
+the logs of placement, tree and global routing equal that run's line for line
+once lines with run times and memory are left out, and the route stage's
+first detailed route and first two repair rounds gave the same figures. The machine was shared with the close
+stage's trials (``runs/22``) and a CI dry run, so global routing took 2,775 s
+against 2,123 s, and the route stage ran into the stage limit of 90 minutes in
+the detailed route of its second repair round.
+
+=========== ======= ==========================================================
+stage       time, s figures
+=========== ======= ==========================================================
+synth       37      43,922 cells
+floorplan   6       utilization 27.9% at synthesis
+place       2,043
+cts         119
+grt         2,775   overflow 339 (met2 8, met3 120, met4 211)
+route       5,400   stopped at the stage limit
+=========== ======= ==========================================================
+
+Commit 80099b2 gives the route stage 150 minutes and adds the close stage
+(commits fc2159a and 24a7df1); its other stage inputs are those of 1bf21d1,
+so in the same clone after ``git pull`` the stages up to global routing were
+up to date and ``make gds`` started again at the route stage.

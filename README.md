@@ -32,12 +32,18 @@ and repairs on that extraction: a delay cell in front of a port register's
 clock pin when it arrives over 0.4 ns early, delay cells at a register off
 the port paths whose setup slack is under 0.6 ns (the slip loop's `gap_e1`,
 for the 78 MHz revision's frozen tree), a buffer in a repeater's freed room at
-each macro output over its capacitance limit, and drivers sized to slew /
-0.6 of their drive. On those databases it took setup from -0.020 to +0.311
-ns, the port skew to 0.395 ns and capacitance to 0 pins, and the slew pins
-from 24 to 0 over three rounds of successive tries; the 78 MHz ECO then read
-+0.140 ns at 12.82 ns in its round 0. The committed stage has not yet been
-through a whole clean-checkout run and sign-off.
+each macro output over 97% of its capacitance limit, and drivers sized to
+slew / 0.6 of their drive, with the cells beside them free to shift. A whole
+run of the stage on those databases (runs/22, A8) met every item of the stage
+in three rounds: setup +0.311 ns, hold +0.028 ns, no slew or capacitance pin,
+port skew 0.395 ns, 103 instances touched. Sign-off of that result (GDS and
+folder set up by hand) gave SIGNOFF FAIL, 27 passed, on one macro pin 0.02 fF
+over its capacitance limit, which the stage then counted as met and now holds
+3% under, on the recorded figures, and on the run-time LEF copies missing from
+that folder; slack, clocks, slew, DRC, LVS, routing, antennas, IR and power
+passed. On an earlier try's result the 78 MHz ECO read +0.140 ns at 12.82 ns in
+its round 0 and touched nothing. The clean-checkout run with the close stage
+is in runs/23; it has not reached sign-off.
 
 The signed-off layout is still the 2589.44 um floorplan of the release run of
 commit de506a6 (8 threads, 103 minutes, exit 0; runs/19): **SIGNOFF OPEN
