@@ -120,6 +120,38 @@ then "timing is not met"; the slip loop cannot be closed by sizing on that
 base. Its rebuffering stopped on RSZ-0074 on the first try, and again with a
 full global route in front, which routes no net that has wires.
 
+Try A9 ran the stage of commit 7731baa (capacitance counted from the report,
+macro pins held 3% under their limit) on A8's result: round 0 read one
+capacitance pin, round 1 put a ``buf_4`` at ring macro 5's ``dout1[5]`` (one
+repeater sized down for its room) and met every item of the stage. Its result
+went through the same hand set-up, this time with the run-time LEF and
+Liberty copies in the folder, and sign-off of commit f723cda (``signoff run
+signoff/etowah_tdi.toml -D flow=... -j 6``)::
+
+    SIGNOFF FAIL etowah_tdi (not signed off): 29 passed; failed: record; open: goals; not applicable: frozen, rebuilt, levels
+
+=================================== ===========================================================
+item                                figure
+=================================== ===========================================================
+setup, func and shift, ss           +0.311 ns (``hold_address[1]`` to ``u_reg_file.read_data[9]``)
+setup, func, tt / ff                +4.854 / +5.246 ns
+hold, ss / tt / ff                  +0.249 / +0.063 / +0.028 ns
+port skew, ``clk_smp``, ss          0.395 ns (0 of 341 port registers over 0.5)
+clock pin slew, tt                  96 ps (at most 150)
+slew, ss                            0 pins over; worst 0.544 ns (ring macro 0 ``addr0[3]``)
+capacitance, ss                     0 pins over; worst 26.7 fF against 27.56 (ring macro 6 ``dout1[10]``)
+IR drop                             0.035% on each rail
+power                               113.8 mW (typical corner, workload run)
+DRC, LVS, routing, antennas         pass; 0 opens, 0 shorts, 0 antenna nets
+record                              fails: cell area 537,330 um2, core and die area, wire length
+                                    2.858 mm and excepted endpoints (3,591) differ from the
+                                    2589.44 um floorplan's recorded figures
+goals                               die 5,549,307 um2 against 4,930,000
+=================================== ===========================================================
+
+This database was made by hand from the stage's scripts at 4 threads and is
+not the release: the flow's own run of the close stage is in ``runs/23``.
+
 The frozen check, tried again
 -----------------------------
 

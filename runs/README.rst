@@ -57,6 +57,7 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 21     f229970  sign-off        -0.020  -0.020  0.027   339       51    537,278   outline as default, apron; SIGNOFF FAIL
 22     24a7df1  close stage     0.311   0.000   0.028   339       0               A8: every item of the close stage met
 22     c94c480  sign-off        0.311           0.028   339       0     537,330   A8's result; 1 macro pin 0.02 fF over
+22     f723cda  sign-off        0.311           0.028   339       0     537,330   A9's result; only record failed, goals open
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in
