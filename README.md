@@ -41,9 +41,13 @@ folder set up by hand) gave SIGNOFF FAIL, 27 passed, on one macro pin 0.02 fF
 over its capacitance limit, which the stage then counted as met and now holds
 3% under, on the recorded figures, and on the run-time LEF copies missing from
 that folder; slack, clocks, slew, DRC, LVS, routing, antennas, IR and power
-passed. On an earlier try's result the 78 MHz ECO read +0.140 ns at 12.82 ns in
-its round 0 and touched nothing. The clean-checkout run with the close stage
-is in runs/23; it has not reached sign-off.
+passed. One more round with that margin (A9) and the same hand set-up gave
+**SIGNOFF FAIL etowah_tdi: 29 passed; failed: record; open: goals**: setup
++0.311 ns, hold +0.028 ns, port skew 0.395 ns, worst slew 0.544 ns, worst
+macro pin 26.7 fF, IR drop 0.035%, power 113.8 mW, DRC and LVS clean. Those
+databases were made by hand at 4 threads and are not a release. On an earlier
+try's result the 78 MHz ECO read +0.140 ns at 12.82 ns in its round 0 and
+touched nothing. The clean-checkout run with the close stage is in runs/23.
 
 The signed-off layout is still the 2589.44 um floorplan of the release run of
 commit de506a6 (8 threads, 103 minutes, exit 0; runs/19): **SIGNOFF OPEN
