@@ -29,3 +29,31 @@ Commit 80099b2 gives the route stage 150 minutes and adds the close stage
 (commits fc2159a and 24a7df1); its other stage inputs are those of 1bf21d1,
 so in the same clone after ``git pull`` the stages up to global routing were
 up to date and ``make gds`` started again at the route stage.
+
+Stages after the pull (8 threads; the machine shared with the trials of
+``runs/22`` at 4 threads and their sign-off at 6 cores):
+
+=========== ======= ==========================================================
+stage       time, s figures
+=========== ======= ==========================================================
+route       5,632   the same as ``runs/21``: 51 markers on ``corrected[71]``;
+                    repair rounds ending at setup -0.020 ns, hold +0.027 ns,
+                    24 pins over 0.75 ns; 23 repeaters, 303 instances changed
+reroute     592     51 markers on one net; its box guide 581.10 917.52 741.86
+                    1068.08; 0 markers left
+close               rounds below
+=========== ======= ==========================================================
+
+Close-stage rounds (``build/flow/close/rounds.rpt``):
+
+===== ========= ======== ========= ========= =========== ======= ================================================
+round setup, ns hold, ns slew pins cap. pins port skew, touched done
+                                             ns          in all
+===== ========= ======== ========= ========= =========== ======= ================================================
+0     -0.020    +0.028   24        7         -0.846      0       routed base (capacitance counts macro pins
+                                                                 within 3% of their limit)
+1     +0.311    +0.015   24        0         -0.395      16      2 clock delay cells, 7 macro output buffers, 7
+                                                                 repeaters sized down for their room
+2     +0.311    +0.028   4         1         -0.394      105     13 drivers sized up, 73 neighbours moved, 1 hold
+                                                                 buffer, 4 antenna diodes
+===== ========= ======== ========= ========= =========== ======= ================================================
