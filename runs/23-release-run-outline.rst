@@ -56,4 +56,20 @@ round setup, ns hold, ns slew pins cap. pins port skew, touched done
                                                                  repeaters sized down for their room
 2     +0.311    +0.028   4         1         -0.394      105     13 drivers sized up, 73 neighbours moved, 1 hold
                                                                  buffer, 4 antenna diodes
+3     +0.311    +0.028   4         0         -0.394      107     1 macro output buffer, 1 repeater sized down; no
+                                                                 driver sized, as in any round that adds a macro
+                                                                 buffer
 ===== ========= ======== ========= ========= =========== ======= ================================================
+
+Round 4 sized four drivers up (``g2903``, ``g1249``, ``g1246``, ``g1243``),
+moved 38 neighbours and routed 79 nets again; its route was running when this
+record was written, so neither its figures nor the finish, GDS and sign-off
+steps are in it. The run stopped there with the session. Its ``build/`` holds
+the stamped stages up to the reroute stage, so a later ``make signoff`` in a
+clone with the same stage inputs starts at the close stage.
+
+Read from these rounds: a round that adds a macro output buffer sizes no
+driver for slew (the rule of ``eco/repair.tcl``), and round 2 brought a fresh
+capacitance pin near its limit, so round 3 spent itself on one buffer while
+four slew pins waited for round 4. With four rounds the stage may end with
+slew pins left, as this run would have if round 4 left any.
