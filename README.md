@@ -130,7 +130,7 @@ integration notes for the chip team are in `doc/integration.rst`.
 | `tb/`, `model/`, `tests/` | testbench, bit-exact reference model, generated test cases, fault patches and the project's own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
 | `flow/` | one Yosys or OpenROAD script per stage, driven by `flow/flow.mk` |
-| `eco/` | the timing ECO that derives the 78 MHz revision from the routed base |
+| `eco/` | the ECO rounds: the base's close stage and the timing ECO that derives the 78 MHz revision from the routed base |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table, records of the runs that decided something, the layout picture |
