@@ -62,14 +62,20 @@ round setup, ns hold, ns slew pins cap. pins port skew, touched done
 ===== ========= ======== ========= ========= =========== ======= ================================================
 
 Round 4 sized four drivers up (``g2903``, ``g1249``, ``g1246``, ``g1243``),
-moved 38 neighbours and routed 79 nets again; its route was running when this
-record was written, so neither its figures nor the finish, GDS and sign-off
-steps are in it. The run stopped there with the session. Its ``build/`` holds
-the stamped stages up to the reroute stage, so a later ``make signoff`` in a
-clone with the same stage inputs starts at the close stage.
+moved 38 neighbours, routed 79 nets again and added 22 antenna diodes (21 of
+them on one net). Its timing: setup +0.311 ns, hold +0.028 ns, capacitance 0,
+port skew -0.395 ns, and **18 slew pins**, worst 1.20 ns (``wire22228/A``);
+six of them are clock pins of ring bank 6's ``read_capture`` registers at
+1.07 ns behind ``clkload159``. The stage ended on its warning and the finish
+and GDS steps ran (9 s for the GDS). Neighbours that the legalization window
+let move included registers, so their clock leaf net changed its pins and was
+routed again, with the diodes. Sign-off of this database was started when the
+session had to end and its verdict is not in this record.
 
 Read from these rounds: a round that adds a macro output buffer sizes no
 driver for slew (the rule of ``eco/repair.tcl``), and round 2 brought a fresh
 capacitance pin near its limit, so round 3 spent itself on one buffer while
-four slew pins waited for round 4. With four rounds the stage may end with
-slew pins left, as this run would have if round 4 left any.
+four slew pins waited for round 4, which broke 18 pins of its own. The
+window must leave registers and clock cells locked, so that no clock net is
+routed again for a neighbour's sake, and the stage needs room for a round
+after its last change.

@@ -59,7 +59,7 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 22     c94c480  sign-off        0.311           0.028   339       0     537,330   A8's result; 1 macro pin 0.02 fF over
 22     f723cda  sign-off        0.311           0.028   339       0     537,330   A9's result; only record failed, goals open
 23     1bf21d1  global route                            339                        clean clone; route stopped at the 90-minute limit
-23     7731baa  close stage     0.311   0.000   0.028   339       0               round 3 of 4: 4 slew pins left; run ended unfinished
+23     7731baa  close stage     0.311   0.000   0.028   339       0               after round 4: 18 slew pins (a clock leaf rerouted)
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in

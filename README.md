@@ -48,10 +48,11 @@ macro pin 26.7 fF, IR drop 0.035%, power 113.8 mW, DRC and LVS clean. Those
 databases were made by hand at 4 threads and are not a release. On an earlier
 try's result the 78 MHz ECO read +0.140 ns at 12.82 ns in its round 0 and
 touched nothing. The clean-checkout run with the close stage (runs/23)
-reproduced the first run through the reroute stage and reached round 4 of the
-close stage (setup +0.311 ns, hold +0.028 ns, port skew 0.394 ns, no
-capacitance pin, 4 slew pins after round 3) before the session ended; it has
-no sign-off verdict.
+reproduced the first run through the reroute stage and ran the close stage's
+four rounds to GDS: setup +0.311 ns, hold +0.028 ns, port skew 0.395 ns and no
+capacitance pin, but 18 slew pins after round 4, whose legalization window let
+registers move and so routed a clock leaf net of ring bank 6 again (1.07 ns at
+six clock pins). It has no sign-off verdict.
 
 The signed-off layout is still the 2589.44 um floorplan of the release run of
 commit de506a6 (8 threads, 103 minutes, exit 0; runs/19): **SIGNOFF OPEN
