@@ -79,3 +79,16 @@ four slew pins waited for round 4, which broke 18 pins of its own. The
 window must leave registers and clock cells locked, so that no clock net is
 routed again for a neighbour's sake, and the stage needs room for a round
 after its last change.
+
+Own checks and sign-off, started at the end
+-------------------------------------------
+
+``make own-checks`` in the same clone (commit 3a16e1d pulled) exited 2:
+``check-floorplan`` failed on the placed database with "west column 24.38 um
+from the core edge (corridor 23.46 um)". Its corridor, derived from the side
+pins since commit fc2159a, came out one pin short of the floorplan's own count
+here, although it gave 24.38 um on the CI stop's database. This is a miss of
+the check, not yet traced. The base sign-off (``signoff run
+signoff/etowah_tdi.toml -j 8``) failed electrical (18 slew pins, worst
+1.205 ns) and clocks (six clock pins of bank 6 at 749 ps at the typical
+corner) when this record was written; its verdict line was not reached.
