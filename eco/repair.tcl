@@ -123,11 +123,22 @@ proc in_window {inst} {
   }
   return 0
 }
+# Registers and every cell on a clock net stay locked inside the windows too: in the clean-checkout
+# run's fourth close round (runs/23) six read_capture registers of ring bank 6 shifted, their
+# clock leaf net was routed again, and its six clock pins broke the slew limit at 1.07 ns.
+proc on_clock {inst} {
+  if {[[$inst getMaster] isSequential]} { return 1 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
 set still {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start $name] && [dict get $start $name] eq [instance_state $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-    if {[in_window $inst] && ![string match "*tapvpwrvgnd*" [[$inst getMaster] getName]]} continue
+    if {[in_window $inst] && ![string match "*tapvpwrvgnd*" [[$inst getMaster] getName]] && ![on_clock $inst]} continue
     $inst setPlacementStatus LOCKED
     lappend still $inst
   }

@@ -139,6 +139,20 @@ set odb $::env(BASE_ODB)
 set touched_round 0
 set touched_total 0
 set action "routed base, unchanged"
+# The stage keeps the best round, not the last: a round can make things worse (the clean-checkout
+# run's fourth close round went from 4 to 18 slew pins, runs/23). Rounds rank by met first, then
+# by the pins and ports over their limits, then by setup slack.
+set best {}
+set best_odb $odb
+set best_round 0
+proc round_rank {setup hold slew cap skew met} {
+  set misses [expr {$slew + $cap + (abs($skew) > $::skew_limit && $::electrical ? 1 : 0) + ($hold < 0.0 ? 1 : 0)}]
+  list [expr {$met ? 0 : 1}] [expr {$::electrical ? $misses : ($hold < 0.0 ? 1 : 0)}] [expr {-$setup}]
+}
+proc rank_better {a b} {
+  foreach x $a y $b { if {$x < $y} { return 1 } elseif {$x > $y} { return 0 } }
+  return 0
+}
 for {set round 0} {1} {incr round} {
   set dir $stage/round$round
   file mkdir $dir
@@ -148,6 +162,13 @@ for {set round 0} {1} {incr round} {
   flush $record
   set met [expr {$setup_wns >= $setup_target && $hold_wns >= 0.0}]
   if {$electrical && ($slew_pins || $cap_pins || abs($port_skew) > $skew_limit)} { set met 0 }
+  set rank [round_rank $setup_wns $hold_wns $slew_pins $cap_pins $port_skew $met]
+  if {![llength $best] || [rank_better $rank $best]} {
+    set best $rank
+    set best_odb $odb
+    set best_round $round
+    set best_figures [list $setup_wns $hold_wns $slew_pins $cap_pins $port_skew]
+  }
   if {$met || $round == $max_rounds} break
 
   # REPAIR
@@ -183,12 +204,15 @@ for {set round 0} {1} {incr round} {
   }
   set odb $next/routed.odb
 }
+puts $record "final round $best_round"
 close $record
 puts [read [open $stage/rounds.rpt]]
+set odb $best_odb
+lassign $best_figures setup_wns hold_wns slew_pins cap_pins port_skew
 
 # VIEWS
-# The base in this session is the revision when no round ran; otherwise the last round's
-# routed database is.
+# The base in this session is the revision when no round ran or none did better; otherwise the
+# best round's routed database is.
 if {$odb eq $::env(BASE_ODB)} {
   check_placement -verbose
   write_db $stage/final.odb

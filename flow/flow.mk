@@ -109,8 +109,9 @@ reroute: route
 # repaired in rounds on each round's extraction (eco/rounds.tcl with ECO_ELECTRICAL=1). The
 # first sign-off of the sized outline missed setup by 0.020 ns, one port register's clock by
 # 0.346 ns, and slew and capacitance on ring macro 6's read data (runs/21). Unmet figures after
-# the last round are reported and left to sign-off.
-CLOSE_ROUNDS ?= 4
+# the last round are reported and left to sign-off. The stage keeps its best round; six rounds
+# leave room for one that makes things worse (runs/23's fourth).
+CLOSE_ROUNDS ?= 6
 # clkdlybuf4s50_1 at the slow corner: 0.78 to 0.82 ns into 4.5 fF from 0.08 ns of input slew
 # (the kit's ss_100C_1v60 Liberty table).
 CLOSE_SKEW_CELL_DELAY := 0.80
