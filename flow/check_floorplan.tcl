@@ -124,7 +124,10 @@ if {[info exists corridor_tracks_per_pin]} {
     set width [[$inst getMaster] getWidth]
     set count 0
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      # A macro's clock pin counts as well: the floorplan counts it on the scan netlist, where its
+      # net is still a signal net, and placement makes it a clock net. Counting signal nets only
+      # read one pin short on the placed database of the clean-checkout run (runs/23).
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} continue
       set found 0
       foreach mpin [[$iterm getMTerm] getMPins] {
         foreach box [$mpin getGeometry] {

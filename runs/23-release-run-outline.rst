@@ -88,7 +88,12 @@ Own checks and sign-off, started at the end
 from the core edge (corridor 23.46 um)". Its corridor, derived from the side
 pins since commit fc2159a, came out one pin short of the floorplan's own count
 here, although it gave 24.38 um on the CI stop's database. This is a miss of
-the check, not yet traced. The base sign-off (``signoff run
+the check. Traced later: the check counted pins on signal nets only, and
+placement turns the macros' ``clk0`` nets into clock nets, while the
+floorplan counts on the scan netlist, where they are still signal nets. The
+check now counts clock nets too, and passed on this run's placed database
+(``make check-floorplan`` with ``CHECK_ODB`` set to it: "west column 24.38 um
+from the core edge (corridor 24.38 um)", 0 failures). The base sign-off (``signoff run
 signoff/etowah_tdi.toml -j 8``) failed electrical (18 slew pins, worst
 1.205 ns) and clocks (six clock pins of bank 6 at 749 ps at the typical
 corner) when this record was written; its verdict line was not reached.
