@@ -21,13 +21,15 @@ base      13.333 ns   every stage from synthesis to GDS           SIGNOFF OPEN
 78 MHz    12.82 ns    timing ECO rounds on the routed base        SIGNOFF OPEN
 ========= =========== =========================================== ==============
 
-In the clean-checkout release run of commit de506a6 the base revision passed
-every check of sign-off but the outline goal, and the 78 MHz revision every
-slack, clock, electrical, DRC and LVS item at 12.82 ns; both stay open on the
-outline goal, and the 78 MHz revision on one tool row (see Open items). On
-the release base the ECO read setup +0.337 ns at 12.82 ns, as sign-off does,
-and changed no instance, so both revisions have the same layout. Their views differ only in the ``clk_smp`` period of the functional
-SDC and in the file dates.
+Both revisions are built at the sized outline (a 2317.94 x 2371.84 um core).
+In the clean-checkout run recorded in runs/23 and runs/24, the base revision
+passed every check of sign-off but the outline goal. The 78 MHz revision
+passed every slack, clock, electrical, DRC and LVS item at 12.82 ns. Both stay
+open on the outline goal, and the 78 MHz revision also on one tool row (see
+Open items). On that base the ECO read setup +0.143 ns at 12.82 ns, as
+sign-off does, and changed no instance. So both revisions have the same
+layout, and their views differ only in the ``clk_smp`` period of the
+functional SDC and in the file dates.
 
 Views
 -----
@@ -117,6 +119,9 @@ Supply
 
 The block's supply pins are its met5 straps. They run east across the whole
 core, VPWR and VGND alternating, and stop short of the notch beside it. The
+grid generator also left one more VGND strap off the 27.2 um pitch, at
+y = 1386.705 um, in five pieces. It is there from the grid stage on; its cause
+was not traced, and it is counted in the table. The
 chip connects to the block on these straps where its own straps cross it.
 Because met5 is obstructed everywhere else over the L, a chip shape on met5
 over the block must lie on a block strap of the same net.
@@ -144,13 +149,17 @@ clock       mode   period          uncertainty, setup / hold
 =========== ====== =============== ==========================
 
 The timing models give the insertion delay of each clock from its port to its
-earliest and latest clock pin, the same in both revisions.
+earliest and latest clock pin, the same in both revisions. The table gives the
+smallest ``min_clock_tree_path`` and the largest ``max_clock_tree_path`` value
+over both edges, from the base views of the run above. The latest ``clk_smp``
+pins sit behind the close stage's clock delay cells: one in front of a port
+register, and one at the slip loop's ``gap_e1``.
 
 =========== ================== ================== ==================
 clock       slow               typical            fast
 =========== ================== ================== ==================
-``clk_smp`` 3.697 to 6.967 ns  2.108 to 3.944 ns  1.401 to 2.594 ns
-``clk_reg`` 1.609 to 2.033 ns  0.924 to 1.161 ns  0.628 to 0.786 ns
+``clk_smp`` 4.763 to 7.914 ns  2.713 to 4.465 ns  1.825 to 2.951 ns
+``clk_reg`` 1.499 to 1.914 ns  0.823 to 1.058 ns  0.549 to 0.711 ns
 =========== ================== ================== ==================
 
 Both resets are asserted asynchronously and released through a two-flop
@@ -185,29 +194,30 @@ reach only the scan data pins of the first flops, which ignore them with
 input delay (see above).
 
 The read-back of the views (``make views-check`` and ``make views78-check`` on
-the databases of the release run of commit de506a6) gives these figures. The
+the final databases of the run above) gives these figures. The
 model figure is the model's clock-to-output arc at 20 fF. The netlist figure is
 OpenSTA on the netlist, SPEF and functional SDC, and is 0.2 to 0.5 ns higher.
-Most of that is the SDC's 5% late derate, which the models do not carry
-(without it the slow netlist figure is 7.910 ns), and the rest its ``buf_2``
-driver on ``clk_smp``. The chip's own derate therefore applies to the model
+Most of that is the SDC's 5% late derate, which the models do not carry,
+and the rest its ``buf_2`` driver on ``clk_smp``. The chip's own derate therefore applies to the model
 arcs.
 
 ========= ============== ============== ============ ============ ==========
 corner    ``sum_valid``, ``sum_valid``, setup slack  setup slack  hold slack
           model (ns)     netlist (ns)   base (ns)    78 MHz (ns)  (ns)
 ========= ============== ============== ============ ============ ==========
-slow      7.812          8.306          0.559        0.336        0.318
-typical   4.306          4.578          1.848        1.335        0.086
-fast      2.830          3.009          2.244        1.731        0.029
+slow      8.137          8.751          0.316        0.162        0.255
+typical   4.504          4.839          1.912        1.399        0.057
+fast      2.959          3.177          2.302        1.789        0.030
 ========= ============== ============== ============ ============ ==========
 
 None of these worst paths passes through an SRAM. The SRAMs have only a
 typical view, which the slow and fast corners use with a 10% derate, so every
 figure of a path through an SRAM at those corners is an estimate. The closest
-of them are hold into the position SRAM's address at the fast corner
-(+0.127 ns) and setup from a ring SRAM's read data at the slow corner
-(+3.815 ns).
+of them are hold into the position SRAM's write data at the fast corner
+(+0.25 ns) and setup from ring SRAM 6's read data at the slow corner
+(+4.03 ns). These two figures come from one OpenSTA query on the base views
+(netlist, SPEF, functional SDC), with ``report_checks`` to and through the
+SRAM pins. The query is not a make target; its script is in runs/24.
 
 Scan and test
 -------------
@@ -269,8 +279,8 @@ message.
 
 The tables in this document are generated from the final database by
 ``flow/pin_table.tcl`` (``make pin-table``), here from the base revision's
-database of the release run of commit de506a6. The 78 MHz revision has the
-same outline, pins and straps.
+database of the run above. The 78 MHz revision has the same outline, pins and
+straps.
 
 Open items
 ----------
@@ -279,16 +289,11 @@ These are the rows of the pending list of sign-off (``signoff/pending``).
 
 * ``etowah_tdi_78:frozen``: the frozen check of the 78 MHz revision stops with
   "frozen.start is the final layout itself" when the ECO changes nothing
-  (signoff 1.6d). The ECO stage records 0 touched instances instead, and
-  its slack at 12.82 ns, +0.337 ns, is sign-off's.
-* ``utilization``: 16.0% of the free area at synthesis against 45% (20.4%
-  placed). At the goal global routing overflowed in three layouts. A smaller
-  outline (5,549,307 um2, 27.9%) routes to GDS but does not yet sign off (the
+  (signoff 1.6d). Instead, the ECO stage records 0 touched instances, and its
+  slack at 12.82 ns, +0.143 ns, equals sign-off's.
+* ``utilization``: 27.9% of the free area at synthesis against 45% (34.6%
+  placed). At the goal, global routing overflowed in three layouts (the
   specification, section Sizes).
-* ``etowah_tdi:goals:die_area_um2``: 6,762,080 um2 against 4,930,000 um2 on
-  the signed-off floorplan. The smaller outline (5,549,307 um2) is the flow's
-  default since commit 1bf21d1; the tables here are still those of the
-  signed-off floorplan and are regenerated from the smaller outline's final
-  database once it is signed off.
+* ``etowah_tdi:goals:die_area_um2``: 5,549,307 um2 against 4,930,000 um2.
 * ``etowah_tdi_78:goals:die_area_um2``: the 78 MHz revision keeps the base
   floorplan, so it misses the same goal.

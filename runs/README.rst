@@ -60,10 +60,12 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 22     f723cda  sign-off        0.311           0.028   339       0     537,330   A9's result; only record failed, goals open
 23     1bf21d1  global route                            339                        clean clone; route stopped at the 90-minute limit
 23     7731baa  close stage     0.311   0.000   0.028   339       0               after round 4: 18 slew pins (a clock leaf rerouted)
+24     7745a30  close stage     0.311   0.000   0.028   339       0               registers locked, best round kept: all met in round 4
+24     955f172  sign-off        0.311           0.028   339       0     537,324   clean clone of runs/23; only record failed, goals open
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in
-the release run of commit de506a6 (record 19), written by ``make picture``
+the clean-checkout run of records 23 and 24, written by ``make picture``
 (``flow/picture.tcl``). The rows of record 20 are probes of the clock tree's
 database; their placed slack is in that record. The sign-off row gives sign-off's own slack, with
 extracted parasitics: setup at the slow corner in functional mode and the

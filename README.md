@@ -9,112 +9,128 @@ is added exactly one row pitch after the one before. Four 11-bit column sums
 leave the block on every valid cycle. The block is one flat level on sky130hd
 with about 44,000 cells, nine 512x32 ring macros and one 1024x8 position macro.
 
-![Routed layout of the base revision from the release run of commit de506a6 (runs/19): nine ring macros in three columns in the north arm, the position macro in the west arm, the standard cells and their wires in the west arm and the channels, the notch at the south-east](runs/layout.png)
+![Routed layout of the base revision at the sized outline, from the clean-checkout run of runs/23 and runs/24: nine ring macros in three columns in the north arm, the position macro in the west arm, the standard cells and their wires in the west arm and the channels, the notch at the south-east](runs/layout.png)
 
-The flow's default is now the sized outline (`flow/floorplan_compact.tcl`
-with `flow/compact_apron.tcl`, since commit 1bf21d1): a 2317.94 x 2371.84 um
-core, a die of 5,549,307 um2 against the goal of at most 4,930,000 um2, and
-27.9% utilization at synthesis against 45%. The outline goal and the
-utilization stay open in `signoff/pending` with their cause.
+## Status
 
-Its first sign-off (`make signoff` on a clean clone of commit f229970;
-runs/21) gave **SIGNOFF FAIL etowah_tdi: 26 passed; failed: slack, clocks,
-electrical, record; open: goals**: setup missed by 0.020 ns on the slip loop,
-the `sum_valid` register's clock arrived 0.846 ns before the mean, 24 pins
-broke the slew limit (worst 1.413 ns) and 6 the capacitance limit on the
-read-data nets of ring macro 6, and the recorded figures were the 2589.44 um
-floorplan's. DRC, LVS, routing, antennas, IR drop and power passed.
+The block is built at the sized outline, the flow's default: a 2317.94 x
+2371.84 um core, a die of 5,549,307 um2 and 27.9% utilization at synthesis
+(`flow/floorplan_compact.tcl` with `flow/compact_apron.tcl`). Both revisions
+meet every timing, electrical, clock, DRC, LVS, routing, antenna, IR and
+power item of sign-off there. What stays open is the outline goal (die at
+most 4,930,000 um2) and the utilization goal (45%), and, for the 78 MHz
+revision, one `tool:` row on the frozen check. Those rows are in
+`signoff/pending`, each with its figure and cause.
 
-The close stage (`make close`, between the reroute and finish stages;
-`eco/rounds.tcl` at 13.333 ns) was written for those four items and tried on
-that run's databases (runs/22). Each round times the layout as sign-off does
-and repairs on that extraction: a delay cell in front of a port register's
-clock pin when it arrives over 0.4 ns early, delay cells at a register off
-the port paths whose setup slack is under 0.6 ns (the slip loop's `gap_e1`,
-for the 78 MHz revision's frozen tree), a buffer in a repeater's freed room at
-each macro output over 97% of its capacitance limit, and drivers sized to
-slew / 0.6 of their drive, with the cells beside them free to shift. A whole
-run of the stage on those databases (runs/22, A8) met every item of the stage
-in three rounds: setup +0.311 ns, hold +0.028 ns, no slew or capacitance pin,
-port skew 0.395 ns, 103 instances touched. Sign-off of that result (GDS and
-folder set up by hand) gave SIGNOFF FAIL, 27 passed, on one macro pin 0.02 fF
-over its capacitance limit, which the stage then counted as met and now holds
-3% under, on the recorded figures, and on the run-time LEF copies missing from
-that folder; slack, clocks, slew, DRC, LVS, routing, antennas, IR and power
-passed. One more round with that margin (A9) and the same hand set-up gave
-**SIGNOFF FAIL etowah_tdi: 29 passed; failed: record; open: goals**: setup
-+0.311 ns, hold +0.028 ns, port skew 0.395 ns, worst slew 0.544 ns, worst
-macro pin 26.7 fF, IR drop 0.035%, power 113.8 mW, DRC and LVS clean. Those
-databases were made by hand at 4 threads and are not a release. On an earlier
-try's result the 78 MHz ECO read +0.140 ns at 12.82 ns in its round 0 and
-touched nothing. The clean-checkout run with the close stage (runs/23)
-reproduced the first run through the reroute stage and ran the close stage's
-four rounds to GDS: setup +0.311 ns, hold +0.028 ns, port skew 0.395 ns and no
-capacitance pin, but 18 slew pins after round 4, whose legalization window let
-registers move and so routed a clock leaf net of ring bank 6 again (1.07 ns at
-six clock pins). It has no sign-off verdict.
+The figures come from one run, recorded in runs/23 and runs/24. It is a clean
+clone of commit 3a16e1d in a new, empty `build/`, run at 8 threads. The
+stages through the reroute stage were made there from the inputs of commits
+3a16e1d and 80099b2. Commits 7745a30 (close stage) and 955f172 (floorplan
+check) were then pulled in. The stage stamps hash their inputs' content, so
+`make signoff` ran the close stage again and everything after it.
 
-The signed-off layout is still the 2589.44 um floorplan of the release run of
-commit de506a6 (8 threads, 103 minutes, exit 0; runs/19): **SIGNOFF OPEN
-etowah_tdi: 30 passed; open: goals**, with the die at 6,762,080 um2 and 16.0%
-utilization; the same layout gave SIGNOFF PASS in the release run of commit
-4c9e763, before the outline goal was added (runs/16). That floorplan is built
-with `FLOW_SETTINGS=flow/settings.tcl FLOORPLAN_TCL=flow/floorplan.tcl`. Its
-78 MHz revision is **not signed off**: SIGNOFF OPEN etowah_tdi_78, 30 passed,
-open: frozen and goals; every slack, clock, electrical, DRC and LVS item is
-met at 12.82 ns (setup +0.337 ns), its ECO found nothing to repair, and the
-frozen check stops on a layout compared with itself (a `tool:` row in
-`signoff/pending`).
+| | base, 13.333 ns | 78 MHz revision, 12.82 ns |
+|---|---|---|
+| sign-off in `make signoff` | SIGNOFF FAIL etowah_tdi: 29 passed; failed: record; open: goals | SIGNOFF FAIL etowah_tdi_78: 29 passed; failed: record; open: frozen, goals |
+| failed only on | `runs/signoff.csv` holding the 2589.44 um floorplan's figures | the same |
+| `signoff run ... --record` (same databases) | **SIGNOFF OPEN etowah_tdi: 29 passed; open: goals** | **SIGNOFF OPEN etowah_tdi_78: 29 passed; open: frozen, goals** |
+| setup (slow), hold (fast) | +0.311 ns, +0.028 ns | +0.143 ns, +0.028 ns |
+| port skew `clk_smp`, clock pin slew | 0.395 ns (limit 0.5), 96 ps (limit 150) | the same layout |
+| worst slew, capacitance | 0.544 ns (limit 0.75), 24.24 fF (limit 27.56) | the same |
+| IR drop, power | 0.035%, 113.8 mW (estimate) | 0.036%, 116.5 mW (estimate) |
+| placed cells, cell area, wire | 54,551, 537,324 um2, 2.858 m | the same |
 
-The outline goal was tried in three layouts at 45% and in sized outlines
-(runs/17, runs/20, runs/21). At 45% global routing overflowed by 141,140 to
-172,338: no signal layer crosses a macro, so every net between the macro
-levels shares 381 tracks in the corridors and gaps, and 428 to 484 nets
-crossed the first level. The sized outline's global route still overflows by
-339 where the west and east gaps enter the first macro level; the detailed
-router resolves it, and the reroute stage clears the 51 markers left on one
-net across ring macro 0's corner (runs/21). The placement regions that were
-to put the lanes of rows 4 to 7 in the north arm were never honoured, in any
-layout (no group; review finding F11).
+The release section below gives the runs that recorded these figures and the
+verdicts with `--release`.
 
-**RTL freeze** is declared at commit 0664fe5, the first commit whose
-clean-checkout `make signoff` ran through (runs/16). The RTL has not changed since commit
-36408e6. From here on an RTL change needs a reason from a report, a review
-finding or a failing test.
+The 2589.44 um floorplan of the earlier releases stays buildable with
+`FLOW_SETTINGS=flow/settings.tcl FLOORPLAN_TCL=flow/floorplan.tcl`. Its
+clean-checkout run of commit de506a6 (runs/19) gave SIGNOFF OPEN etowah_tdi,
+30 passed, open: goals (die 6,762,080 um2). Before the outline goal was added,
+the same layout gave SIGNOFF PASS (commit 4c9e763, runs/16).
 
-The table gives the targets against the latest measured figures, with the run
-that measured each. Records of the runs are in `runs/`, and what is open is in
-`signoff/pending` with its figure and cause.
+How the sized outline was closed:
 
-| target | specification | measured | run |
-|---|---|---|---|
-| sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV; hold at ff | setup +0.559 ns, hold +0.028 ns; every setup, hold, recovery and removal item met in both modes at all corners | `make signoff` on a clean checkout of commit de506a6 (runs/19) |
-| 78.0 MHz by ECO | 12.82 ns, at most 5% of instances touched | setup +0.337 ns, hold +0.028 ns at 12.82 ns, every slack item met, power 114.8 mW, IR 0.035%; SIGNOFF OPEN (frozen: tool row; goals). ECO round 0 read +0.337 / +0.028 ns, equal to sign-off, and touched 0 instances | the same run (runs/19); rounds below |
-| latency | at most 8 cycles | 6 cycles | bench in the same run |
-| throughput | one set per cycle | 100% | same run |
-| cells | about 36,000 | 43,922 synthesized | same run |
-| outline | near-square L, south-east fifth notched; die at most 4,930,000 um2 | core 2589.44 um square, notch 1480.28 x 905.76 um (20.0%); die 2600.48 x 2600.32 um, 6,762,080 um2; **missed** | same run; attempts in runs/17 |
-| utilization | 45% of the free area | 16.0% synthesized; 20.4% placed (west arm 31.2%, north arm 14.8%); **missed**. Best sized outline so far: 27.9% synthesized, 34.6% placed, routed to GDS but not signed off (setup -0.020 ns, port skew, slew and capacitance) | `make check-floorplan` in the same run; runs/17, runs/20; sized outline: `make signoff` on a clean clone of commit f229970 (runs/21) |
-| routing | no overflow, no violation | global-route overflow 0, no router marker, routing check passed | same run |
-| antennas | none | none | same run |
-| slew and capacitance | Liberty and 0.75 ns | every pin met; worst slew 0.708 ns at the slow corner (an SRAM address pin); 14 repeaters on routed wires and 30 hold buffers after routing | same run |
-| clocks | port registers within 0.5 ns of the mean; clock pins 150 ps at typical | met; worst clock pin 119 ps | same run |
-| static IR drop | at most 3% per rail | 0.034% | same run |
-| power | | 112.1 mW (68.9 mW in the macros), estimate (typical-only SRAM views) | same run |
-| DRC, LVS | clean | clean | same run |
-| coverage | 90% of lines and branches | 100% lines, 99.3% branches | same run |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; no port or bench test can see the survivors (runs/10) | same run |
-| scan | eight chains on clk_smp, one on clk_reg | shift simulation passes through all nine chains from four start states | `make scan-shift` in the same run |
-| scan inputs in functional mode | setup false from scan_in (constraints/func_scan.sdc) | proven on the final netlist: the nine scan inputs reach only SCD pins, which ignore them with scan_en low | `make scan-inputs` on both final databases of the same run |
-| reset state | no control output unknown after reset | passes (Icarus, all-X start, both start orders) | `make xcheck` in the same run |
-| flow against sign-off timing | | the ECO's timing equals sign-off's at every mode and corner on the release database of commit 0664fe5; the routing stage within 2 ps | runs/18 |
+- **Outline.** Three layouts at 45% utilization overflowed global routing by
+  141,140 to 172,338. No signal layer crosses a macro, so every net between
+  the macro levels shares 381 tracks in the corridors and gaps (runs/17). The
+  sized outline is the smallest box whose corridors and gaps carry those nets
+  (runs/20, runs/21).
+- **Routing.** The global route still overflows by 339 where the west and east
+  gaps enter the first macro level. The detailed router resolves it, and the
+  reroute stage clears the 51 markers left on one net (runs/21).
+- **Close stage** (`make close`, `eco/rounds.tcl` at 13.333 ns). Each round is
+  timed on sign-off's extraction, both modes at three corners. The repair
+  then does what the paths and the placement call for (runs/22):
+  - a delay cell in front of any port register whose clock arrives over
+    0.4 ns early;
+  - useful skew where the frozen 78 MHz tree needs it;
+  - a `buf_4` in a repeater's freed room at each macro output near its
+    capacitance limit;
+  - drivers sized up for slew;
+  - setup by sizing, hold by the resizer.
 
-ECO rounds of the 78 MHz revision in the release run of commit de506a6
-(`build/eco78/rounds.rpt`):
+  Only changed nets are routed again. Registers and clock cells stay locked
+  in legalization, and the stage keeps its best round. In runs/24 it met
+  every item in four rounds, with 108 instances touched.
+
+Close-stage rounds of the base (`build/flow/close/rounds.rpt`, runs/24):
+
+| round | setup WNS, ns | hold, ns | slew pins | capacitance pins | port skew, ns | touched in total | done |
+|---|---|---|---|---|---|---|---|
+| 0 | -0.020 | +0.028 | 24 | 7 | -0.846 | 0 | routed base |
+| 1 | +0.311 | +0.015 | 24 | 0 | -0.395 | 16 | 2 clock delay cells, 7 macro output buffers, 7 repeaters sized down for their room |
+| 2 | +0.311 | +0.028 | 4 | 1 | -0.395 | 100 | 13 drivers sized up, 72 neighbours moved, 1 hold buffer |
+| 3 | +0.311 | +0.028 | 4 | 0 | -0.395 | 102 | 1 macro output buffer, 1 repeater sized down |
+| 4 | +0.311 | +0.028 | 0 | 0 | -0.395 | 108 | 2 drivers sized up, 20 neighbours moved; all met, kept |
+
+ECO rounds of the 78 MHz revision (`build/eco78/rounds.rpt`, runs/24):
 
 | round | setup WNS, ns | setup TNS, ns | hold, ns | touched in round | touched in total | done |
 |---|---|---|---|---|---|---|
-| 0 | +0.337 | 0.000 | +0.028 | 0 | 0 | routed base, unchanged |
+| 0 | +0.143 | 0.000 | +0.028 | 0 | 0 | routed base, unchanged: met at 12.82 ns |
+
+The 78 MHz revision therefore has the base's layout. Its frozen check stops
+with "frozen.start is the final layout itself" (a `tool:` row).
+
+The placement regions meant to put the lanes of rows 4 to 7 in the north arm
+were never honoured, in any layout: no group was made (review finding F11).
+
+**RTL freeze** is declared at commit 0664fe5, the first commit whose
+clean-checkout `make signoff` ran through (runs/16). The RTL has not changed
+since commit 36408e6. From here on an RTL change needs a reason from a report,
+a review finding or a failing test.
+
+## Targets
+
+The table gives each target against the latest measured figure, with the run
+that measured it. Records of the runs are in `runs/`. Open items are in
+`signoff/pending`, with their figure and cause.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV; hold at ff | setup +0.311 ns, hold +0.028 ns; every setup, hold, recovery and removal item met in both modes at all corners | `make signoff` in the clean-checkout run (runs/24) |
+| 78.0 MHz by ECO | 12.82 ns, at most 5% of instances touched | setup +0.143 ns, hold +0.028 ns at 12.82 ns; every slack item met; 0 instances touched (ECO round 0 read the same slack as sign-off) | the same run |
+| latency | at most 8 cycles | 6 cycles | bench in the same run |
+| throughput | one set per cycle | 100% | same run |
+| cells | about 36,000 | 43,912 synthesized; 54,551 placed (sign-off's placed-cell figure) | same run |
+| outline | near-square L, south-east fifth notched; die at most 4,930,000 um2 | core 2317.94 x 2371.84 um, notch a fifth of the box; die 2328.98 x 2382.72 um, 5,549,307 um2; **missed** | same run; attempts in runs/17, runs/20 |
+| utilization | 45% of the free area | 27.9% synthesized, 34.6% placed; **missed** | `make check-floorplan` in the same run; runs/17, runs/20 |
+| routing | no overflow, no violation | no router marker, routing check passed. The global route overflows by 339, which detailed routing resolves | same run |
+| antennas | none | none | same run |
+| slew and capacitance | Liberty and 0.75 ns | every pin met; worst slew 0.544 ns at the slow corner (an SRAM address pin), worst macro output 24.24 fF of 27.56 | same run |
+| clocks | port registers within 0.5 ns of the mean; clock pins 150 ps at typical | met; `clk_smp` port skew 0.395 ns, worst clock pin 96 ps | same run |
+| static IR drop | at most 3% per rail | 0.035% | same run |
+| power | | 113.8 mW (68.9 mW in the macros), estimate (typical-only SRAM views) | same run |
+| DRC, LVS | clean | clean | same run |
+| coverage | 90% of lines and branches | 100% lines, 99.3% branches | same run |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; no port or bench test can see the survivors (runs/10) | same run |
+| scan | eight chains on clk_smp, one on clk_reg | 9 chains over 4,954 scan flops traced; shift simulation passes through all nine chains | `make scan-shift` in the same run |
+| scan inputs in functional mode | setup false from scan_in (constraints/func_scan.sdc) | proven on both final netlists: the nine scan inputs reach only SCD pins, which ignore them with scan_en low | `make scan-inputs` in the same run |
+| reset state | no control output unknown after reset | passes (Icarus, all-X start, both start orders) | `make xcheck` in the same run |
+| flow against sign-off timing | | the close stage's and the ECO's round 0 read the same setup and hold as sign-off (+0.311 / +0.028 ns; +0.143 / +0.028 ns at 12.82 ns) | same run; runs/18 |
+
+## Views
 
 The hand-off views (`make views`, `make views78`) are built at the slow,
 typical and fast corners, each in a session of its own, and read back by
