@@ -147,3 +147,28 @@ The results:
   - hold from an SRAM: +6.14 ns.
 
 All of these rest on the SRAMs' typical-only views and are estimates.
+
+Recorded figures and release verdicts
+-------------------------------------
+
+The same clone then ran these on the same databases, each with its own
+``--out``:
+
+- ``signoff run signoff/etowah_tdi.toml --record -j 7``: **SIGNOFF OPEN
+  etowah_tdi: 29 passed; open: goals**;
+- then ``signoff run signoff/etowah_tdi_78.toml --record -j 7``: **SIGNOFF
+  OPEN etowah_tdi_78: 29 passed; open: frozen, goals**.
+
+Together they wrote ``runs/signoff.csv`` (commit 5f48b4a). With 5f48b4a
+pulled, the two ``--release`` runs went side by side:
+
+- ``signoff run signoff/etowah_tdi.toml --release -j 7``: **SIGNOFF FAIL
+  etowah_tdi: 30 passed; failed: goals** (``die_area_um2``);
+- ``signoff run signoff/etowah_tdi_78.toml --release -j 7``: **SIGNOFF FAIL
+  etowah_tdi_78: 30 passed; failed: frozen, goals**.
+
+The ``frozen`` item stops with "frozen.start is the final layout itself",
+since the ECO touched nothing.
+
+A CI dry run of 5f48b4a on a clean clone with an empty ``HOME`` (4 threads)
+gave "ci: 8 passed, 0 failed" in 271 s.

@@ -40,8 +40,7 @@ check) were then pulled in. The stage stamps hash their inputs' content, so
 | IR drop, power | 0.035%, 113.8 mW (estimate) | 0.036%, 116.5 mW (estimate) |
 | placed cells, cell area, wire | 54,551, 537,324 um2, 2.858 m | the same |
 
-The release section below gives the runs that recorded these figures and the
-verdicts with `--release`.
+The release section below gives the verdicts with `--release`.
 
 The 2589.44 um floorplan of the earlier releases stays buildable with
 `FLOW_SETTINGS=flow/settings.tcl FLOORPLAN_TCL=flow/floorplan.tcl`. Its
@@ -100,6 +99,35 @@ were never honoured, in any layout: no group was made (review finding F11).
 clean-checkout `make signoff` ran through (runs/16). The RTL has not changed
 since commit 36408e6. From here on an RTL change needs a reason from a report,
 a review finding or a failing test.
+
+## Release 1.0
+
+Release 1.0 is tag `v1.0` on commit 5f48b4a. Its flow inputs equal those of
+the commits that built the layout (3a16e1d with 80099b2, 7745a30 and 955f172;
+see Status). 5f48b4a adds only the recorded figures, records, tables and
+notes. The `build/` of that run was not empty for these commits: its stages
+through the reroute stage were made for commit 3a16e1d and were found up to
+date by their content hashes. A `make signoff` in an empty `build/` at the
+same flow inputs was started on a clean clone of 955f172 (runs/24). Its
+outcome is in runs/24 as far as it got.
+
+| revision | `signoff run ... --release` at 5f48b4a, on the run's databases |
+|---|---|
+| base, 13.333 ns | **SIGNOFF FAIL etowah_tdi: 30 passed; failed: goals** (die_area_um2 5,549,307 against 4,930,000) |
+| 78 MHz, 12.82 ns | **SIGNOFF FAIL etowah_tdi_78: 30 passed; failed: frozen, goals** (frozen: the tool row below; die_area_um2 as in the base) |
+
+Without `--release`, both verdicts are SIGNOFF OPEN: every failed item is on
+the pending list. With `--release`, nothing may be open, so the pending rows
+fail:
+
+| pending row | figure | cause |
+|---|---|---|
+| `etowah_tdi:goals:die_area_um2` | 5,549,307 um2 against at most 4,930,000 | The tracks between the macro levels set the box, not the cells. No signal layer crosses a macro, so every net between the levels shares the corridors and gaps. Three layouts at the goal overflowed global routing by 141,140 to 172,338 (runs/17); the sized outline is the smallest box that routed (runs/20, runs/21) |
+| `etowah_tdi_78:goals:die_area_um2` | the same | the 78 MHz revision keeps the base floorplan |
+| `utilization` | 27.9% of the free area at synthesis against 45% (34.6% placed) | the same cause |
+| `etowah_tdi_78:frozen` | `tool:` the frozen check stops with "frozen.start is the final layout itself" | The ECO met 12.82 ns in its round 0 (+0.143 ns) and changed nothing, so the 78 MHz database is the base's. Standing in: the ECO stage compares every instance's master and place with the base and records 0 touched instances |
+
+The ECO round table of the 78 MHz revision is in Status above.
 
 ## Targets
 
