@@ -131,21 +131,27 @@ F12   high     Found after the review, in the first detailed    Placement blocka
                west-edge pins, where the position registers'    each hold delay cell                             detailed route of commit f229970
                hold cells (two or three a bit of ``enc_pos``)   (``flow/compact_apron.tcl``)
                filled the corner to 83%
-F13   high     Found after the review, in the first sign-off    Close stage: a ``buf_4`` at each macro pin over  ``runs/22``: capacitance 6 pins
-               of the sized outline: ring macro 6's read data   its limit, in the room of the nearest wide       to 0 in one round; slew 24 pins
-               broke slew (24 pins, 1.413 ns) and capacitance   repeater sized down, legalized first; drivers    to 8 after the first sizing
-               (6 pins, 40.84 fF against 27.56). The rows       of nets over 0.70 ns sized to slew / 0.6 of      round; the release run's close
-               beside its ``dout1`` pins were 93% full, 41      their drive (``eco/electrical.tcl``)             stage (``runs/23``)
-               of them ``buf_16`` repeaters, and the first
-               loads sat up to 130 um along the channel
-F14   high     Found after the review: the slip loop ends at    Close stage: a delay cell in front of            ``runs/22``: base setup -0.020 to
-               ``gap_e1``, clocked 0.94 ns before the position  ``gap_e1``'s clock pin, 0.6 ns of setup left at  +0.311 ns (a register-port path
-               register that starts it, whose branch the tree   13.333 ns for the 78 MHz revision, whose tree    then the worst), 78 MHz round 0
-               delays for the encoder port's budget: setup      is frozen                                        +0.140 ns on that base; the
-               -0.020 ns at 13.333 ns and -0.533 at 12.82 ns,                                                    release run (``runs/23``)
+F13   high     Found after the review, in the first sign-off of Close stage: a ``buf_4`` at each macro pin over  ``runs/22``: capacitance 6 pins to
+               the sized outline: ring macro 6's read data      its limit, in the room of the nearest wide       0 in one round; ``runs/24``: slew
+               broke slew (24 pins, 1.413 ns) and capacitance   repeater sized down, legalized first; drivers of 24 pins and capacitance 7 to 0 in
+               (6 pins, 40.84 fF against 27.56). The rows       nets over 0.70 ns sized to slew / 0.6 of their   four close rounds, sign-off's
+               beside its ``dout1`` pins were 93% full, 41 of   drive (``eco/electrical.tcl``)                   electrical check passed (worst
+               them ``buf_16`` repeaters, and the first loads                                                    0.544 ns, 24.24 fF)
+               sat up to 130 um along the channel
+F14   high     Found after the review: the slip loop ends at    Close stage: a delay cell in front of            ``runs/22``; ``runs/24``: base
+               ``gap_e1``, clocked 0.94 ns before the position  ``gap_e1``'s clock pin, 0.6 ns of setup left at  setup -0.020 to +0.311 ns (a
+               register that starts it, whose branch the tree   13.333 ns for the 78 MHz revision, whose tree is register-port path then the
+               delays for the encoder port's budget: setup      frozen                                           worst), 78 MHz round 0 +0.143 ns,
+               -0.020 ns at 13.333 ns and -0.533 at 12.82 ns,                                                    met in sign-off at both periods
                which sizing alone took only to -0.172
-F15   medium   Found after the review: the ``sum_valid``        Close stage: a delay cell in front of each       ``runs/22``: -0.846 to -0.395 ns;
-               register hangs alone on a short branch and       port register more than 0.4 ns early at the      the release run (``runs/23``)
-               arrived 0.846 ns before the mean at the slow     slow corner
+F15   medium   Found after the review: the ``sum_valid``        Close stage: a delay cell in front of each port  ``runs/22``; ``runs/24``: -0.846
+               register hangs alone on a short branch and       register more than 0.4 ns early at the slow      to -0.395 ns, sign-off's clocks
+               arrived 0.846 ns before the mean at the slow     corner                                           check passed
                corner (at most 0.5)
+F16   high     Found after the review, in round 4 of the close  Registers and every cell on a clock net stay     ``runs/24``: every close-stage
+               stage of the clean-checkout run: the             locked in the window; the stage keeps its best   item met in round 4, clock pin
+               legalization window let six read_capture         round, up to six rounds (``eco/repair.tcl``,     slew 96 ps at sign-off; trial B
+               registers of ring bank 6 shift, their clock leaf ``eco/rounds.tcl``)                              there shows a freed neighbour
+               net was routed again, and six clock pins broke                                                    still moved 124 um (a listed
+               slew at 1.07 ns; 18 slew pins in all                                                              weakness)
 ===== ======== ================================================ ================================================ ==================================

@@ -1,5 +1,5 @@
 Sized outline closed: the close stage to sign-off in the clean-checkout run
-==========================================================================
+===========================================================================
 
 The run
 -------
