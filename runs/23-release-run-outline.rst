@@ -47,7 +47,7 @@ close               rounds below
 Close-stage rounds (``build/flow/close/rounds.rpt``):
 
 ===== ========= ======== ========= ========= =========== ======= ================================================
-round setup, ns hold, ns slew pins cap. pins port skew, touched done
+round setup, ns hold, ns slew pins cap. pins port skew,  touched done
                                              ns          in all
 ===== ========= ======== ========= ========= =========== ======= ================================================
 0     -0.020    +0.028   24        7         -0.846      0       routed base (capacitance counts macro pins

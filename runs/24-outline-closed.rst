@@ -31,7 +31,7 @@ Close-stage rounds (``build/flow/close/rounds.rpt``, 1,821 s)
 --------------------------------------------------------------
 
 ===== ========= ======== ========= ========= =========== ======= ================================================
-round setup, ns hold, ns slew pins cap. pins port skew, touched done
+round setup, ns hold, ns slew pins cap. pins port skew,  touched done
                                              ns          in all
 ===== ========= ======== ========= ========= =========== ======= ================================================
 0     -0.020    +0.028   24        7         -0.846      0       routed base
@@ -138,11 +138,13 @@ environment of ``make views-check`` (``VIEW_STEP=read-netlist``,
 The results:
 
 - Slow corner:
+
   - setup into an SRAM: +8.41 ns (ring SRAM 8's ``csb1``);
   - setup from an SRAM: +4.03 ns (ring SRAM 6's ``dout1[10]`` into
     ``read_capture[10]``);
   - hold into an SRAM: +0.92 ns.
 - Fast corner:
+
   - hold into an SRAM: +0.25 ns (the position SRAM's ``din0[2]``);
   - hold from an SRAM: +6.14 ns.
 
