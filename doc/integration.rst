@@ -120,8 +120,12 @@ Supply
 The block's supply pins are its met5 straps. They run east across the whole
 core, VPWR and VGND alternating, and stop short of the notch beside it. The
 grid generator also left one more VGND strap off the 27.2 um pitch, at
-y = 1386.705 um, in five pieces. It is there from the grid stage on; its cause
-was not traced, and it is counted in the table. The
+y = 1386.705 um, in five pieces, and the table counts it. It is there from
+the grid stage on. It lies in the channel between the first and second macro
+levels: outside the 15 um halos that channel runs from y = 1382.0 to
+1404.66 um. The channel holds only one regular strap, VPWR at 1392.64 um. Our
+reading, not confirmed from the generator's log, is that this strap is the
+generator's repair of a channel without a VGND strap. The
 chip connects to the block on these straps where its own straps cross it.
 Because met5 is obstructed everywhere else over the L, a chip shape on met5
 over the block must lie on a block strap of the same net.
