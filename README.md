@@ -20,7 +20,9 @@ meet every timing, electrical, clock, DRC, LVS, routing, antenna, IR and
 power item of sign-off there. What stays open is the outline goal (die at
 most 4,930,000 um2) and the utilization goal (45%), and, for the 78 MHz
 revision, one `tool:` row on the frozen check. Those rows are in
-`signoff/pending`, each with its figure and cause.
+`signoff/pending`, each with its figure and cause. The block is therefore not
+signed off. Sign-off gives SIGNOFF OPEN, not SIGNOFF PASS, and the release bars
+fail on the pending rows.
 
 The figures come from one run, recorded in runs/23 and runs/24. It is a clean
 clone of commit 3a16e1d in a new, empty `build/`, run at 8 threads. The
