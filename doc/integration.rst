@@ -219,9 +219,8 @@ typical view, which the slow and fast corners use with a 10% derate, so every
 figure of a path through an SRAM at those corners is an estimate. The closest
 of them are hold into the position SRAM's write data at the fast corner
 (+0.25 ns) and setup from ring SRAM 6's read data at the slow corner
-(+4.03 ns). These two figures come from one OpenSTA query on the base views
-(netlist, SPEF, functional SDC), with ``report_checks`` to and through the
-SRAM pins. The query is not a make target; its script is in runs/24.
+(+4.03 ns). Both come from ``make sram-paths``, which runs OpenSTA on the base
+views (netlist, SPEF, functional SDC) at the slow and fast corners.
 
 Scan and test
 -------------
@@ -251,6 +250,7 @@ Building and checking the views
     make views-check       # read back build/views
     make views78-check     # read back build/views78
     make test-views-check  # each read-back must reject a broken view
+    make sram-paths        # the SRAM paths closest to their limits, on build/views
     make pin-table         # regenerate the tables of this document
 
 ``FLOW_OUT``, ``ECO_OUT``, ``VIEW_DIR`` and ``VIEW78_DIR`` point the targets at

@@ -153,6 +153,15 @@ test-views-check:
 	@$(call expect_failure,$(call check_gds,$(VIEW_BAD)),$(VIEW_BAD)/check/gds.log,top cells)
 	@echo "views: 4 broken views rejected"
 
+# SRAM PATHS
+# The paths into and out of the SRAMs closest to their limits, at the slow and fast corners, on
+# the base views; they rest on the SRAMs' typical-only views.
+.PHONY: sram-paths
+sram-paths:
+	@mkdir -p $(VIEW_DIR)/check
+	@$(foreach corner,slow fast,$(call view_run,$(VIEW_DIR)/check/sram_paths_$(corner).log,$(call view_env,$(VIEW_DIR),,$(CLK_SMP_PERIOD)) VIEW_STEP=read-netlist VIEW_CORNER=$(corner) VIEW_MODE=func timeout $(VIEW_TIMEOUT) $(STA) -no_init -no_splash -threads $(NUM_THREADS) -exit $(FLOW_DIR)/sram_paths.tcl);)
+	@grep -h -A8 "^sram paths:" $(VIEW_DIR)/check/sram_paths_slow.log $(VIEW_DIR)/check/sram_paths_fast.log | grep "^sram paths:\|MET\|VIOLATED"
+
 # PIN TABLE
 # The generated tables of the integration notes, from a final database
 PIN_TABLE_ODB ?= $(FLOW_OUT)/final/final.odb

@@ -119,21 +119,9 @@ passed. Every view was read back, and the four broken views were rejected:
 ``make pin-table`` regenerated ``doc/pin_table.rst`` from the base revision's
 final database, and ``make picture`` wrote ``runs/layout.png``.
 
-The SRAM paths closest to their limits were read once, with OpenSTA on the
-base views, by this script. It is not a make target. It was run with the
-environment of ``make views-check`` (``VIEW_STEP=read-netlist``,
-``VIEW_MODE=func``, ``VIEW_CORNER`` slow and fast):
-
-::
-
-    source flow/views.tcl
-    set macros [get_cells -hierarchical *u_macro]
-    set pins_in [get_pins -of_objects $macros -filter "direction == input"]
-    set pins_out [get_pins -of_objects $macros -filter "direction == output"]
-    report_checks -path_delay max -to $pins_in -format end -group_path_count 1
-    report_checks -path_delay max -through $pins_out -format end -group_path_count 1
-    report_checks -path_delay min -to $pins_in -format end -group_path_count 1
-    report_checks -path_delay min -through $pins_out -format end -group_path_count 1
+The SRAM paths closest to their limits were read first with a script by hand
+in the same clone. That script is now ``flow/sram_paths.tcl`` (``make
+sram-paths``), which gave the same figures on these views.
 
 The results:
 
