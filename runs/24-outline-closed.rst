@@ -119,7 +119,7 @@ passed. Every view was read back, and the four broken views were rejected:
 ``make pin-table`` regenerated ``doc/pin_table.rst`` from the base revision's
 final database, and ``make picture`` wrote ``runs/layout.png``.
 
-The SRAM paths closest to their limits were read first with a script by hand
+The SRAM paths closest to their limits were first read with a one-off script
 in the same clone. That script is now ``flow/sram_paths.tcl`` (``make
 sram-paths``), which gave the same figures on these views.
 
