@@ -162,3 +162,42 @@ since the ECO touched nothing.
 
 A CI dry run of 5f48b4a on a clean clone with an empty ``HOME`` (4 threads)
 gave "ci: 8 passed, 0 failed" in 271 s.
+
+Frozen check on a changed database
+----------------------------------
+
+The 78 MHz ECO touched nothing, so its frozen check had no change to judge.
+As a probe, ``eco/rounds.tcl`` ran one round on the base's final database
+at 12.82 ns with a setup margin of 0.25 ns (4 threads, outside the flow):
+
+- setup went from +0.143 to +0.251 ns;
+- hold stayed at +0.028 ns;
+- 6 cells were resized and 8 moved, and 33 nets were routed again.
+
+A copy of ``signoff/etowah_tdi_78.toml``, whose ``odb`` named that probe's
+database, ran ``--only frozen -v``:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 78 s
+            pass ports: 0 changes
+            pass logic: 0 changes
+            pass clock_tree: 0 changes
+    ...
+    figures: cells_added=0 cells_removed=0 cells_resized=6 cells_moved=8 nets_rerouted=45
+
+So the command judges a changed ECO database, and it stops only on one that
+equals its start. The ``tool:`` row stays for the release database, which is
+unchanged. The probe is not a revision of the block.
+
+Clean rebuild in an empty ``build/``
+------------------------------------
+
+A clean clone of commit 955f172 ran ``make signoff`` at 8 threads, with an
+empty ``HOME``, in a new empty ``build/``, from 05:22. Its logs of
+placement, tree and global routing equal this run's line for line, leaving out
+run times. The stages took 3,113 s, 152 s and 3,916 s, against 2,043 s, 119 s
+and 2,775 s in ``runs/23``, although no other run shared the machine for most
+of that time. The route stage was still running when this record was written.
+It does not finish before the session's end, so this rebuild has no verdict.
+
