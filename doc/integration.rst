@@ -294,7 +294,8 @@ These are the rows of the pending list of sign-off (``signoff/pending``).
 * ``etowah_tdi_78:frozen``: the frozen check of the 78 MHz revision stops with
   "frozen.start is the final layout itself" when the ECO changes nothing
   (signoff 1.6d). Instead, the ECO stage records 0 touched instances, and its
-  slack at 12.82 ns, +0.143 ns, equals sign-off's.
+  slack at 12.82 ns, +0.143 ns, equals sign-off's. On a probe ECO database
+  that changed 14 cells, the check passed.
 * ``utilization``: 27.9% of the free area at synthesis against 45% (34.6%
   placed). At the goal, global routing overflowed in three layouts (the
   specification, section Sizes).

@@ -127,7 +127,7 @@ fail:
 | `etowah_tdi:goals:die_area_um2` | 5,549,307 um2 against at most 4,930,000 | The tracks between the macro levels set the box, not the cells. No signal layer crosses a macro, so every net between the levels shares the corridors and gaps. Three layouts at the goal overflowed global routing by 141,140 to 172,338 (runs/17); the sized outline is the smallest box that routed (runs/20, runs/21) |
 | `etowah_tdi_78:goals:die_area_um2` | the same | the 78 MHz revision keeps the base floorplan |
 | `utilization` | 27.9% of the free area at synthesis against 45% (34.6% placed) | the same cause |
-| `etowah_tdi_78:frozen` | `tool:` the frozen check stops with "frozen.start is the final layout itself" | The ECO met 12.82 ns in its round 0 (+0.143 ns) and changed nothing, so the 78 MHz database is the base's. Standing in: the ECO stage compares every instance's master and place with the base and records 0 touched instances |
+| `etowah_tdi_78:frozen` | `tool:` the frozen check stops with "frozen.start is the final layout itself" | The ECO met 12.82 ns in its round 0 (+0.143 ns) and changed nothing, so the 78 MHz database is the base's. Standing in: the ECO stage compares every instance's master and place with the base and records 0 touched instances. On a probe ECO database with 6 cells resized and 8 moved, the check passed 7 of 7 (runs/24) |
 
 The ECO round table of the 78 MHz revision is in Status above.
 
