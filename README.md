@@ -104,14 +104,15 @@ a review finding or a failing test.
 
 ## Release 1.0
 
-Release 1.0 is tag `v1.0` on commit 5f48b4a. Its flow inputs equal those of
-the commits that built the layout (3a16e1d with 80099b2, 7745a30 and 955f172;
-see Status). 5f48b4a adds only the recorded figures, records, tables and
-notes. The `build/` of that run was not empty for these commits: its stages
-through the reroute stage were made for commit 3a16e1d and were found up to
-date by their content hashes. A `make signoff` in an empty `build/` at the
-same flow inputs was started on a clean clone of 955f172 (runs/24). Its
-outcome is in runs/24 as far as it got.
+Release 1.0 is tag `v1.0`. Its flow inputs equal those of the commits that
+built the layout: 3a16e1d with 80099b2, 7745a30 and 955f172 (see Status).
+The `--release` runs below ran at commit 5f48b4a. That commit and the later
+ones up to the tag add the recorded figures, records, tables and notes, and
+the `sram-paths` report. The `build/` of that run was not empty for these
+commits. Its stages through the reroute stage were made for commit 3a16e1d
+and were found up to date by their content hashes. A `make signoff` in an
+empty `build/` at the same flow inputs reached detailed routing, with logs
+equal to the run's, before the session ended. It has no verdict (runs/24).
 
 | revision | `signoff run ... --release` at 5f48b4a, on the run's databases |
 |---|---|
