@@ -194,10 +194,21 @@ Clean rebuild in an empty ``build/``
 ------------------------------------
 
 A clean clone of commit 955f172 ran ``make signoff`` at 8 threads, with an
-empty ``HOME``, in a new empty ``build/``, from 05:22. Its logs of
-placement, tree and global routing equal this run's line for line, leaving out
-run times. The stages took 3,113 s, 152 s and 3,916 s, against 2,043 s, 119 s
-and 2,775 s in ``runs/23``, although no other run shared the machine for most
-of that time. The route stage was still running when this record was written.
-It does not finish before the session's end, so this rebuild has no verdict.
+empty ``HOME``, in a new empty ``build/``, from 05:22. For most of that time no
+other run shared the machine, yet the stages were slower than in ``runs/23``:
 
+=========== ============ ============== =====================================
+stage       time, s      ``runs/23``, s log against this run's
+=========== ============ ============== =====================================
+place       3,113        2,043          equal line for line
+cts         152          119            equal
+grt         3,916        2,775          equal
+route       6,372        5,632          equal, to the same four repair rounds
+reroute     674          592            equal
+close       running
+=========== ============ ============== =====================================
+
+The comparison leaves out lines with run times, memory and progress. The
+close stage's round 0 read the same figures (setup -0.020 ns, 24 slew pins, 7
+capacitance pins, port skew -0.846 ns). The session ended before the close
+stage did, so this rebuild has no sign-off verdict.
