@@ -205,10 +205,10 @@ cts         152          119            equal
 grt         3,916        2,775          equal
 route       6,372        5,632          equal, to the same four repair rounds
 reroute     674          592            equal
-close       running
+close       stopped      1,821          rounds 0 to 2 equal
 =========== ============ ============== =====================================
 
-The comparison leaves out lines with run times, memory and progress. The
-close stage's round 0 read the same figures (setup -0.020 ns, 24 slew pins, 7
-capacitance pins, port skew -0.846 ns). The session ended before the close
-stage did, so this rebuild has no sign-off verdict.
+The comparison leaves out lines with run times, memory and progress. The close
+stage's rounds 0, 1 and 2 gave this run's figures and counts. The rebuild was
+stopped in round 3 at 09:40, at the end of the session, so it has no sign-off
+verdict.

@@ -111,9 +111,9 @@ ones up to the tag add the recorded figures, records, tables and notes, and
 the `sram-paths` report. The `build/` of that run was not empty for these
 commits. Its stages through the reroute stage were made for commit 3a16e1d
 and were found up to date by their content hashes. A `make signoff` in an
-empty `build/` at the same flow inputs reached the close stage, with logs
-equal to the run's through the reroute stage, before the session ended. It has no
-verdict (runs/24).
+empty `build/` at the same flow inputs gave the run's logs through the
+reroute stage and its first three close rounds. It was then stopped at the
+session's end, so it has no verdict (runs/24).
 
 | revision | `signoff run ... --release` at 5f48b4a, on the run's databases |
 |---|---|
