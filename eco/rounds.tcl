@@ -185,6 +185,12 @@ for {set round 0} {1} {incr round} {
   set touched_total [dict get $counts touched_total]
   if {$touched_total > $touch_limit} { error "eco: round [expr {$round + 1}] brings the touched instances to $touched_total, over the limit of $touch_limit" }
 
+  # A repair that changes no cell would leave the next round's timing as it is.
+  if {$touched_round == 0} {
+    puts $record "repair after round $round changed no cell; no further round"
+    break
+  }
+
   # ROUTE
   set retries [route_round $next]
   set summary [open $next/route.txt]

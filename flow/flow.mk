@@ -144,7 +144,10 @@ gds: finish $(FLOW_OUT)/gds/klayout.lyt
 # Timing ECO rounds on the routed base database, with the sample clock at 12.82 ns.
 ECO_OUT ?= build/eco78
 ECO_ROUNDS ?= 4
-ECO_SETUP_MARGIN ?= 0.05
+# The rounds aim at the 0.3 ns of setup margin that placement, the tree and global routing
+# repair the base to, since the SRAMs' slow timing is a derated typical view. Round 0 of the
+# routed base reads +0.143 ns at 12.82 ns (runs/24).
+ECO_SETUP_MARGIN ?= 0.30
 ECO78_SETTINGS = ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ELECTRICAL=0 ECO_PORT_SKEW_NS=0.4 ECO_SKEW_TARGET=0 ECO_SKEW_CELL_DELAY=0 ECO_TOUCH_LIMIT=0.05 ECO_REQUIRE_MET=1
 eco78: gds
 	@FLOW_OUT=$(dir $(ECO_OUT)) BASE_ODB=$(FLOW_OUT)/final/final.odb CLK_SMP_PERIOD=12.82 $(ECO78_SETTINGS) \
