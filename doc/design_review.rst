@@ -154,4 +154,9 @@ F16   high     Found after the review, in round 4 of the close  Registers and ev
                registers of ring bank 6 shift, their clock leaf ``eco/rounds.tcl``)                              there shows a freed neighbour
                net was routed again, and six clock pins broke                                                    still moved 124 um (a listed
                slew at 1.07 ns; 18 slew pins in all                                                              weakness)
+F17   medium   Found after the review: at 12.82 ns the routed   The ECO aims at 0.3 ns, the margin of placement, ``runs/25``: round 1 +0.143 to
+               base met setup (+0.143 ns), so the ECO wrote it  the tree and global routing; its rounds end when +0.265 ns, 17 instances; frozen
+               unchanged and sign-off's frozen check had        a repair changes no cell (``flow/flow.mk``,      passed 7 of 7 items
+               nothing to judge. The revision kept half the     ``eco/rounds.tcl``)
+               setup margin of the base flow
 ===== ======== ================================================ ================================================ ==================================

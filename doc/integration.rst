@@ -23,13 +23,13 @@ base      13.333 ns   every stage from synthesis to GDS           SIGNOFF OPEN
 
 Both revisions are built at the sized outline (a 2317.94 x 2371.84 um core).
 In the clean-checkout run recorded in runs/23 and runs/24, the base revision
-passed every check of sign-off but the outline goal. The 78 MHz revision
-passed every slack, clock, electrical, DRC and LVS item at 12.82 ns. Both stay
-open on the outline goal, and the 78 MHz revision also on one tool row (see
-Open items). On that base the ECO read setup +0.143 ns at 12.82 ns, as
-sign-off does, and changed no instance. So both revisions have the same
-layout, and their views differ only in the ``clk_smp`` period of the
-functional SDC and in the file dates.
+passed every check of sign-off but the outline goal. On that base the ECO
+read setup +0.143 ns at 12.82 ns. It aims at 0.3 ns, so it resized 8 cells
+and moved 9, and reached +0.265 ns (runs/25). The 78 MHz revision then passed
+every check of sign-off but the outline goal, the frozen check included. The
+two revisions differ only in those cells and the nets routed again around
+them, and their views in those and in the ``clk_smp`` period of the
+functional SDC.
 
 Views
 -----
@@ -197,8 +197,9 @@ reach only the scan data pins of the first flops, which ignore them with
 ``scan_en`` low. Hold from ``scan_in`` is still timed. The resets have no
 input delay (see above).
 
-The read-back of the views (``make views-check`` and ``make views78-check`` on
-the final databases of the run above) gives these figures. The
+The read-back of the views (``make views-check`` on the base's final database
+of the run above, ``make views78-check`` on the 78 MHz database of runs/25)
+gives these figures. The
 model figure is the model's clock-to-output arc at 20 fF. The netlist figure is
 OpenSTA on the netlist, SPEF and functional SDC, and is 0.2 to 0.5 ns higher.
 Most of that is the SDC's 5% late derate, which the models do not carry,
@@ -209,9 +210,9 @@ arcs.
 corner    ``sum_valid``, ``sum_valid``, setup slack  setup slack  hold slack
           model (ns)     netlist (ns)   base (ns)    78 MHz (ns)  (ns)
 ========= ============== ============== ============ ============ ==========
-slow      8.137          8.751          0.316        0.162        0.255
-typical   4.504          4.839          1.912        1.399        0.057
-fast      2.959          3.177          2.302        1.789        0.030
+slow      8.137          8.751          0.316        0.284        0.255
+typical   4.504          4.839          1.912        1.393        0.057
+fast      2.959          3.177          2.302        1.768        0.030
 ========= ============== ============== ============ ============ ==========
 
 None of these worst paths passes through an SRAM. The SRAMs have only a
@@ -291,11 +292,6 @@ Open items
 
 These are the rows of the pending list of sign-off (``signoff/pending``).
 
-* ``etowah_tdi_78:frozen``: the frozen check of the 78 MHz revision stops with
-  "frozen.start is the final layout itself" when the ECO changes nothing
-  (signoff 1.6d). Instead, the ECO stage records 0 touched instances, and its
-  slack at 12.82 ns, +0.143 ns, equals sign-off's. On a probe ECO database
-  that changed 14 cells, the check passed.
 * ``utilization``: 27.9% of the free area at synthesis against 45% (34.6%
   placed). At the goal, global routing overflowed in three layouts (the
   specification, section Sizes).

@@ -62,6 +62,7 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 23     7731baa  close stage     0.311   0.000   0.028   339       0               after round 4: 18 slew pins (a clock leaf rerouted)
 24     7745a30  close stage     0.311   0.000   0.028   339       0               registers locked, best round kept: all met in round 4
 24     955f172  sign-off        0.311           0.028   339       0     537,324   clean clone of runs/23; only record failed, goals open
+25     901e3c4  sign-off        0.265           0.028   339       0     537,370   78 MHz revision at 12.82 ns, ECO aim 0.3 ns; frozen passed, goals open
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in
@@ -71,5 +72,6 @@ database; their placed slack is in that record. The sign-off row gives sign-off'
 extracted parasitics: setup at the slow corner in functional mode and the
 worst hold-type check (removal in shift mode). Its DRC column is the
 detailed router's count, and its area the placed cell area without macros.
-``signoff.csv`` holds the figures of the last whole sign-off run, written by
-``signoff run signoff/etowah_tdi.toml --record``.
+``signoff.csv`` holds the figures of the last whole sign-off run of each
+revision, written by ``signoff run signoff/etowah_tdi.toml --record`` (record
+24) and ``signoff run signoff/etowah_tdi_78.toml --record`` (record 25).

@@ -18,16 +18,16 @@ etowah_tdi,wire_length_um,2.8582e+06
 etowah_tdi_78,bench_cycles,7257
 etowah_tdi_78,bench_latency_cycles,6
 etowah_tdi_78,bench_throughput_pct,100
-etowah_tdi_78,cell_area_um2,537324
+etowah_tdi_78,cell_area_um2,537370
 etowah_tdi_78,core_area_um2,5.49778e+06
 etowah_tdi_78,die_area_um2,5.54931e+06
 etowah_tdi_78,excepted_endpoints,3591
 etowah_tdi_78,exceptions,17
-etowah_tdi_78,hold_slack_ns,0.027753
+etowah_tdi_78,hold_slack_ns,0.027786
 etowah_tdi_78,max_delays_ns,16
 etowah_tdi_78,period_ns,12.82
-etowah_tdi_78,power_mw,116.542
-etowah_tdi_78,setup_slack_ns,0.143302
+etowah_tdi_78,power_mw,116.54
+etowah_tdi_78,setup_slack_ns,0.265327
 etowah_tdi_78,synth_cells,43912
 etowah_tdi_78,timed_endpoints,22667
-etowah_tdi_78,wire_length_um,2.8582e+06
+etowah_tdi_78,wire_length_um,2.85819e+06

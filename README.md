@@ -17,10 +17,10 @@ The block is built at the sized outline, the flow's default: a 2317.94 x
 2371.84 um core, a die of 5,549,307 um2 and 27.9% utilization at synthesis
 (`flow/floorplan_compact.tcl` with `flow/compact_apron.tcl`). Both revisions
 meet every timing, electrical, clock, DRC, LVS, routing, antenna, IR and
-power item of sign-off there. What stays open is the outline goal (die at
-most 4,930,000 um2) and the utilization goal (45%), and, for the 78 MHz
-revision, one `tool:` row on the frozen check. Those rows are in
-`signoff/pending`, each with its figure and cause. The block is therefore not
+power item of sign-off there, and the 78 MHz revision also the frozen check.
+What stays open is the outline goal (die at most 4,930,000 um2) and the
+utilization goal (45%). Those rows are in `signoff/pending`, each with its
+figure and cause. The block is therefore not
 signed off. Sign-off gives SIGNOFF OPEN, not SIGNOFF PASS, and the release bars
 fail on the pending rows.
 
@@ -29,18 +29,20 @@ clone of commit 3a16e1d in a new, empty `build/`, run at 8 threads. The
 stages through the reroute stage were made there from the inputs of commits
 3a16e1d and 80099b2. Commits 7745a30 (close stage) and 955f172 (floorplan
 check) were then pulled in. The stage stamps hash their inputs' content, so
-`make signoff` ran the close stage again and everything after it.
+`make signoff` ran the close stage again and everything after it. The 78 MHz
+revision's figures come from runs/25, where the ECO of commit 901e3c4 ran on
+that run's base database.
 
 | | base, 13.333 ns | 78 MHz revision, 12.82 ns |
 |---|---|---|
-| sign-off in `make signoff` | SIGNOFF FAIL etowah_tdi: 29 passed; failed: record; open: goals | SIGNOFF FAIL etowah_tdi_78: 29 passed; failed: record; open: frozen, goals |
-| failed only on | `runs/signoff.csv` holding the 2589.44 um floorplan's figures | the same |
-| `signoff run ... --record` (same databases) | **SIGNOFF OPEN etowah_tdi: 29 passed; open: goals** | **SIGNOFF OPEN etowah_tdi_78: 29 passed; open: frozen, goals** |
-| setup (slow), hold (fast) | +0.311 ns, +0.028 ns | +0.143 ns, +0.028 ns |
-| port skew `clk_smp`, clock pin slew | 0.395 ns (limit 0.5), 96 ps (limit 150) | the same layout |
+| sign-off in `make signoff` (runs/24) | SIGNOFF FAIL etowah_tdi: 29 passed; failed: record; open: goals | ECO of runs/24, since replaced |
+| failed only on | `runs/signoff.csv` holding the 2589.44 um floorplan's figures | |
+| `signoff run ... --record` | **SIGNOFF OPEN etowah_tdi: 29 passed; open: goals** (runs/24) | **SIGNOFF OPEN etowah_tdi_78: 30 passed; open: goals** (runs/25) |
+| setup (slow), hold (fast) | +0.311 ns, +0.028 ns | +0.265 ns, +0.028 ns |
+| port skew `clk_smp`, clock pin slew | 0.395 ns (limit 0.5), 96 ps (limit 150) | 0.394 ns, 96 ps |
 | worst slew, capacitance | 0.544 ns (limit 0.75), 24.24 fF (limit 27.56) | the same |
 | IR drop, power | 0.035%, 113.8 mW (estimate) | 0.036%, 116.5 mW (estimate) |
-| placed cells, cell area, wire | 54,551, 537,324 um2, 2.858 m | the same |
+| placed cells, cell area, wire | 54,551, 537,324 um2, 2.858 m | 54,551, 537,370 um2, 2.858 m |
 
 The release section below gives the verdicts with `--release`.
 
@@ -85,14 +87,21 @@ Close-stage rounds of the base (`build/flow/close/rounds.rpt`, runs/24):
 | 3 | +0.311 | +0.028 | 4 | 0 | -0.395 | 102 | 1 macro output buffer, 1 repeater sized down |
 | 4 | +0.311 | +0.028 | 0 | 0 | -0.395 | 108 | 2 drivers sized up, 20 neighbours moved; all met, kept |
 
-ECO rounds of the 78 MHz revision (`build/eco78/rounds.rpt`, runs/24):
+ECO rounds of the 78 MHz revision (`build/eco78/rounds.rpt`, runs/25). The
+ECO aims at 0.3 ns of setup, the margin that placement, the tree and global
+routing repair the base to, and stops when a repair changes no cell:
 
 | round | setup WNS, ns | setup TNS, ns | hold, ns | touched in round | touched in total | done |
 |---|---|---|---|---|---|---|
-| 0 | +0.143 | 0.000 | +0.028 | 0 | 0 | routed base, unchanged: met at 12.82 ns |
+| 0 | +0.143 | 0.000 | +0.028 | 0 | 0 | routed base |
+| 1 | +0.265 | 0.000 | +0.028 | 17 | 17 | 8 cells resized, 9 moved, 41 nets routed again; the next repair changed nothing, round 1 kept |
 
-The 78 MHz revision therefore has the base's layout. Its frozen check stops
-with "frozen.start is the final layout itself" (a `tool:` row).
+The paths left below 0.3 ns are recovery checks of the ring's sum registers,
+behind a chain of about 40 reset repeaters that sizing did not improve. With
+a changed database to judge, sign-off's frozen check passed 7 of 7 items
+(8 cells resized, 8 moved, 57 nets routed again by its count). In runs/24 the
+ECO aimed at 0.05 ns, stopped in round 0 and changed nothing, and the frozen
+check stopped with "frozen.start is the final layout itself".
 
 The placement regions meant to put the lanes of rows 4 to 7 in the north arm
 were never honoured, in any layout: no group was made (review finding F11).
@@ -113,7 +122,8 @@ commits. Its stages through the reroute stage were made for commit 3a16e1d
 and were found up to date by their content hashes. A `make signoff` in an
 empty `build/` at the same flow inputs gave the run's logs through the
 reroute stage and its first three close rounds. It was then stopped at the
-session's end, so it has no verdict (runs/24).
+session's end, so it has no verdict (runs/24). Commit 901e3c4, after the
+tag, changed the 78 MHz ECO (runs/25). The verdicts below are release 1.0's.
 
 | revision | `signoff run ... --release` at 5f48b4a, on the run's databases |
 |---|---|
@@ -142,8 +152,8 @@ that measured it. Records of the runs are in `runs/`. Open items are in
 | target | specification | measured | run |
 |---|---|---|---|
 | sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV; hold at ff | setup +0.311 ns, hold +0.028 ns; every setup, hold, recovery and removal item met in both modes at all corners | `make signoff` in the clean-checkout run (runs/24) |
-| 78.0 MHz by ECO | 12.82 ns, at most 5% of instances touched | setup +0.143 ns, hold +0.028 ns at 12.82 ns; every slack item met; 0 instances touched (ECO round 0 read the same slack as sign-off) | the same run |
-| latency | at most 8 cycles | 6 cycles | bench in the same run |
+| 78.0 MHz by ECO | 12.82 ns, at most 5% of instances touched | setup +0.265 ns, hold +0.028 ns at 12.82 ns; every slack item met; 17 instances touched (0.03%); frozen check passed | `signoff run ... --record` in runs/25 |
+| latency | at most 8 cycles | 6 cycles | bench in `make signoff` of runs/24 |
 | throughput | one set per cycle | 100% | same run |
 | cells | about 36,000 | 43,912 synthesized; 54,551 placed (sign-off's placed-cell figure) | same run |
 | outline | near-square L, south-east fifth notched; die at most 4,930,000 um2 | core 2317.94 x 2371.84 um, notch a fifth of the box; die 2328.98 x 2382.72 um, 5,549,307 um2; **missed** | same run; attempts in runs/17, runs/20 |
@@ -158,9 +168,9 @@ that measured it. Records of the runs are in `runs/`. Open items are in
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | same run |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; no port or bench test can see the survivors (runs/10) | same run |
 | scan | eight chains on clk_smp, one on clk_reg | 9 chains over 4,954 scan flops traced; shift simulation passes through all nine chains | `make scan-shift` in the same run |
-| scan inputs in functional mode | setup false from scan_in (constraints/func_scan.sdc) | proven on both final netlists: the nine scan inputs reach only SCD pins, which ignore them with scan_en low | `make scan-inputs` in the same run |
+| scan inputs in functional mode | setup false from scan_in (constraints/func_scan.sdc) | proven on both final netlists: the nine scan inputs reach only SCD pins, which ignore them with scan_en low | `make scan-inputs` in runs/24 (base) and runs/25 (78 MHz) |
 | reset state | no control output unknown after reset | passes (Icarus, all-X start, both start orders) | `make xcheck` in the same run |
-| flow against sign-off timing | | the close stage's and the ECO's round 0 read the same setup and hold as sign-off (+0.311 / +0.028 ns; +0.143 / +0.028 ns at 12.82 ns) | same run; runs/18 |
+| flow against sign-off timing | | the close stage's last round and the ECO's round 1 read the same setup and hold as sign-off (+0.311 / +0.028 ns; +0.265 / +0.028 ns at 12.82 ns) | runs/24, runs/25; runs/18 |
 
 ## Views
 
