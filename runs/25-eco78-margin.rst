@@ -66,8 +66,12 @@ etowah_tdi_78: 30 passed; open: goals** (``die_area_um2``, a row of
     PASS  frozen       7 of 7 items passed, 234 s
 
 Its figures are cells_added=0, cells_removed=0, cells_resized=8,
-cells_moved=8 and nets_rerouted=57. The ECO itself counted 9 moved cells.
-The difference was not traced.
+cells_moved=8 and nets_rerouted=57. The ECO itself counted 9 moved cells. A
+one-off OpenROAD script compared every instance of the new database with the
+base's list: 17 differ. Eight are resized, and one of these
+(``load_slew17997``) also moved. Nine only moved, two of them antenna diodes.
+Sign-off's 8 moved cells equal the 8 moved cells that are not diodes. That
+diodes are left out of its count is our reading, not a documented rule.
 
 ========================== =============== ===============
 figure                     ``runs/24``     this run
@@ -103,3 +107,17 @@ Not run here
 
 The base revision was not signed off in this run. Its database is that of
 ``runs/24``, which the change does not touch.
+
+Also tried
+----------
+
+Before the change, ``signoff run signoff/etowah_tdi_78.toml --only frozen``
+(signoff 1.6d) ran again on the unchanged 78 MHz database of ``runs/24``. It
+stopped as before, with "frozen.start is the final layout itself".
+
+The hand-off views were checked against the trap of several corners in one
+session, where a fast view takes the slow corner's clock-to-output.
+``flow/views.tcl`` already writes each corner's SPEF and timing model in an
+OpenROAD session of its own (``make views`` runs one session a corner), and
+the three models give ``sum_valid`` 8.140, 4.506 and 2.960 ns, so the fast
+view does not carry slow delays.
