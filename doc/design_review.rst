@@ -159,4 +159,9 @@ F17   medium   Found after the review: at 12.82 ns the routed   The ECO aims at 
                unchanged and sign-off's frozen check had        a repair changes no cell (``flow/flow.mk``,      passed 7 of 7 items
                nothing to judge. The revision kept half the     ``eco/rounds.tcl``)
                setup margin of the base flow
+F18   high     Found after the review, in the empty-build run:  None yet: the 78 MHz rounds must rank and repair ``runs/26``: sign-off of the 78
+               the 78 MHz ECO moved u_slip.g3134 in             slew and capacitance as the close stage does     MHz revision failed on electrical
+               legalization, its output broke the slew limit                                                     (open)
+               (0.869 ns, two pins), and the ECO, which neither
+               repairs nor ranks slew, kept that round
 ===== ======== ================================================ ================================================ ==================================

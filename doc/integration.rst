@@ -26,7 +26,11 @@ In the clean-checkout run recorded in runs/23 and runs/24, the base revision
 passed every check of sign-off but the outline goal. On that base the ECO
 read setup +0.143 ns at 12.82 ns. It aims at 0.3 ns, so it resized 8 cells
 and moved 9, and reached +0.265 ns (runs/25). The 78 MHz revision then passed
-every check of sign-off but the outline goal, the frozen check included. The
+every check of sign-off but the outline goal, the frozen check included. In
+the later empty-build run (runs/26) the ECO kept a round with two slew pins
+over the limit on ``u_slip.g3134``'s output, and sign-off failed that 78 MHz
+database on electrical. The ECO is to be changed before the 78 MHz views are
+handed off again. The
 two revisions differ only in those cells and the nets routed again around
 them, and their views in those and in the ``clk_smp`` period of the
 functional SDC.

@@ -63,6 +63,8 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 24     7745a30  close stage     0.311   0.000   0.028   339       0               registers locked, best round kept: all met in round 4
 24     955f172  sign-off        0.311           0.028   339       0     537,324   clean clone of runs/23; only record failed, goals open
 25     901e3c4  sign-off        0.265           0.028   339       0     537,370   78 MHz revision at 12.82 ns, ECO aim 0.3 ns; frozen passed, goals open
+26     08b31a8  sign-off        0.312           0.028   339       0     537,343   empty build/; record passed, goals open
+26     08b31a8  sign-off        0.259           0.028   339       0     537,388   78 MHz, empty build/; 2 slew pins after the ECO
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in

@@ -15,14 +15,18 @@ with about 44,000 cells, nine 512x32 ring macros and one 1024x8 position macro.
 
 The block is built at the sized outline, the flow's default: a 2317.94 x
 2371.84 um core, a die of 5,549,307 um2 and 27.9% utilization at synthesis
-(`flow/floorplan_compact.tcl` with `flow/compact_apron.tcl`). Both revisions
-meet every timing, electrical, clock, DRC, LVS, routing, antenna, IR and
-power item of sign-off there, and the 78 MHz revision also the frozen check.
-What stays open is the outline goal (die at most 4,930,000 um2) and the
-utilization goal (45%). Those rows are in `signoff/pending`, each with its
-figure and cause. The block is therefore not
+(`flow/floorplan_compact.tcl` with `flow/compact_apron.tcl`). In runs/24
+and runs/25 both revisions met every timing, electrical, clock, DRC, LVS,
+routing, antenna, IR and power item of sign-off there, and the 78 MHz
+revision also the frozen check. What stays open there is the outline goal
+(die at most 4,930,000 um2) and the utilization goal (45%). Those rows are in
+`signoff/pending`, each with its figure and cause. The block is therefore not
 signed off. Sign-off gives SIGNOFF OPEN, not SIGNOFF PASS, and the release bars
 fail on the pending rows.
+
+In the later empty-build run (runs/26) the base came out the same, but the
+78 MHz ECO kept a round with two slew pins over the limit, and its sign-off
+failed on electrical. That run is described below the table.
 
 The figures come from one run, recorded in runs/23 and runs/24. It is a clean
 clone of commit 3a16e1d in a new, empty `build/`, run at 8 threads. The
@@ -110,6 +114,37 @@ were never honoured, in any layout: no group was made (review finding F11).
 clean-checkout `make signoff` ran through (runs/16). The RTL has not changed
 since commit 36408e6. From here on an RTL change needs a reason from a report,
 a review finding or a failing test.
+
+## Empty-build run of `make signoff`
+
+`make signoff NUM_THREADS=8` ran in a clean clone with an empty `build/` and
+an empty `HOME` (runs/26). The clone was made at the `v1.0` commit, and
+commits 901e3c4 and 08b31a8 were pulled in while global routing ran, before
+any stage whose inputs they change. At the end, `make eco78-gds` at 08b31a8
+found every stage up to date by its content hash.
+
+| revision | `make signoff` in an empty `build/` (runs/26) |
+|---|---|
+| base, 13.333 ns | **SIGNOFF OPEN etowah_tdi: 30 passed; open: goals** (record passed against runs/24's figures) |
+| 78 MHz, 12.82 ns | **SIGNOFF FAIL etowah_tdi_78: 30 passed; failed: electrical; open: goals** |
+
+The base came out as in runs/24, within a few ps and cells: setup +0.312 ns,
+hold +0.028 ns, 54,554 placed cells. Its route stage parted from runs/24's in
+round 2 of the post-route repair, where the detailed router read one more
+route guide, so the flow is not exactly repeatable from run to run.
+
+On that base the 78 MHz ECO reached +0.259 ns in round 1, but its
+legalization moved `u_slip.g3134`, whose output then broke the slew limit
+(0.869 ns against 0.75 at the slow corner, two pins). The 78 MHz ECO runs
+without the electrical repair and ranking of the close stage, so it kept
+that round, and sign-off failed the electrical check. The frozen check
+passed. The ECO must rank and repair slew and capacitance as the close stage
+does; that change is not made yet, so no release 1.1 is tagged.
+
+`signoff run signoff/etowah_tdi.toml --release -j 4` on the same base
+database gave **SIGNOFF FAIL etowah_tdi: 30 passed; failed: goals**, which
+fails only on the pending die-area row. No `--release` run was made for the
+78 MHz revision of this run, since it already fails without it.
 
 ## Release 1.0
 
