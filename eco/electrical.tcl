@@ -1,6 +1,7 @@
-# Electrical and clock-arrival repairs of the base's close stage (eco/repair.tcl, with
-# ECO_ELECTRICAL=1), on the round's extraction. Each returns the number of cells it added or
-# resized. The 78 MHz revision does not use them: its clock tree is frozen.
+# Electrical and clock-arrival repairs (eco/repair.tcl, with ECO_ELECTRICAL=1), on the round's
+# extraction. Each returns the number of cells it added or resized. The clock-arrival repairs add
+# clock delay cells and run only with ECO_CLOCK_CELLS=1, in the base's close stage: the 78 MHz
+# revision's clock tree is frozen.
 source eco/port_registers.tcl
 
 set port_clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_1

@@ -75,15 +75,21 @@ set before [net_signatures]
 remove_fillers
 global_route -start_incremental
 
-# ELECTRICAL AND PORT CLOCKS (close stage of the base only, eco/electrical.tcl)
+# ELECTRICAL AND PORT CLOCKS (eco/electrical.tcl)
+# The clock delay cells are the base's close stage's only. The 78 MHz revision keeps the base's
+# clock tree, but its rounds size drivers for slew as the close stage does: without that, its
+# first round in the empty-build run moved an xnor2_1 whose output then reached 0.869 ns of slew
+# against 0.75, and sign-off failed electrical (runs/26).
 set clock_delays 0
 set macro_buffers 0
 set slew_resized 0
 set room_resized 0
 if {$::env(ECO_ELECTRICAL)} {
   source eco/electrical.tcl
-  set clock_delays [align_port_clocks $::env(ECO_PORT_SKEW_NS)]
-  incr clock_delays [skew_setup_endpoints $::env(ECO_SKEW_TARGET) 0.5 $::env(ECO_SKEW_CELL_DELAY)]
+  if {$::env(ECO_CLOCK_CELLS)} {
+    set clock_delays [align_port_clocks $::env(ECO_PORT_SKEW_NS)]
+    incr clock_delays [skew_setup_endpoints $::env(ECO_SKEW_TARGET) 0.5 $::env(ECO_SKEW_CELL_DELAY)]
+  }
   lassign [buffer_macro_outputs] macro_buffers room_resized
   # Buffers at macro outputs change the input slew of the nets behind them, so drivers are
   # sized for slew only in a round that adds none, on the extraction that shows their effect.

@@ -5,8 +5,11 @@
 #   ECO_ROUNDS         at most this many repair rounds
 #   ECO_SETUP_MARGIN   setup slack that ends the rounds
 #   ECO_ELECTRICAL     1: slew and capacitance must be met too, and port registers within
-#                      ECO_PORT_SKEW_NS of the mean arrival; the repair may add clock delay cells
-#   ECO_SKEW_TARGET    with ECO_ELECTRICAL, setup slack that a register off the port paths is given
+#                      ECO_PORT_SKEW_NS of the mean arrival; drivers are sized for slew and macro
+#                      outputs buffered, and rounds rank by the pins over their limits first
+#   ECO_CLOCK_CELLS    with ECO_ELECTRICAL, 1: the repair may add clock delay cells (port registers,
+#                      useful skew); 0: the clock tree is frozen (the 78 MHz revision)
+#   ECO_SKEW_TARGET    with ECO_CLOCK_CELLS, setup slack that a register off the port paths is given
 #                      by clock delay cells of ECO_SKEW_CELL_DELAY ns each, where its other paths allow
 #   ECO_TOUCH_LIMIT    fraction of the cells that all rounds may touch; 0 for no limit
 #   ECO_REQUIRE_MET    1: unmet timing at the end stops the stage; 0: it is reported and the
@@ -175,7 +178,7 @@ for {set round 0} {1} {incr round} {
   set next $stage/round[expr {$round + 1}]
   file mkdir $next
   if {[session eco/repair.tcl $next/repair.log ROUND_ODB=$odb SPEF_DIR=$dir STAGE_DIR=$next ECO_BASE_STATE=$stage/base_state.txt \
-    ECO_ELECTRICAL=$electrical ECO_PORT_SKEW_NS=$skew_limit ECO_SKEW_TARGET=$::env(ECO_SKEW_TARGET) ECO_SKEW_CELL_DELAY=$::env(ECO_SKEW_CELL_DELAY)]} {
+    ECO_ELECTRICAL=$electrical ECO_CLOCK_CELLS=$::env(ECO_CLOCK_CELLS) ECO_PORT_SKEW_NS=$skew_limit ECO_SKEW_TARGET=$::env(ECO_SKEW_TARGET) ECO_SKEW_CELL_DELAY=$::env(ECO_SKEW_CELL_DELAY)]} {
     error "eco: repair of round [expr {$round + 1}] failed, see $next/repair.log"
   }
   set summary [open $next/repair.txt]

@@ -115,7 +115,7 @@ CLOSE_ROUNDS ?= 6
 # clkdlybuf4s50_1 at the slow corner: 0.78 to 0.82 ns into 4.5 fF from 0.08 ns of input slew
 # (the kit's ss_100C_1v60 Liberty table).
 CLOSE_SKEW_CELL_DELAY := 0.80
-CLOSE_SETTINGS = ECO_ROUNDS=$(CLOSE_ROUNDS) ECO_SETUP_MARGIN=0.02 ECO_ELECTRICAL=1 ECO_PORT_SKEW_NS=0.4 ECO_SKEW_TARGET=0.6 ECO_SKEW_CELL_DELAY=$(CLOSE_SKEW_CELL_DELAY) ECO_TOUCH_LIMIT=0 ECO_REQUIRE_MET=0
+CLOSE_SETTINGS = ECO_ROUNDS=$(CLOSE_ROUNDS) ECO_SETUP_MARGIN=0.02 ECO_ELECTRICAL=1 ECO_CLOCK_CELLS=1 ECO_PORT_SKEW_NS=0.4 ECO_SKEW_TARGET=0.6 ECO_SKEW_CELL_DELAY=$(CLOSE_SKEW_CELL_DELAY) ECO_TOUCH_LIMIT=0 ECO_REQUIRE_MET=0
 ECO_INPUTS = eco/rounds.tcl eco/repair.tcl eco/electrical.tcl eco/port_registers.tcl eco/guides.tcl eco/route.tcl eco/timing.tcl \
   $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/extract.tcl $(COMMON_TCL) constraints/flow_hold.sdc constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc
 close: reroute
@@ -148,7 +148,10 @@ ECO_ROUNDS ?= 4
 # repair the base to, since the SRAMs' slow timing is a derated typical view. Round 0 of the
 # routed base reads +0.143 ns at 12.82 ns (runs/24).
 ECO_SETUP_MARGIN ?= 0.30
-ECO78_SETTINGS = ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ELECTRICAL=0 ECO_PORT_SKEW_NS=0.4 ECO_SKEW_TARGET=0 ECO_SKEW_CELL_DELAY=0 ECO_TOUCH_LIMIT=0.05 ECO_REQUIRE_MET=1
+# Slew and capacitance are repaired and ranked as in the close stage, with the clock tree frozen
+# (no clock delay cells): a first round that sized and moved cells for setup alone left two pins
+# over the slew limit in the empty-build run, and the stage kept it (runs/26).
+ECO78_SETTINGS = ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ELECTRICAL=1 ECO_CLOCK_CELLS=0 ECO_PORT_SKEW_NS=0.4 ECO_SKEW_TARGET=0 ECO_SKEW_CELL_DELAY=0 ECO_TOUCH_LIMIT=0.05 ECO_REQUIRE_MET=1
 eco78: gds
 	@FLOW_OUT=$(dir $(ECO_OUT)) BASE_ODB=$(FLOW_OUT)/final/final.odb CLK_SMP_PERIOD=12.82 $(ECO78_SETTINGS) \
 	  $(STAGE) $(notdir $(ECO_OUT)) $(FLOW_OUT)/gds.stamp "$(ECO_INPUTS)" "$(SETTINGS) $(ECO78_SETTINGS)" \
