@@ -159,9 +159,10 @@ F17   medium   Found after the review: at 12.82 ns the routed   The ECO aims at 
                unchanged and sign-off's frozen check had        a repair changes no cell (``flow/flow.mk``,      passed 7 of 7 items
                nothing to judge. The revision kept half the     ``eco/rounds.tcl``)
                setup margin of the base flow
-F18   high     Found after the review, in the empty-build run:  None yet: the 78 MHz rounds must rank and repair ``runs/26``: sign-off of the 78
-               the 78 MHz ECO moved u_slip.g3134 in             slew and capacitance as the close stage does     MHz revision failed on electrical
-               legalization, its output broke the slew limit                                                     (open)
-               (0.869 ns, two pins), and the ECO, which neither
-               repairs nor ranks slew, kept that round
+F18   high     Found after the review, in the empty-build run:  The 78 MHz rounds repair and rank slew and       ``runs/26``: sign-off of the 78
+               the 78 MHz ECO moved u_slip.g3134 in             capacitance as the close stage does, with no     MHz revision failed on electrical.
+               legalization, its output broke the slew limit    clock delay cells (``ECO_ELECTRICAL=1``,         ``runs/27``: on the same base,
+               (0.869 ns, two pins), and the ECO, which neither ``ECO_CLOCK_CELLS=0``, commit 980f522)           round 2 sized u_slip.g3134 up and
+               repairs nor ranks slew, kept that round                                                           was kept; electrical 19 of 19,
+                                                                                                                 SIGNOFF OPEN on goals only
 ===== ======== ================================================ ================================================ ==================================

@@ -22,15 +22,13 @@ base      13.333 ns   every stage from synthesis to GDS           SIGNOFF OPEN
 ========= =========== =========================================== ==============
 
 Both revisions are built at the sized outline (a 2317.94 x 2371.84 um core).
-In the clean-checkout run recorded in runs/23 and runs/24, the base revision
-passed every check of sign-off but the outline goal. On that base the ECO
-read setup +0.143 ns at 12.82 ns. It aims at 0.3 ns, so it resized 8 cells
-and moved 9, and reached +0.265 ns (runs/25). The 78 MHz revision then passed
-every check of sign-off but the outline goal, the frozen check included. In
-the later empty-build run (runs/26) the ECO kept a round with two slew pins
-over the limit on ``u_slip.g3134``'s output, and sign-off failed that 78 MHz
-database on electrical. The ECO is to be changed before the 78 MHz views are
-handed off again. The
+In the release 1.1 run (runs/27), the base revision passed every check of
+sign-off but the outline goal. On that base the ECO read setup +0.147 ns at
+12.82 ns. It aims at 0.3 ns. In two rounds it resized 8 cells, moved 14 (sign-off's
+count) and added 3 antenna diodes, and reached +0.236 ns; its second round sized up
+a driver whose output the first round's legalization had taken over the slew
+limit. The 78 MHz revision then passed every check of sign-off but the
+outline goal, the frozen check included. The
 two revisions differ only in those cells and the nets routed again around
 them, and their views in those and in the ``clk_smp`` period of the
 functional SDC.
@@ -157,17 +155,18 @@ clock       mode   period          uncertainty, setup / hold
 =========== ====== =============== ==========================
 
 The timing models give the insertion delay of each clock from its port to its
-earliest and latest clock pin, the same in both revisions. The table gives the
+earliest and latest clock pin. The table gives the
 smallest ``min_clock_tree_path`` and the largest ``max_clock_tree_path`` value
-over both edges, from the base views of the run above. The latest ``clk_smp``
+over both edges, from the base views of the run above; the 78 MHz views
+differ by at most 2 ps. The latest ``clk_smp``
 pins sit behind the close stage's clock delay cells: one in front of a port
 register, and one at the slip loop's ``gap_e1``.
 
 =========== ================== ================== ==================
 clock       slow               typical            fast
 =========== ================== ================== ==================
-``clk_smp`` 4.763 to 7.914 ns  2.713 to 4.465 ns  1.825 to 2.951 ns
-``clk_reg`` 1.499 to 1.914 ns  0.823 to 1.058 ns  0.549 to 0.711 ns
+``clk_smp`` 4.762 to 7.914 ns  2.713 to 4.465 ns  1.825 to 2.951 ns
+``clk_reg`` 1.497 to 1.913 ns  0.822 to 1.058 ns  0.549 to 0.711 ns
 =========== ================== ================== ==================
 
 Both resets are asserted asynchronously and released through a two-flop
@@ -202,7 +201,7 @@ reach only the scan data pins of the first flops, which ignore them with
 input delay (see above).
 
 The read-back of the views (``make views-check`` on the base's final database
-of the run above, ``make views78-check`` on the 78 MHz database of runs/25)
+of the run above, ``make views78-check`` on the 78 MHz database of the same run)
 gives these figures. The
 model figure is the model's clock-to-output arc at 20 fF. The netlist figure is
 OpenSTA on the netlist, SPEF and functional SDC, and is 0.2 to 0.5 ns higher.
@@ -214,9 +213,9 @@ arcs.
 corner    ``sum_valid``, ``sum_valid``, setup slack  setup slack  hold slack
           model (ns)     netlist (ns)   base (ns)    78 MHz (ns)  (ns)
 ========= ============== ============== ============ ============ ==========
-slow      8.137          8.751          0.316        0.284        0.255
-typical   4.504          4.839          1.912        1.393        0.057
-fast      2.959          3.177          2.302        1.768        0.030
+slow      8.133          8.751          0.316        0.255        0.255
+typical   4.503          4.840          1.912        1.392        0.056
+fast      2.958          3.176          2.301        1.767        0.028
 ========= ============== ============== ============ ============ ==========
 
 None of these worst paths passes through an SRAM. The SRAMs have only a
@@ -224,7 +223,7 @@ typical view, which the slow and fast corners use with a 10% derate, so every
 figure of a path through an SRAM at those corners is an estimate. The closest
 of them are hold into the position SRAM's write data at the fast corner
 (+0.25 ns) and setup from ring SRAM 6's read data at the slow corner
-(+4.03 ns). Both come from ``make sram-paths``, which runs OpenSTA on the base
+(+4.13 ns). Both come from ``make sram-paths``, which runs OpenSTA on the base
 views (netlist, SPEF, functional SDC) at the slow and fast corners.
 
 Scan and test

@@ -481,6 +481,12 @@ repairs on that extraction (``eco/repair.tcl``, ``eco/electrical.tcl``):
   size up;
 * setup is repaired by sizing only and hold by the resizer.
 
+The 78 MHz ECO runs the same repairs and ranks its rounds the same way, with
+``ECO_CLOCK_CELLS=0``: it adds no clock delay cells, since its tree is the
+base's, frozen. Its rounds first ran without the electrical repairs and
+ranking, and in the empty-build run (runs/26) that kept a round with two pins
+over the slew limit.
+
 Only new and resized cells move, and only the nets whose pins changed are
 routed again, in a session of their own with the DRT-1231 retries. The
 rebuffering of the resizer is not used: a session that starts from a routed

@@ -65,15 +65,17 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 25     901e3c4  sign-off        0.265           0.028   339       0     537,370   78 MHz revision at 12.82 ns, ECO aim 0.3 ns; frozen passed, goals open
 26     08b31a8  sign-off        0.312           0.028   339       0     537,343   empty build/; record passed, goals open
 26     08b31a8  sign-off        0.259           0.028   339       0     537,388   78 MHz, empty build/; 2 slew pins after the ECO
+27     980f522  sign-off        0.312           0.028   339       0     537,343   release 1.1, build of record 26; goals open
+27     980f522  sign-off        0.236           0.028   339       0     537,403   78 MHz, ECO repairs slew; frozen passed, goals open
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in
-the clean-checkout run of records 23 and 24, written by ``make picture``
+the release run of record 27 (the same database as record 26's), written by ``make picture``
 (``flow/picture.tcl``). The rows of record 20 are probes of the clock tree's
 database; their placed slack is in that record. The sign-off row gives sign-off's own slack, with
 extracted parasitics: setup at the slow corner in functional mode and the
 worst hold-type check (removal in shift mode). Its DRC column is the
 detailed router's count, and its area the placed cell area without macros.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
-revision, written by ``signoff run signoff/etowah_tdi.toml --record`` (record
-24) and ``signoff run signoff/etowah_tdi_78.toml --record`` (record 25).
+revision, written by ``signoff run signoff/etowah_tdi.toml --record`` and
+``signoff run signoff/etowah_tdi_78.toml --record`` in record 27.

@@ -9,46 +9,38 @@ is added exactly one row pitch after the one before. Four 11-bit column sums
 leave the block on every valid cycle. The block is one flat level on sky130hd
 with about 44,000 cells, nine 512x32 ring macros and one 1024x8 position macro.
 
-![Routed layout of the base revision at the sized outline, from the clean-checkout run of runs/23 and runs/24: nine ring macros in three columns in the north arm, the position macro in the west arm, the standard cells and their wires in the west arm and the channels, the notch at the south-east](runs/layout.png)
+![Routed layout of the base revision at the sized outline, from the release 1.1 run (runs/27): nine ring macros in three columns in the north arm, the position macro in the west arm, the standard cells and their wires in the west arm and the channels, the notch at the south-east](runs/layout.png)
 
 ## Status
 
 The block is built at the sized outline, the flow's default: a 2317.94 x
 2371.84 um core, a die of 5,549,307 um2 and 27.9% utilization at synthesis
-(`flow/floorplan_compact.tcl` with `flow/compact_apron.tcl`). In runs/24
-and runs/25 both revisions met every timing, electrical, clock, DRC, LVS,
-routing, antenna, IR and power item of sign-off there, and the 78 MHz
-revision also the frozen check. What stays open there is the outline goal
-(die at most 4,930,000 um2) and the utilization goal (45%). Those rows are in
+(`flow/floorplan_compact.tcl` with `flow/compact_apron.tcl`). In the release
+1.1 run (runs/27) both revisions met every timing, electrical, clock, DRC,
+LVS, routing, antenna, IR and power item of sign-off there, and the 78 MHz
+revision also the frozen check. What stays open is the outline goal (die at
+most 4,930,000 um2) and the utilization goal (45%). Those rows are in
 `signoff/pending`, each with its figure and cause. The block is therefore not
 signed off. Sign-off gives SIGNOFF OPEN, not SIGNOFF PASS, and the release bars
 fail on the pending rows.
 
-In the later empty-build run (runs/26) the base came out the same, but the
-78 MHz ECO kept a round with two slew pins over the limit, and its sign-off
-failed on electrical. That run is described below the table.
-
-The figures come from one run, recorded in runs/23 and runs/24. It is a clean
-clone of commit 3a16e1d in a new, empty `build/`, run at 8 threads. The
-stages through the reroute stage were made there from the inputs of commits
-3a16e1d and 80099b2. Commits 7745a30 (close stage) and 955f172 (floorplan
-check) were then pulled in. The stage stamps hash their inputs' content, so
-`make signoff` ran the close stage again and everything after it. The 78 MHz
-revision's figures come from runs/25, where the ECO of commit 901e3c4 ran on
-that run's base database.
+The figures come from `make signoff NUM_THREADS=8` at commit 980f522, in a
+`build/` begun empty for the empty-build run of runs/26 and copied whole for
+this run (runs/27). By content hash its stages through the reroute stage were
+up to date; the close stage, the GDS and the 78 MHz ECO ran again. The close
+stage wrote runs/26's database again, byte for byte.
 
 | | base, 13.333 ns | 78 MHz revision, 12.82 ns |
 |---|---|---|
-| sign-off in `make signoff` (runs/24) | SIGNOFF FAIL etowah_tdi: 29 passed; failed: record; open: goals | ECO of runs/24, since replaced |
-| failed only on | `runs/signoff.csv` holding the 2589.44 um floorplan's figures | |
-| `signoff run ... --record` | **SIGNOFF OPEN etowah_tdi: 29 passed; open: goals** (runs/24) | **SIGNOFF OPEN etowah_tdi_78: 30 passed; open: goals** (runs/25) |
-| setup (slow), hold (fast) | +0.311 ns, +0.028 ns | +0.265 ns, +0.028 ns |
-| port skew `clk_smp`, clock pin slew | 0.395 ns (limit 0.5), 96 ps (limit 150) | 0.394 ns, 96 ps |
+| sign-off in `make signoff` (runs/27) | **SIGNOFF OPEN etowah_tdi: 30 passed; open: goals** | **SIGNOFF OPEN etowah_tdi_78: 31 passed; open: goals** |
+| `signoff run ... --release` (runs/27) | SIGNOFF FAIL etowah_tdi: 30 passed; failed: goals | SIGNOFF FAIL etowah_tdi_78: 31 passed; failed: goals |
+| setup (slow), hold (fast) | +0.312 ns, +0.028 ns | +0.236 ns, +0.028 ns |
+| port skew `clk_smp`, clock pin slew | 0.394 ns (limit 0.5), 96 ps (limit 150) | 0.394 ns, 96 ps |
 | worst slew, capacitance | 0.544 ns (limit 0.75), 24.24 fF (limit 27.56) | the same |
 | IR drop, power | 0.035%, 113.8 mW (estimate) | 0.036%, 116.5 mW (estimate) |
-| placed cells, cell area, wire | 54,551, 537,324 um2, 2.858 m | 54,551, 537,370 um2, 2.858 m |
+| placed cells, cell area, wire | 54,554, 537,343 um2, 2.859 m | 54,557, 537,403 um2, 2.858 m |
 
-The release section below gives the verdicts with `--release`.
+The release section below names the pending rows that fail with `--release`.
 
 The 2589.44 um floorplan of the earlier releases stays buildable with
 `FLOW_SETTINGS=flow/settings.tcl FLOORPLAN_TCL=flow/floorplan.tcl`. Its
@@ -65,7 +57,7 @@ How the sized outline was closed:
   (runs/20, runs/21).
 - **Routing.** The global route still overflows by 339 where the west and east
   gaps enter the first macro level. The detailed router resolves it, and the
-  reroute stage clears the 51 markers left on one net (runs/21).
+  reroute stage clears the markers it leaves (53 on 5 nets in runs/26).
 - **Close stage** (`make close`, `eco/rounds.tcl` at 13.333 ns). Each round is
   timed on sign-off's extraction, both modes at three corners. The repair
   then does what the paths and the placement call for (runs/22):
@@ -78,34 +70,45 @@ How the sized outline was closed:
   - setup by sizing, hold by the resizer.
 
   Only changed nets are routed again. Registers and clock cells stay locked
-  in legalization, and the stage keeps its best round. In runs/24 it met
-  every item in four rounds, with 108 instances touched.
+  in legalization, and the stage keeps its best round. In runs/26 and runs/27
+  it met every item in four rounds, with 115 instances touched.
+- **78 MHz ECO** (`make eco78`, the same rounds at 12.82 ns on a copy of the
+  routed base). It aims at 0.3 ns of setup, the margin that placement, the
+  tree and global routing repair the base to, and stops when a repair changes
+  no cell. It repairs slew and capacitance and ranks its rounds by them as
+  the close stage does, but adds no clock delay cell, since the base's tree
+  is frozen (runs/27).
 
-Close-stage rounds of the base (`build/flow/close/rounds.rpt`, runs/24):
+Close-stage rounds of the base (`build/flow/close/rounds.rpt`, runs/26 and
+runs/27, the same in both):
 
 | round | setup WNS, ns | hold, ns | slew pins | capacitance pins | port skew, ns | touched in total | done |
 |---|---|---|---|---|---|---|---|
-| 0 | -0.020 | +0.028 | 24 | 7 | -0.846 | 0 | routed base |
-| 1 | +0.311 | +0.015 | 24 | 0 | -0.395 | 16 | 2 clock delay cells, 7 macro output buffers, 7 repeaters sized down for their room |
-| 2 | +0.311 | +0.028 | 4 | 1 | -0.395 | 100 | 13 drivers sized up, 72 neighbours moved, 1 hold buffer |
-| 3 | +0.311 | +0.028 | 4 | 0 | -0.395 | 102 | 1 macro output buffer, 1 repeater sized down |
-| 4 | +0.311 | +0.028 | 0 | 0 | -0.395 | 108 | 2 drivers sized up, 20 neighbours moved; all met, kept |
+| 0 | +0.019 | +0.028 | 24 | 7 | -0.846 | 0 | routed base |
+| 1 | +0.312 | +0.015 | 24 | 0 | -0.394 | 16 | 2 clock delay cells, 7 macro output buffers, 7 repeaters sized down for their room |
+| 2 | +0.312 | +0.028 | 4 | 1 | -0.394 | 107 | 14 drivers sized up, 74 neighbours moved, 4 antenna diodes |
+| 3 | +0.312 | +0.028 | 6 | 0 | -0.394 | 109 | 1 macro output buffer, 1 repeater sized down |
+| 4 | +0.312 | +0.028 | 0 | 0 | -0.394 | 115 | 4 drivers sized up, 26 neighbours moved; all met, kept |
 
-ECO rounds of the 78 MHz revision (`build/eco78/rounds.rpt`, runs/25). The
-ECO aims at 0.3 ns of setup, the margin that placement, the tree and global
-routing repair the base to, and stops when a repair changes no cell:
+ECO rounds of the 78 MHz revision (`build/eco78/rounds.rpt`, runs/27):
 
-| round | setup WNS, ns | setup TNS, ns | hold, ns | touched in round | touched in total | done |
-|---|---|---|---|---|---|---|
-| 0 | +0.143 | 0.000 | +0.028 | 0 | 0 | routed base |
-| 1 | +0.265 | 0.000 | +0.028 | 17 | 17 | 8 cells resized, 9 moved, 41 nets routed again; the next repair changed nothing, round 1 kept |
+| round | setup WNS, ns | setup TNS, ns | hold, ns | slew pins | touched in round | touched in total | done |
+|---|---|---|---|---|---|---|---|
+| 0 | +0.147 | 0.000 | +0.028 | 0 | 0 | 0 | routed base |
+| 1 | +0.259 | 0.000 | +0.028 | 2 | 16 | 16 | 7 cells resized, 9 moved, 37 nets routed again |
+| 2 | +0.236 | 0.000 | +0.028 | 0 | 10 | 25 | `u_slip.g3134` sized up for slew, 6 neighbours moved, 3 antenna diodes, 15 nets routed again; the next repair changed nothing, round 2 kept |
+
+No round had a capacitance pin over its limit, and the port skew stayed at
+0.394 ns. Round 1 ranks below round 0 for its two slew pins. Round 2 has none
+and more setup than round 0, so it was kept. 25 instances were touched, 0.05%
+of the 54,564 counted (limit 2,728). Sign-off's frozen check passed 7 of 7
+items (8 cells resized, 14 moved, 189 nets routed again by its count).
 
 The paths left below 0.3 ns are recovery checks of the ring's sum registers,
-behind a chain of about 40 reset repeaters that sizing did not improve. With
-a changed database to judge, sign-off's frozen check passed 7 of 7 items
-(8 cells resized, 8 moved, 57 nets routed again by its count). In runs/24 the
-ECO aimed at 0.05 ns, stopped in round 0 and changed nothing, and the frozen
-check stopped with "frozen.start is the final layout itself".
+behind a chain of about 40 reset repeaters that sizing did not improve
+(runs/25). Round 2 lost 0.023 ns on them against round 1, in a gate and a
+repeater that did not move; we read it as the coupling of a net routed again
+beside them, which was not traced (runs/27).
 
 The placement regions meant to put the lanes of rows 4 to 7 in the north arm
 were never honoured, in any layout: no group was made (review finding F11).
@@ -115,36 +118,51 @@ clean-checkout `make signoff` ran through (runs/16). The RTL has not changed
 since commit 36408e6. From here on an RTL change needs a reason from a report,
 a review finding or a failing test.
 
-## Empty-build run of `make signoff`
+## Release 1.1
 
-`make signoff NUM_THREADS=8` ran in a clean clone with an empty `build/` and
-an empty `HOME` (runs/26). The clone was made at the `v1.0` commit, and
-commits 901e3c4 and 08b31a8 were pulled in while global routing ran, before
-any stage whose inputs they change. At the end, `make eco78-gds` at 08b31a8
-found every stage up to date by its content hash.
+Release 1.1 is tag `v1.1`. Over release 1.0 it changes the 78 MHz ECO: it
+aims at 0.3 ns of setup and stops when a repair changes no cell (commit
+901e3c4, runs/25), and it repairs and ranks slew and capacitance with the
+clock tree frozen (commit 980f522, runs/27). The base revision's flow inputs
+differ from release 1.0's only in the ECO files that the close stage shares
+(`eco/rounds.tcl`, `eco/repair.tcl`, `eco/electrical.tcl`), and with either
+commit the close stage wrote the same base database (runs/26, runs/27).
 
-| revision | `make signoff` in an empty `build/` (runs/26) |
-|---|---|
-| base, 13.333 ns | **SIGNOFF OPEN etowah_tdi: 30 passed; open: goals** (record passed against runs/24's figures) |
-| 78 MHz, 12.82 ns | **SIGNOFF FAIL etowah_tdi_78: 30 passed; failed: electrical; open: goals** |
+How the release was built:
 
-The base came out as in runs/24, within a few ps and cells: setup +0.312 ns,
-hold +0.028 ns, 54,554 placed cells. Its route stage parted from runs/24's in
-round 2 of the post-route repair, where the detailed router read one more
-route guide, so the flow is not exactly repeatable from run to run.
+- **runs/26.** `make signoff NUM_THREADS=8` ran in a clean clone with an empty
+  `build/` and an empty `HOME`. The clone was made at the `v1.0` commit, and
+  commits 901e3c4 and 08b31a8 were pulled in while global routing ran, before
+  any stage whose inputs they change. The base came out SIGNOFF OPEN (30
+  passed, open: goals). The 78 MHz ECO of that commit kept a round with two
+  pins over the slew limit (0.869 ns against 0.75 on `u_slip.g3134`'s
+  output), and its sign-off failed electrical.
+- **runs/27.** A clean clone of commit 980f522, with a whole copy of runs/26's
+  `build/`, ran `make signoff NUM_THREADS=8` with an empty `HOME`. The stages
+  through the reroute stage were up to date by their content hashes; the
+  close stage and everything after it ran again.
+- At the tag, `make eco78-gds` in that clone found every stage up to date.
 
-On that base the 78 MHz ECO reached +0.259 ns in round 1, but its
-legalization moved `u_slip.g3134`, whose output then broke the slew limit
-(0.869 ns against 0.75 at the slow corner, two pins). The 78 MHz ECO runs
-without the electrical repair and ranking of the close stage, so it kept
-that round, and sign-off failed the electrical check. The frozen check
-passed. The ECO must rank and repair slew and capacitance as the close stage
-does; that change is not made yet, so no release 1.1 is tagged.
+No `make signoff` has run in an empty `build/` at the release commit itself.
+The run of record starts from the reroute stage's database of runs/26's
+empty-build run, whose inputs the later commits leave unchanged.
 
-`signoff run signoff/etowah_tdi.toml --release -j 4` on the same base
-database gave **SIGNOFF FAIL etowah_tdi: 30 passed; failed: goals**, which
-fails only on the pending die-area row. No `--release` run was made for the
-78 MHz revision of this run, since it already fails without it.
+| revision | `make signoff` (runs/27) | `signoff run ... --release` on the same databases |
+|---|---|---|
+| base, 13.333 ns | **SIGNOFF OPEN etowah_tdi: 30 passed; open: goals** | **SIGNOFF FAIL etowah_tdi: 30 passed; failed: goals** (die_area_um2 5,549,307 against 4,930,000) |
+| 78 MHz, 12.82 ns | **SIGNOFF OPEN etowah_tdi_78: 31 passed; open: goals** | **SIGNOFF FAIL etowah_tdi_78: 31 passed; failed: goals** (die_area_um2 as in the base) |
+
+Without `--release`, both verdicts are SIGNOFF OPEN: every failed item is on
+the pending list. With `--release`, nothing may be open, so the pending rows
+fail:
+
+| pending row | figure | cause |
+|---|---|---|
+| `etowah_tdi:goals:die_area_um2` | 5,549,307 um2 against at most 4,930,000 | The tracks between the macro levels set the box, not the cells. No signal layer crosses a macro, so every net between the levels shares the corridors and gaps. Three layouts at the goal overflowed global routing by 141,140 to 172,338 (runs/17); the sized outline is the smallest box that routed (runs/20, runs/21) |
+| `etowah_tdi_78:goals:die_area_um2` | the same | the 78 MHz revision keeps the base floorplan |
+| `utilization` | 27.9% of the free area at synthesis against 45% (34.6% placed) | the same cause |
+
+The ECO round table of the 78 MHz revision is in Status above.
 
 ## Release 1.0
 
@@ -186,26 +204,26 @@ that measured it. Records of the runs are in `runs/`. Open items are in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV; hold at ff | setup +0.311 ns, hold +0.028 ns; every setup, hold, recovery and removal item met in both modes at all corners | `make signoff` in the clean-checkout run (runs/24) |
-| 78.0 MHz by ECO | 12.82 ns, at most 5% of instances touched | setup +0.265 ns, hold +0.028 ns at 12.82 ns; every slack item met; 17 instances touched (0.03%); frozen check passed | `signoff run ... --record` in runs/25 |
-| latency | at most 8 cycles | 6 cycles | bench in `make signoff` of runs/24 |
+| sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV; hold at ff | setup +0.312 ns, hold +0.028 ns; every setup, hold, recovery and removal item met in both modes at all corners | `make signoff` in the release 1.1 run (runs/27) |
+| 78.0 MHz by ECO | 12.82 ns, at most 5% of instances touched | setup +0.236 ns, hold +0.028 ns at 12.82 ns; every slack and electrical item met; 25 instances touched (0.05%); frozen check passed | same run |
+| latency | at most 8 cycles | 6 cycles | bench in the same run |
 | throughput | one set per cycle | 100% | same run |
-| cells | about 36,000 | 43,912 synthesized; 54,551 placed (sign-off's placed-cell figure) | same run |
+| cells | about 36,000 | 43,912 synthesized; 54,554 placed (sign-off's placed-cell figure) | same run |
 | outline | near-square L, south-east fifth notched; die at most 4,930,000 um2 | core 2317.94 x 2371.84 um, notch a fifth of the box; die 2328.98 x 2382.72 um, 5,549,307 um2; **missed** | same run; attempts in runs/17, runs/20 |
 | utilization | 45% of the free area | 27.9% synthesized, 34.6% placed; **missed** | `make check-floorplan` in the same run; runs/17, runs/20 |
 | routing | no overflow, no violation | no router marker, routing check passed. The global route overflows by 339, which detailed routing resolves | same run |
 | antennas | none | none | same run |
 | slew and capacitance | Liberty and 0.75 ns | every pin met; worst slew 0.544 ns at the slow corner (an SRAM address pin), worst macro output 24.24 fF of 27.56 | same run |
-| clocks | port registers within 0.5 ns of the mean; clock pins 150 ps at typical | met; `clk_smp` port skew 0.395 ns, worst clock pin 96 ps | same run |
+| clocks | port registers within 0.5 ns of the mean; clock pins 150 ps at typical | met; `clk_smp` port skew 0.394 ns, worst clock pin 96 ps | same run |
 | static IR drop | at most 3% per rail | 0.035% | same run |
 | power | | 113.8 mW (68.9 mW in the macros), estimate (typical-only SRAM views) | same run |
 | DRC, LVS | clean | clean | same run |
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | same run |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; no port or bench test can see the survivors (runs/10) | same run |
 | scan | eight chains on clk_smp, one on clk_reg | 9 chains over 4,954 scan flops traced; shift simulation passes through all nine chains | `make scan-shift` in the same run |
-| scan inputs in functional mode | setup false from scan_in (constraints/func_scan.sdc) | proven on both final netlists: the nine scan inputs reach only SCD pins, which ignore them with scan_en low | `make scan-inputs` in runs/24 (base) and runs/25 (78 MHz) |
+| scan inputs in functional mode | setup false from scan_in (constraints/func_scan.sdc) | proven on both final netlists: the nine scan inputs reach only SCD pins, which ignore them with scan_en low | `make scan-inputs` on both databases in the same run |
 | reset state | no control output unknown after reset | passes (Icarus, all-X start, both start orders) | `make xcheck` in the same run |
-| flow against sign-off timing | | the close stage's last round and the ECO's round 1 read the same setup and hold as sign-off (+0.311 / +0.028 ns; +0.265 / +0.028 ns at 12.82 ns) | runs/24, runs/25; runs/18 |
+| flow against sign-off timing | | the close stage's last round and the ECO's kept round read the same setup and hold as sign-off (+0.312 / +0.028 ns; +0.236 / +0.028 ns at 12.82 ns) | runs/27; runs/18 |
 
 ## Views
 
