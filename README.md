@@ -167,7 +167,8 @@ The ECO round table of the 78 MHz revision is in Status above.
 ## Release 1.0
 
 Release 1.0 is tag `v1.0`. Its flow inputs equal those of the commits that
-built the layout: 3a16e1d with 80099b2, 7745a30 and 955f172 (see Status).
+built the layout of runs/23 and runs/24: 3a16e1d with 80099b2, 7745a30 and
+955f172.
 The `--release` runs below ran at commit 5f48b4a. That commit and the later
 ones up to the tag add the recorded figures, records, tables and notes, and
 the `sram-paths` report. The `build/` of that run was not empty for these
@@ -194,7 +195,9 @@ fail:
 | `utilization` | 27.9% of the free area at synthesis against 45% (34.6% placed) | the same cause |
 | `etowah_tdi_78:frozen` | `tool:` the frozen check stops with "frozen.start is the final layout itself" | The ECO met 12.82 ns in its round 0 (+0.143 ns) and changed nothing, so the 78 MHz database is the base's. Standing in: the ECO stage compares every instance's master and place with the base and records 0 touched instances. On a probe ECO database with 6 cells resized and 8 moved, the check passed 7 of 7 (runs/24) |
 
-The ECO round table of the 78 MHz revision is in Status above.
+Its 78 MHz ECO aimed at 0.05 ns of setup; round 0 of the routed base read
++0.143 ns and +0.028 ns of hold at 12.82 ns, so it touched no instance
+(runs/24).
 
 ## Targets
 
