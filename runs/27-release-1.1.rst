@@ -174,4 +174,5 @@ Noticed
   antenna diodes out of its count.
 - This is not a run of ``make signoff`` in an empty ``build/`` at commit
   980f522: its stages through the reroute stage come from ``runs/26``'s
-  empty-build run, at inputs that 980f522 leaves unchanged.
+  empty-build run, at inputs that 980f522 leaves unchanged. ``runs/28`` is
+  such a run.

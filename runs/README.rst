@@ -67,6 +67,8 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 26     08b31a8  sign-off        0.259           0.028   339       0     537,388   78 MHz, empty build/; 2 slew pins after the ECO
 27     980f522  sign-off        0.312           0.028   339       0     537,343   release 1.1, build of record 26; goals open
 27     980f522  sign-off        0.236           0.028   339       0     537,403   78 MHz, ECO repairs slew; frozen passed, goals open
+28     980f522  sign-off        0.311           0.028   339       0     537,324   empty build/ at release 1.1; runs/24's base
+28     980f522  sign-off        0.265           0.028   339       0     537,375   78 MHz, empty build/; frozen passed, goals open
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in

@@ -143,9 +143,17 @@ How the release was built:
   close stage and everything after it ran again.
 - At the tag, `make eco78-gds` in that clone found every stage up to date.
 
-No `make signoff` has run in an empty `build/` at the release commit itself.
-The run of record starts from the reroute stage's database of runs/26's
-empty-build run, whose inputs the later commits leave unchanged.
+`make signoff NUM_THREADS=8` then ran in a clean clone of commit 980f522
+with an empty `build/` and an empty `HOME`, with nothing pulled in (runs/28).
+It gave **SIGNOFF OPEN etowah_tdi: 30 passed; open: goals** and **SIGNOFF
+OPEN etowah_tdi_78: 31 passed; open: goals**, and its record checks passed
+against the figures of runs/27 stated here. Its layouts are not runs/27's.
+Its route stage gave runs/24's database byte for byte, where runs/26's had
+parted from it by one route guide, so the route stage is not repeatable from
+run to run at the same inputs and thread count. The base of runs/28 is
+runs/24's database (setup +0.311 ns, hold +0.028 ns, 54,551 cells). Its
+78 MHz ECO touched 24 instances and reached +0.265 ns (hold +0.028 ns).
+The views, tables and `--release` verdicts are runs/27's.
 
 | revision | `make signoff` (runs/27) | `signoff run ... --release` on the same databases |
 |---|---|---|
