@@ -332,14 +332,14 @@ pins or metal of ours.
 * The west arm holds the position macro by the west edge, the ADC input
   registers along the south edge, the slip controller, the register port and
   the correction lanes.
-* The plan put the lanes of rows 4 to 7 in the north arm beside the ring
-  banks that hold their sums. The placement regions that were to hold them
-  there were never honoured (no group; ``runs/20``), so in every layout so far
-  most lanes sat in the west arm by their input registers, and only their
-  corrected samples crossed the first macro level. The region scripts are
-  still in the flow and have no effect; in the sized outline the west arm's
-  fill is held by the placer's target density and the width of the passage
-  beside the position macro.
+* The lanes of rows 0 to 3 stay in the west arm by their input registers, and
+  the lanes of rows 4 to 7 go to the north-arm strips beside the ring banks
+  that hold their sums, one row a strip. Each of these placements is a region
+  bound to a group (``flow/regions_compact.tcl``), which both global placement
+  and legalization honour. Before the groups, no region was honoured
+  (``runs/20``), so in every layout up to release 1.1 most lanes sat in the
+  west arm where their nets pulled them. Release 1.1's outline is built
+  without regions, as it was signed off.
 
 The scripts find macros, pins and regions by query and compute every
 coordinate from the macro sizes, the track pitches and the settings.
@@ -402,6 +402,95 @@ each side of every hold delay cell. Its first sign-off run (commit f229970,
 the recorded figures. Global routing overflowed by 339 where the west and
 east gaps enter the first macro level, and one net there crossed ring macro
 0 after detailed routing (51 markers), which the reroute stage clears.
+
+Data-flow placement at the outline goal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The regions are bound to groups, so the structure that the plan was sized for
+can now be built. We place it first at the goal's box and then, if global
+routing overflows there, at a box sized from that run's congestion. The
+settings are ``flow/trials/plan_goal.tcl`` and ``flow/trials/plan_2240.tcl``.
+
+Each region holds its cells as follows:
+
+============== =================================== ==========================
+region         members                             placed where
+============== =================================== ==========================
+west arm       slip controller, lanes of rows 0-3  west of the notch, below
+               with their gain and offset          its top
+               registers
+bottom strip   lanes of row 5                      along the notch, whole
+                                                   width
+lower strip    lanes of row 4                      between levels 1 and 2
+upper strip    lanes of row 6                      between levels 2 and 3
+top strip      lanes of row 7                      along the north edge
+============== =================================== ==========================
+
+The input registers, the register port, the ring's stage logic and the pointer
+copies belong to no region and go where their nets pull them. Clock-tree and
+repair buffers join no group either.
+
+The fill of each region is planned with the growth from synthesis to sign-off
+of release 1.1: 363,376 um2 at synthesis against 537,343 um2 at sign-off, a
+factor of 1.48 (``runs/27``). At placement the growth is smaller, about 1.25.
+A lane row is 32.5k um2 at synthesis and the ring's logic 45k um2, a quarter of
+which we count in each strip.
+
+==================== ============ ============ ============ ============
+figure               goal box     2240 um box  release 1.1  source
+==================== ============ ============ ============ ============
+core, um             2208.92 x    2239.74 x    2317.94 x    floorplan
+                     2208.64      2238.56      2371.84      report
+die, um2             4,927,246    5,062,995    5,549,307
+notch, um            1384.14 x    1380.92 x    1337.22 x
+                     704.48       723.52       821.44
+west arm width, um   824.78       858.82       980.72
+passage beside the   330          364          486
+position macro, um
+strip heights, um    53.1, 73.5,  58.5, 73.5,  129.2, 58.6,
+(bottom, lower,      73.5, 53.1   73.5, 58.5   58.6, 53.1
+upper, top)
+gap between columns  55.43        70.84        149.52 west,
+(each), um                                     70.36 east
+west arm fill after  67%          60%          n/a (no
+growth                                         regions)
+strip fill after     about 73%    about 65%    n/a
+growth
+tracks across a      381          455          642
+macro level
+nets across the      about 290    about 290    208 (placed)
+first level
+==================== ============ ============ ============ ============
+
+The tracks across a macro level are those of the two edge corridors and the two
+gaps at 2.39 adjusted vertical tracks per um on met2 and met4. The nets that
+cross the first level are, with rows 0 to 3 in the west arm, the corrected
+samples of rows 0 to 3 (about 32 bits a row) on their way to their stages in
+the west and centre columns, the raw samples of rows 4, 6 and 7 (32 bits a
+row), and about 70 others: the register bus to the lanes, the pointers to the
+copy registers beside the upper macros, the decision and chip selects, the
+ring's reset and the scan chains. Row 5's samples turn east in the bottom
+strip and cross no level. At the goal the first level therefore needs about
+three quarters of its tracks, where three earlier layouts without regions
+crossed it with 428 to 484 nets and overflowed.
+
+The notch stays a fifth of the box. Its height follows from the west arm's
+width, which is the position macro, its corridor and halo, and the passage
+beside it. The passage is chosen so that the west arm and the strips fill
+about alike after growth. The position macro stands at the notch line, its top
+one halo below it, so that the west-edge pins below it keep three tracks
+apart.
+
+The ADC bus enters the south edge of the west arm in lane order. The input
+registers of rows 0 to 3 lie above their pins in the west arm, next to their
+lanes. Those of rows 4 to 7 send their raw samples north through the passage
+beside the position macro and through the west corridor and gap.
+
+The sample clock is built as one tree over both arms. The lanes of rows 4 to 7
+bring their flops and clock gates to the north strips, so the tree spans the
+same area as before with more of its leaves in the north arm. What the
+tree is built to at the chosen outline (insertion delay, skew, levels) is
+stated once the outline is chosen.
 
 Pins
 ~~~~

@@ -209,9 +209,6 @@ puts "floorplan: $cut rows removed from the edge corridors"
 source $::env(FLOW_DIR)/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -random -random_seed 1 {*}$pin_excludes
 
-# LANE REGIONS
-source $::env(FLOW_DIR)/regions.tcl
-
 # RECORD
 set report [open $::env(STAGE_DIR)/floorplan.rpt w]
 puts $report [format "core_side_um %.2f\nnotch_width_um %.2f\nnotch_height_um %.2f\nchannel_um %.2f\ncell_area_um2 %.0f\nutilization_pct %.1f\nside_by_area_um %.1f\nside_by_stack_um %.1f" \

@@ -228,7 +228,7 @@ puts "floorplan: $cut rows removed from the edge corridors"
 source $::env(FLOW_DIR)/pins_compact.tcl
 
 # LANE REGIONS
-source $::env(FLOW_DIR)/regions_compact.tcl
+if {[info exists bind_regions] && $bind_regions} { source $::env(FLOW_DIR)/regions_compact.tcl }
 
 # RECORD
 set report [open $::env(STAGE_DIR)/floorplan.rpt w]

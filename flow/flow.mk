@@ -71,7 +71,7 @@ scan: synth
 FLOORPLAN_TCL ?= $(FLOW_DIR)/floorplan_compact.tcl
 floorplan: scan
 	@SCAN_ODB=$(FLOW_OUT)/scan/scan.odb \
-	  $(STAGE) floorplan $(FLOW_OUT)/scan.stamp "$(FLOORPLAN_TCL) $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/pins_compact.tcl $(FLOW_DIR)/regions_compact.tcl $(COMMON_TCL)" "$(SETTINGS)" \
+	  $(STAGE) floorplan $(FLOW_OUT)/scan.stamp "$(FLOORPLAN_TCL) $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pins_compact.tcl $(FLOW_DIR)/regions_compact.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOORPLAN_TCL)
 	@grep "utilization_pct\|core_side_um" $(FLOW_OUT)/floorplan/floorplan.rpt
 
@@ -80,7 +80,7 @@ pdn: floorplan
 	  $(OPENROAD_RUN) $(FLOW_DIR)/pdn.tcl
 
 place: pdn
-	@PDN_ODB=$(FLOW_OUT)/pdn/pdn.odb $(STAGE) place $(FLOW_OUT)/pdn.stamp "$(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/report_loops.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
+	@PDN_ODB=$(FLOW_OUT)/pdn/pdn.odb $(STAGE) place $(FLOW_OUT)/pdn.stamp "$(FLOW_DIR)/place.tcl $(FLOW_DIR)/region_fill.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/report_loops.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl
 
 cts: place
@@ -169,7 +169,7 @@ eco78-gds: eco78 $(FLOW_OUT)/gds/klayout.lyt
 # Through global placement and its legalization only; the stage fails on unconstrained endpoints, constraints that
 # match nothing, illegal macros and unconnected supplies.
 flow-ci: pdn
-	@PDN_ODB=$(FLOW_OUT)/pdn/pdn.odb $(STAGE) place_ci $(FLOW_OUT)/pdn.stamp "$(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/pins.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS) PLACE_STOP=global" \
+	@PDN_ODB=$(FLOW_OUT)/pdn/pdn.odb $(STAGE) place_ci $(FLOW_OUT)/pdn.stamp "$(FLOW_DIR)/place.tcl $(FLOW_DIR)/region_fill.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/pins.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS) PLACE_STOP=global" \
 	  env PLACE_STOP=global $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl
 	@GLOBAL_ODB=$(FLOW_OUT)/place_ci/global.odb $(STAGE) legal_ci $(FLOW_OUT)/place_ci.stamp "$(FLOW_DIR)/legalize.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/legalize.tcl

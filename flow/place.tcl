@@ -69,6 +69,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+if {[llength [[ord::get_db_block] getRegions]]} { source $::env(FLOW_DIR)/region_fill.tcl }
 
 # REPORTS
 estimate_parasitics -placement

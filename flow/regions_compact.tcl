@@ -26,47 +26,75 @@ set column_span [dict create \
   centre [list [expr {([lindex $lefts 0] + $width + [lindex $lefts 1]) / 2}] [expr {([lindex $lefts 1] + $width + [lindex $lefts 2]) / 2}]] \
   east [list [expr {([lindex $lefts 1] + $width + [lindex $lefts 2]) / 2}] [$core xMax]]]
 
-# LANES
-# Each row's lanes, with their gain and offset registers, stay in the strip beside the row's
-# stage. Rows that share a strip share one region over the columns that they span.
-set strip_members {}
-dict for {row spec} $lane_rows {
-  dict lappend strip_members [dict get $spec strip] $row
-  foreach column [dict get $spec columns] { dict lappend strip_columns [dict get $spec strip] $column }
-}
-dict for {strip rows} $strip_members {
-  set region [odb::dbRegion_create $block "lanes_$strip"]
+# BOUND REGIONS
+# The placers honour a region only for the members of a group of that region, so each
+# region gets one group that holds its instances.
+proc bound_region {name box patterns} {
+  set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
-  set xs {}
-  foreach column [lsort -unique [dict get $strip_columns $strip]] { lappend xs {*}[dict get $column_span $column] }
-  lassign [dict get $strip_span $strip] low high
-  odb::dbBox_create $region [tcl::mathfunc::min {*}$xs] $low [tcl::mathfunc::max {*}$xs] $high
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
   set members 0
-  foreach row $rows {
-    for {set column 0} {$column < $lanes_per_row} {incr column} {
-      set lane [expr {$lanes_per_row * $row + $column}]
-      foreach inst [$block getInsts] {
-        set name [string map {\\ {}} [$inst getName]]
-        if {[string match "gen_lane\\\[$lane\\\]\[./\]*" $name] || [string match "u_reg_file\[./\]*lane\\\[$lane\\\]*" $name]} { $region addInst $inst; incr members }
+  set area 0.0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set instance_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $instance_name]} {
+        $region addInst $inst
+        $group addInst $inst
+        incr members
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+        break
       }
     }
   }
-  if {!$members} { error "lane rows $rows match no instance" }
-  puts "regions: lane rows $rows, $members instances in the $strip strip"
+  if {!$members} { error "region $name matches no instance" }
+  lassign $box left bottom right top
+  set box_area [expr {($right - $left) * ($top - $bottom) / double($::dbu * $::dbu)}]
+  puts [format "regions: %s, %d instances, %.0f um2 of cells in a %.0f um2 box (%.1f%% at synthesis)" \
+    $name $members $area $box_area [expr {100 * $area / $box_area}]]
 }
 
-# SLIP CONTROLLER
-# The decision loop stays in the west arm beside the position macro, so that the loop is not
-# stretched toward the macros that its registers feed.
-set region [odb::dbRegion_create $block slip_controller]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] [$core yMin] [expr {round($notch_x * $dbu)}] $notch_top
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match "u_slip\[./\]*" [string map {\\ {}} [$inst getName]]] && ![[$inst getMaster] isBlock]} {
-    $region addInst $inst
-    incr members
+# LANES
+# Each lane row, with its gain and offset registers, stays in the strip beside the banks that
+# hold its sums, over the columns that it spans. Rows that share a strip and columns share a
+# region; rows of one strip in different columns must not overlap.
+set regions {}
+dict for {row spec} $lane_rows {
+  set key [list [dict get $spec strip] [lsort [dict get $spec columns]]]
+  dict lappend regions $key $row
+}
+set taken {}
+dict for {key rows} $regions {
+  lassign $key strip columns
+  foreach column $columns {
+    if {[dict exists $taken $strip $column]} { error "lane rows $rows and [dict get $taken $strip $column] share the $column column of the $strip strip" }
+    dict set taken $strip $column $rows
+  }
+  set xs {}
+  foreach column $columns { lappend xs {*}[dict get $column_span $column] }
+  lassign [dict get $strip_span $strip] low high
+  set patterns {}
+  foreach row $rows {
+    for {set column 0} {$column < $lanes_per_row} {incr column} {
+      set lane [expr {$lanes_per_row * $row + $column}]
+      lappend patterns "gen_lane\\\[$lane\\\]\[./\]*" "u_reg_file\[./\]*lane\\\[$lane\\\]*"
+    }
+  }
+  bound_region "lanes_${strip}_[join $columns _]" [list [tcl::mathfunc::min {*}$xs] $low [tcl::mathfunc::max {*}$xs] $high] $patterns
+}
+
+# WEST ARM
+# The slip controller stays beside the position macro, so that the decision loop is not
+# stretched toward the macros that its registers feed. Lane rows kept by their input
+# registers share the region.
+set patterns {u_slip[./]*}
+foreach row [expr {[info exists west_arm_rows] ? $west_arm_rows : {}}] {
+  for {set column 0} {$column < $lanes_per_row} {incr column} {
+    set lane [expr {$lanes_per_row * $row + $column}]
+    lappend patterns "gen_lane\\\[$lane\\\]\[./\]*" "u_reg_file\[./\]*lane\\\[$lane\\\]*"
   }
 }
-if {!$members} { error "the slip controller matches no instance" }
-puts "regions: slip controller, $members instances"
+bound_region west_arm [list [$core xMin] [$core yMin] [expr {round($notch_x * $dbu)}] $notch_top] $patterns

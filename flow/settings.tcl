@@ -32,13 +32,6 @@ set ring_columns {
   east   {orient R0 macros {6 7 8}}
 }
 
-# Correction lanes of rows 4 to 7 beside the ring macros whose stages they feed
-set lane_rows_north {
-  4 {3 4}
-  5 {5}
-  6 {6 7}
-  7 {8}
-}
 set lanes_per_row 4
 
 # PINS
