@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice before the RTL was written, by working concrete
 cases through it. Each finding below gives the failing case, its severity,
 the fix that the specification now carries (or the reason for none), and the
-test or run that covers it. Bench runs are named by their plusargs. A fault
+test or run that covers it. Where a fix never took effect, that column says
+so and the finding is open. Bench runs are named by their plusargs. A fault
 is a patch under ``tests/faults/`` that undoes the fix; sign-off's faults check
 plants it and expects the bench to fail, and each one did fail the bench when
 applied by hand (commit 36408e6). The results of each run are in ``runs/``.
@@ -32,8 +33,15 @@ DR4   high     At step 63 with one invalid cycle, a signed      Byte differences
 DR5   high     A slow stage grew the window past 496 entries;   LONG check at 504 entries: flag, ``sum_valid``   bench ``test=range``
                W overwrote R and the travel was 3072 counts     low, restart
                high with ``sum_valid`` asserted
-DR6   high     With all lanes in the west arm, that arm was     Lanes of rows 4 to 7 sit beside their stage      floorplan check in CI (fill per
-               filled to 66% and the north arm to 13%           channels in the north arm                        arm and at the inside corner)
+DR6   high     With all lanes in the west arm, that arm was     Lanes of rows 4 to 7 sit beside their stage      open: no region was honoured
+               filled to 66% and the north arm to 13%           channels in the north arm                        (F11), and in ``runs/20``'s probe
+                                                                                                                 r2 the lanes of rows 4, 5 and 7
+                                                                                                                 sat in the west arm, so the fix
+                                                                                                                 did not take effect. The floorplan
+                                                                                                                 check in CI measures the fill per
+                                                                                                                 arm and at the inside corner
+                                                                                                                 (``runs/21``: west arm 49.2%,
+                                                                                                                 north arm 23.1%)
 DR7   medium   The sticky status bit sat behind the status      Status flags are held in ungated flops           bench ``test=range`` (flags read
                register's gate, which opened only on a write                                                     back)
 DR8   medium   ``rst_smp_n`` during a read with ``reg_ack``     The front end owns ``reg_ack`` and ``reg_rdata``  bench ``test=reset_smp``
@@ -86,7 +94,8 @@ before any run, by working the cases below through the plan. The track
 figures use 3.26 vertical tracks per um on met2 and met4 (met4's pitch is
 0.92 um, not the 0.69 um that the plan first used). Each fix was tried in one
 of the outline attempts (``runs/17-outline-attempts.rst``), and global routing
-judged it.
+judged it. The fixes that rest on placement regions (F5, F6, F7 and F9) never
+took effect, because no region was honoured (F11).
 
 ===== ======== ================================================ ================================================ ==================================
 id    severity failing case                                     fix                                              covered by
@@ -105,27 +114,46 @@ F3    high     The first macro level is crossed by about 487    None at the goal
 F4    medium   The plan counted met4 at 0.69 um, 10% more       Track figures redone at 3.26 tracks per um; the  the plan (Crossings)
                tracks than the kit has                          floorplan script reads the pitches from the
                                                                 technology
-F5    medium   Rows 4, 5 and 7 sat in strips other than the     Lanes placed by the ring's bit map (attempts 2   attempt 2 and 3 placement
-               banks that hold their sums, so 44 to 81 sum      and 3, sized outline)
-               bits crossed a level
-F6    medium   The top strip held 58.5k um2 of cells in 78.1k   Top strip of 22 rows (attempt 2); row 3's lanes  fill by region (``make
-               um2 of rows (75%)                                moved to the west arm (attempt 3)                check-floorplan``)
-F7    medium   The west corner held 95k um2 of cells in 101.5k  Wider west arm and a slip-controller region of   fill by region; the tree's
-               um2 of rows (94%)                                the west arm only                                legalization (failed in attempt
-                                                                                                                 1 and at 2300 um)
+F5    medium   Rows 4, 5 and 7 sat in strips other than the     Lanes placed by the ring's bit map (attempts 2   open: ``runs/17`` attempts 2 and 3
+               banks that hold their sums, so 44 to 81 sum bits and 3, sized outline)                            ran with the regions, but no
+               crossed a level                                                                                   region was honoured (F11), so the
+                                                                                                                 fix did not take effect; in
+                                                                                                                 ``runs/20``'s probe r2 the lanes
+                                                                                                                 of rows 4, 5 and 7 sat in the west
+                                                                                                                 arm
+F6    medium   The top strip held 58.5k um2 of cells in 78.1k   Top strip of 22 rows (attempt 2); row 3's lanes  open: the 22-row top strip was
+               um2 of rows (75%)                                moved to the west arm (attempt 3)                built (attempt 2), but no region
+                                                                                                                 was honoured (F11), so the lanes
+                                                                                                                 did not go where the table put
+                                                                                                                 them and the fix did not take
+                                                                                                                 effect (``runs/17`` attempts 2 and
+                                                                                                                 3, ``runs/20``). The floorplan
+                                                                                                                 check measures each arm, not the
+                                                                                                                 top strip
+F7    medium   The west corner held 95k um2 of cells in 101.5k  Wider west arm and a slip-controller region of   open for the region: the wider
+               um2 of rows (94%)                                the west arm only                                west arm took effect, the slip
+                                                                                                                 controller's region was never
+                                                                                                                 honoured (F11, ``runs/20``). The
+                                                                                                                 tree's legalization failed in
+                                                                                                                 attempt 1 and at 2300 um and
+                                                                                                                 passed in the later sized outlines
+                                                                                                                 (``runs/17``); ``runs/21``: west
+                                                                                                                 arm 49.2%, inside corner 51.5%
 F8    low      Only part of each read address is on the east    Pin split documented; the copy registers are     placement of the pointer copies
                side: 18 nets cross their own macro's level      placed by the placer at the pins                 (``pointer_copies`` slack)
-F9    low      The region table left 18.4k um2 of cells in no   Table completed in the plan                      the plan (Sizes)
-               region
+F9    low      The region table left 18.4k um2 of cells in no   Table completed in the plan                      open: no region was honoured
+               region                                                                                            (F11), so the table never reached
+                                                                                                                 placement; the table left the plan
+                                                                                                                 at commit 866a82e
 F10   low      The core width was off the site grid, so the     Core width and column positions on the site      floorplan report
                notch and the gaps were computed from            grid
                different widths
-F11   high     Found after the review, by two probes that gave  Regions not bound (bound through groups,         ``runs/20``: placement of each
-               the same global route with and without a lane    global placement diverged); in the sized         lane row in probe r2; probes h1
-               row's region: no region was ever honoured (no    outline the west arm's fill is held by the       and g1; global route of the
-               ``dbGroup``), so the lanes of rows 4, 5 and 7    target density and the passage's width. The      run of commit d4e52b9
-               sat in the west arm, and the fixes of F5, F6,    region scripts stay, without effect, until
-               F7 and F9 did not take effect                    that outline is the default
+F11   high     Found after the review, by two probes that gave  Regions not bound (bound through groups, global  ``runs/20``: placement of each
+               the same global route with and without a lane    placement diverged); in the sized outline the    lane row in probe r2; probes h1
+               row's region: no region was ever honoured (no    west arm's fill is held by the target density    and g1; global route of the run of
+               ``dbGroup``), so the lanes of rows 4, 5 and 7    and the passage's width. The region scripts      commit d4e52b9
+               sat in the west arm, and the fixes of DR6, F5,   still run in the sized outline's floorplan, the
+               F6, F7 and F9 did not take effect                default, without effect
 F12   high     Found after the review, in the first detailed    Placement blockage 20 um deep in front of the    ``runs/21``: no marker at the
                route of the sized outline: 66 markers at the    west-edge pin group and a free site beside       west-edge pins in the first
                west-edge pins, where the position registers'    each hold delay cell                             detailed route of commit f229970
