@@ -102,7 +102,20 @@ Pins
 Signal pins stand on the west, south and north edges, on met3 at the west edge
 and met2 at the south and north edges. No pin lies on the east edge or on the
 edges of the notch. Each interface has its own stretch of edge, and within it
-the pins were placed at random, so bus bits are not in index order.
+every bus is in index order from bit 0:
+
+* West edge, south to north, three met3 tracks (2.04 um) apart, from y =
+  62.90 to 228.14 um: ``enc_pos[0]`` to ``enc_pos[31]``, ``enc_valid``,
+  ``clk_smp``, ``clk_reg``, ``rst_smp_n``, ``rst_reg_n``, ``scan_en``,
+  ``test_mode``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``,
+  ``reg_ack`` and ``reg_rdata``. The scan pins lie further north in pairs
+  (Scan and test).
+* South edge, west to east, 3.22 um apart: ``adc_data[0]`` to
+  ``adc_data[127]``, ``adc_valid``, then ``adc_data[128]`` to
+  ``adc_data[255]``.
+* North edge, west to east: ``sum_data[0]`` to ``sum_data[43]``, then
+  ``sum_valid``. Each pin is rounded to the met2 track grid, so the steps are
+  0.46 to 1.38 um (0.92 um on average).
 
 .. include:: pin_table.rst
    :start-after: .. pin-summary-start
@@ -230,9 +243,20 @@ Scan and test
 -------------
 
 Every flop is scanned, in nine chains split by clock and ordered by placement.
-The chains on ``clk_smp`` each take a horizontal band of the core, so both
-ends of chain k sit on the west edge by band k. Chain 8 runs on ``clk_reg`` and
-starts and ends by the register port. No chain ends on a synchronizer.
+The ``clk_smp`` flops are sorted by height and cut into eight chains of about
+613 flops, chain 0 the lowest. Each chain runs east along the lower half of
+its band and back west along the upper half. No chain ends on a synchronizer.
+
+The ``scan_in`` and ``scan_out`` pins of each chain sit together on the west
+edge, 2.04 um apart, in the order 0, 1, 2, 3, 4, 8, 5, 6, 7 from the south.
+Each ``clk_smp`` pair was put at the free stretch of the edge nearest the
+middle of the k-th eighth of the core's height, and no pin lies beside a
+macro, so the pairs are spaced unevenly. Chains 0 and 1 both have
+their pins below y = 284 um, and chains 5 and 6 within 20 um of each other
+near y = 1,860 um. Chain 8 runs on ``clk_reg``. Its pins are at y = 1,393 to
+1,395 um in the channel between the first two macro levels, beside chain 4's,
+and not by the register port, whose pins end at y = 228 um. How far each pair
+lies from its chain's first and last flops was not measured.
 
 .. include:: pin_table.rst
    :start-after: .. scan-start
