@@ -4,7 +4,7 @@
 The run
 -------
 
-A clean clone of commit c57f5a1 (tag ``v1.0``) ran ``make signoff
+A clean clone of commit c57f5a1 (release 1.0) ran ``make signoff
 NUM_THREADS=8`` from 09:45, with an empty ``HOME`` and a new, empty
 ``build/`` under ``/var/cache``. At 10:55, while global routing ran, commits
 901e3c4 and 08b31a8 were pulled into the clone. They change no input of any

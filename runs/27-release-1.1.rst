@@ -33,8 +33,9 @@ The run
 A clean clone of commit 980f522 got a full copy (``cp -a``, no hard links)
 of ``runs/26``'s ``build/``, and ran ``make signoff NUM_THREADS=8`` from
 15:25 with an empty ``HOME``. ``runs/26``'s ``build/`` was itself begun empty
-at the ``v1.0`` commit. By their content hashes, synthesis through the reroute
-stage were up to date. The close stage and everything after it ran again:
+at commit c57f5a1 (release 1.0). By their content hashes, synthesis through
+the reroute stage were up to date. The close stage and everything after it ran
+again:
 
 ========== =========== ========================================================
 stage      time, s     result
