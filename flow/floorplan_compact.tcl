@@ -202,7 +202,9 @@ proc in_strip {box} {
   return 0
 }
 # With open_gaps set, the gaps between the columns beside each macro level hold no rows
-# either, so that all their tracks carry the nets that cross the levels.
+# either, so that all their tracks carry the nets that cross the levels. No settings file
+# sets it: at 2318 um it raised the overflow, since the gaps' cells moved into the west arm
+# (runs/17).
 if {[info exists open_gaps] && $open_gaps} {
   set ring_boxes [lmap index [dict keys $ring_macros] {[dict get $ring_macros $index] getBBox}]
   set lefts [lsort -integer -unique [lmap box $ring_boxes {$box xMin}]]

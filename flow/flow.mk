@@ -6,7 +6,7 @@ DESIGN_JSON ?= design.json
 CLK_SMP_PERIOD ?= 13.333
 FLOW_OUT ?= build/flow
 FLOW_DIR := flow
-FLOW_SETTINGS ?= $(FLOW_DIR)/compact_apron.tcl
+FLOW_SETTINGS ?= $(FLOW_DIR)/outline_2318.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -33,8 +33,7 @@ OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS)
 STAGE = $(FLOW_DIR)/stage.sh
 SETTINGS = NUM_THREADS=$(NUM_THREADS) CLK_SMP_PERIOD=$(CLK_SMP_PERIOD) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
-# The settings files source one another, so all of them count as inputs.
-COMMON_TCL := $(FLOW_DIR)/load.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/settings.tcl $(wildcard $(FLOW_DIR)/compact*.tcl)
+COMMON_TCL := $(FLOW_DIR)/load.tcl $(FLOW_SETTINGS)
 
 .PHONY: synth scan floorplan pdn place cts grt route reroute finish gds views close eco78 eco78-gds flow-ci check-floorplan test-check-floorplan flow-clean picture
 

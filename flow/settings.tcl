@@ -64,7 +64,7 @@ set route_setup_margin 0.3
 set post_route_setup_margin 0.05
 set post_route_hold_margin 0.02
 # A free site on each side of every hold delay cell (clock-tree, global-route and routing
-# stages), off here; see flow/compact_apron.tcl.
+# stages), off here; the sized outline sets it (flow/outline_2318.tcl).
 set hold_cell_padding 0
 # Post-route slew repair on extracted parasitics (flow/routing.tcl): pins over 85% of the
 # 0.75 ns limit at the slow corner, repeaters every 600 um of routed path.
