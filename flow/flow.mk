@@ -54,53 +54,73 @@ $(FLOW_OUT)/lef/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
 	sed -e 's/^VERSION 5.4 ;/VERSION 5.7 ;/' -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
+# STAGE TIME-OUTS
+# Each stage may run three times its slowest recorded time on this machine, rounded up to
+# whole 10 minutes. The factor is 2 for a machine of the same kind that took about twice
+# runs/28's time in every stage (placement 3,803 s against 1,839 s, in a clean checkout under
+# a new user), times 1.5 as margin. Each line gives the slowest record.
+SYNTH_TIMEOUT := 600       # 52 s, runs/26
+SCAN_TIMEOUT := 600        # not recorded (seconds)
+FLOORPLAN_TIMEOUT := 600   # 6 s, runs/23
+PDN_TIMEOUT := 600         # not recorded (seconds)
+PLACE_TIMEOUT := 9600      # 3,113 s, runs/24
+CTS_TIMEOUT := 600         # 162 s, runs/26
+GRT_TIMEOUT := 12000       # 3,916 s, runs/24
+ROUTE_TIMEOUT := 22200     # 7,289 s, runs/26
+REROUTE_TIMEOUT := 3600    # 1,088 s, runs/26
+CLOSE_TIMEOUT := 6600      # 2,166 s, runs/26
+FINISH_TIMEOUT := 600      # 11 s with the GDS, runs/27
+GDS_TIMEOUT := 600         # 11 s with the final stage, runs/27
+ECO78_TIMEOUT := 5400      # 1,649 s, runs/25 (rounds 0 to 4)
+ECO78_GDS_TIMEOUT := 600   # as the GDS stage
+PROBE_TIMEOUT := 12000     # the global route of the grt stage without its repair
+CI_TIMEOUT := 600          # 200 s for the whole of CI, runs/21
+
 # STAGES
 synth: $(MACRO_LIBS) $(MACRO_LIBS_FAST) $(MACRO_LEFS)
 	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) not found" >&2; exit 1; }
 	@DESIGN_TOP='$(DESIGN_TOP)' RTL_FILES='$(RTL_FILES)' RTL_INC='$(RTL_INC)' RTL_DEFINES='$(RTL_DEFINES)' \
-	  $(STAGE) synth - "$(DESIGN_JSON) $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(MACRO_LIBS)" "$(SETTINGS)" \
+	  STAGE_TIMEOUT=$(SYNTH_TIMEOUT) $(STAGE) synth - "$(DESIGN_JSON) $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(MACRO_LIBS)" "$(SETTINGS)" \
 	  $(YOSYS) -c $(FLOW_DIR)/synth.tcl
 	@grep -m1 "cells$$" $(FLOW_OUT)/synth/stat.rpt
 
 scan: synth
 	@DESIGN_TOP='$(DESIGN_TOP)' SYNTH_NETLIST=$(FLOW_OUT)/synth/synth.v \
-	  $(STAGE) scan $(FLOW_OUT)/synth.stamp "$(FLOW_DIR)/scan.tcl $(COMMON_TCL)" "$(SETTINGS)" \
+	  STAGE_TIMEOUT=$(SCAN_TIMEOUT) $(STAGE) scan $(FLOW_OUT)/synth.stamp "$(FLOW_DIR)/scan.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scan.tcl
 
 FLOORPLAN_TCL ?= $(FLOW_DIR)/floorplan_compact.tcl
 floorplan: scan
 	@SCAN_ODB=$(FLOW_OUT)/scan/scan.odb \
-	  $(STAGE) floorplan $(FLOW_OUT)/scan.stamp "$(FLOORPLAN_TCL) $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pins_compact.tcl $(FLOW_DIR)/regions_compact.tcl $(COMMON_TCL)" "$(SETTINGS)" \
+	  STAGE_TIMEOUT=$(FLOORPLAN_TIMEOUT) $(STAGE) floorplan $(FLOW_OUT)/scan.stamp "$(FLOORPLAN_TCL) $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pins_compact.tcl $(FLOW_DIR)/regions_compact.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOORPLAN_TCL)
 	@grep "utilization_pct\|core_side_um" $(FLOW_OUT)/floorplan/floorplan.rpt
 
 pdn: floorplan
-	@FLOOR_ODB=$(FLOW_OUT)/floorplan/floorplan.odb $(STAGE) pdn $(FLOW_OUT)/floorplan.stamp "$(FLOW_DIR)/pdn.tcl $(COMMON_TCL)" "$(SETTINGS)" \
+	@FLOOR_ODB=$(FLOW_OUT)/floorplan/floorplan.odb STAGE_TIMEOUT=$(PDN_TIMEOUT) $(STAGE) pdn $(FLOW_OUT)/floorplan.stamp "$(FLOW_DIR)/pdn.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/pdn.tcl
 
 place: pdn
-	@PDN_ODB=$(FLOW_OUT)/pdn/pdn.odb $(STAGE) place $(FLOW_OUT)/pdn.stamp "$(FLOW_DIR)/place.tcl $(FLOW_DIR)/region_fill.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/report_loops.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
+	@PDN_ODB=$(FLOW_OUT)/pdn/pdn.odb STAGE_TIMEOUT=$(PLACE_TIMEOUT) $(STAGE) place $(FLOW_OUT)/pdn.stamp "$(FLOW_DIR)/place.tcl $(FLOW_DIR)/region_fill.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/report_loops.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl
 
 cts: place
-	@PLACE_ODB=$(FLOW_OUT)/place/place.odb $(STAGE) cts $(FLOW_OUT)/place.stamp "$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report_loops.tcl $(FLOW_DIR)/report_clocks.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func_scan.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
+	@PLACE_ODB=$(FLOW_OUT)/place/place.odb STAGE_TIMEOUT=$(CTS_TIMEOUT) $(STAGE) cts $(FLOW_OUT)/place.stamp "$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report_loops.tcl $(FLOW_DIR)/report_clocks.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func_scan.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/cts.tcl
 
 grt: cts
-	@CTS_ODB=$(FLOW_OUT)/cts/cts.odb $(STAGE) grt $(FLOW_OUT)/cts.stamp "$(FLOW_DIR)/grt.tcl $(FLOW_DIR)/report_loops.tcl $(FLOW_DIR)/report_clocks.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func_scan.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
+	@CTS_ODB=$(FLOW_OUT)/cts/cts.odb STAGE_TIMEOUT=$(GRT_TIMEOUT) $(STAGE) grt $(FLOW_OUT)/cts.stamp "$(FLOW_DIR)/grt.tcl $(FLOW_DIR)/report_loops.tcl $(FLOW_DIR)/report_clocks.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func_scan.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/grt.tcl
 	@grep -A6 "^Layer" $(FLOW_OUT)/grt/log | tail -7
 
-# The route stage took 80 minutes at 8 threads on the sized outline and ran into the default
-# 90-minute stage limit when the machine was shared; it gets 150.
 route: grt
-	@GRT_ODB=$(FLOW_OUT)/grt/grt.odb STAGE_TIMEOUT=9000 $(STAGE) route $(FLOW_OUT)/grt.stamp "$(FLOW_DIR)/route.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/repeaters.py $(FLOW_DIR)/extract.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func_scan.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
+	@GRT_ODB=$(FLOW_OUT)/grt/grt.odb STAGE_TIMEOUT=$(ROUTE_TIMEOUT) $(STAGE) route $(FLOW_OUT)/grt.stamp "$(FLOW_DIR)/route.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/repeaters.py $(FLOW_DIR)/extract.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func_scan.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/route.tcl
 
 # Nets that the route stage leaves with router markers get new guides and are routed again in a
 # session of their own; without markers the database passes unchanged.
 reroute: route
-	@ROUTE_ODB=$(FLOW_OUT)/route/route.odb ROUTE_DRC=$(FLOW_OUT)/route/drc.rpt $(STAGE) reroute $(FLOW_OUT)/route.stamp "$(FLOW_DIR)/reroute.tcl eco/route.tcl eco/route_retry.tcl $(FLOW_DIR)/routing.tcl $(COMMON_TCL)" "$(SETTINGS)" \
+	@ROUTE_ODB=$(FLOW_OUT)/route/route.odb ROUTE_DRC=$(FLOW_OUT)/route/drc.rpt STAGE_TIMEOUT=$(REROUTE_TIMEOUT) $(STAGE) reroute $(FLOW_OUT)/route.stamp "$(FLOW_DIR)/reroute.tcl eco/route.tcl eco/route_retry.tcl $(FLOW_DIR)/routing.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/reroute.tcl
 
 # CLOSE
@@ -118,13 +138,13 @@ CLOSE_SETTINGS = ECO_ROUNDS=$(CLOSE_ROUNDS) ECO_SETUP_MARGIN=0.02 ECO_ELECTRICAL
 ECO_INPUTS = eco/rounds.tcl eco/repair.tcl eco/electrical.tcl eco/port_registers.tcl eco/guides.tcl eco/route.tcl eco/timing.tcl \
   $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/extract.tcl $(COMMON_TCL) constraints/flow_hold.sdc constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc
 close: reroute
-	@BASE_ODB=$(FLOW_OUT)/reroute/routed.odb $(CLOSE_SETTINGS) STAGE_TIMEOUT=9000 \
-	  $(STAGE) close $(FLOW_OUT)/reroute.stamp "$(ECO_INPUTS)" "$(SETTINGS) $(CLOSE_SETTINGS)" \
+	@BASE_ODB=$(FLOW_OUT)/reroute/routed.odb $(CLOSE_SETTINGS) \
+	  STAGE_TIMEOUT=$(CLOSE_TIMEOUT) $(STAGE) close $(FLOW_OUT)/reroute.stamp "$(ECO_INPUTS)" "$(SETTINGS) $(CLOSE_SETTINGS)" \
 	  $(OPENROAD_RUN) eco/rounds.tcl
 	@cat $(FLOW_OUT)/close/rounds.rpt
 
 finish: close
-	@ROUTE_ODB=$(FLOW_OUT)/close/final.odb $(STAGE) final $(FLOW_OUT)/close.stamp "$(FLOW_DIR)/finish.tcl $(COMMON_TCL)" "$(SETTINGS)" \
+	@ROUTE_ODB=$(FLOW_OUT)/close/final.odb STAGE_TIMEOUT=$(FINISH_TIMEOUT) $(STAGE) final $(FLOW_OUT)/close.stamp "$(FLOW_DIR)/finish.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/finish.tcl
 
 # The kit's layer map reads the LEFs named in a run-time copy of its technology file.
@@ -133,7 +153,7 @@ $(FLOW_OUT)/gds/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(MACRO_LEFS)
 	sed -e 's#<lef-files>merged.lef</lef-files>#$(foreach lef,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(abspath $(MACRO_LEFS)),<lef-files>$(lef)</lef-files>)#' $< > $@
 
 gds: finish $(FLOW_OUT)/gds/klayout.lyt
-	@$(STAGE) gds $(FLOW_OUT)/final.stamp "$(FLOW_OUT)/gds/klayout.lyt" "$(SETTINGS)" \
+	@STAGE_TIMEOUT=$(GDS_TIMEOUT) $(STAGE) gds $(FLOW_OUT)/final.stamp "$(FLOW_OUT)/gds/klayout.lyt" "$(SETTINGS)" \
 	  klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FLOW_OUT)/final/final.def \
 	    -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)" \
 	    -rd seal_file="" -rd out_file=$(FLOW_OUT)/final/final.gds -rd tech_file=$(FLOW_OUT)/gds/klayout.lyt -rd layer_map="" \
@@ -153,12 +173,12 @@ ECO_SETUP_MARGIN ?= 0.30
 ECO78_SETTINGS = ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ELECTRICAL=1 ECO_CLOCK_CELLS=0 ECO_PORT_SKEW_NS=0.4 ECO_SKEW_TARGET=0 ECO_SKEW_CELL_DELAY=0 ECO_TOUCH_LIMIT=0.05 ECO_REQUIRE_MET=1
 eco78: gds
 	@FLOW_OUT=$(dir $(ECO_OUT)) BASE_ODB=$(FLOW_OUT)/final/final.odb CLK_SMP_PERIOD=12.82 $(ECO78_SETTINGS) \
-	  $(STAGE) $(notdir $(ECO_OUT)) $(FLOW_OUT)/gds.stamp "$(ECO_INPUTS)" "$(SETTINGS) $(ECO78_SETTINGS)" \
+	  STAGE_TIMEOUT=$(ECO78_TIMEOUT) $(STAGE) $(notdir $(ECO_OUT)) $(FLOW_OUT)/gds.stamp "$(ECO_INPUTS)" "$(SETTINGS) $(ECO78_SETTINGS)" \
 	  $(OPENROAD_RUN) eco/rounds.tcl
 	@cat $(ECO_OUT)/rounds.rpt
 
 eco78-gds: eco78 $(FLOW_OUT)/gds/klayout.lyt
-	@FLOW_OUT=$(dir $(ECO_OUT)) $(STAGE) $(notdir $(ECO_OUT))_gds $(ECO_OUT).stamp "$(FLOW_OUT)/gds/klayout.lyt" "$(SETTINGS)" \
+	@FLOW_OUT=$(dir $(ECO_OUT)) STAGE_TIMEOUT=$(ECO78_GDS_TIMEOUT) $(STAGE) $(notdir $(ECO_OUT))_gds $(ECO_OUT).stamp "$(FLOW_OUT)/gds/klayout.lyt" "$(SETTINGS)" \
 	  klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(ECO_OUT)/final.def \
 	    -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)" \
 	    -rd seal_file="" -rd out_file=$(ECO_OUT)/final.gds -rd tech_file=$(FLOW_OUT)/gds/klayout.lyt -rd layer_map="" \
@@ -168,9 +188,9 @@ eco78-gds: eco78 $(FLOW_OUT)/gds/klayout.lyt
 # Through global placement and its legalization only; the stage fails on unconstrained endpoints, constraints that
 # match nothing, illegal macros and unconnected supplies.
 flow-ci: pdn
-	@PDN_ODB=$(FLOW_OUT)/pdn/pdn.odb $(STAGE) place_ci $(FLOW_OUT)/pdn.stamp "$(FLOW_DIR)/place.tcl $(FLOW_DIR)/region_fill.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/pins.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS) PLACE_STOP=global" \
+	@PDN_ODB=$(FLOW_OUT)/pdn/pdn.odb STAGE_TIMEOUT=$(CI_TIMEOUT) $(STAGE) place_ci $(FLOW_OUT)/pdn.stamp "$(FLOW_DIR)/place.tcl $(FLOW_DIR)/region_fill.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/pins.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS) PLACE_STOP=global" \
 	  env PLACE_STOP=global $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl
-	@GLOBAL_ODB=$(FLOW_OUT)/place_ci/global.odb $(STAGE) legal_ci $(FLOW_OUT)/place_ci.stamp "$(FLOW_DIR)/legalize.tcl $(COMMON_TCL)" "$(SETTINGS)" \
+	@GLOBAL_ODB=$(FLOW_OUT)/place_ci/global.odb STAGE_TIMEOUT=$(CI_TIMEOUT) $(STAGE) legal_ci $(FLOW_OUT)/place_ci.stamp "$(FLOW_DIR)/legalize.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/legalize.tcl
 	@$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FLOW_OUT)/legal_ci/legal.odb
 
@@ -213,6 +233,6 @@ picture:
 # FLOORPLAN PROBE
 # A global route of the placed database, to judge a floorplan before the clock tree.
 route-probe: place
-	@PROBE_ODB=$(FLOW_OUT)/place/place.odb $(STAGE) probe $(FLOW_OUT)/place.stamp "$(FLOW_DIR)/route_probe.tcl $(COMMON_TCL)" "$(SETTINGS)" \
+	@PROBE_ODB=$(FLOW_OUT)/place/place.odb STAGE_TIMEOUT=$(PROBE_TIMEOUT) $(STAGE) probe $(FLOW_OUT)/place.stamp "$(FLOW_DIR)/route_probe.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/route_probe.tcl
 	@grep -A7 "^Layer" $(FLOW_OUT)/probe/log | tail -8

@@ -30,7 +30,7 @@ rm -f "$stamp"
 mkdir -p "$FLOW_OUT/$name"
 echo "$name: running, log in $FLOW_OUT/$name/log"
 start=$(date +%s)
-if ! STAGE_DIR="$FLOW_OUT/$name" timeout "${STAGE_TIMEOUT:-5400}" "$@" > "$FLOW_OUT/$name/log" 2>&1; then
+if ! STAGE_DIR="$FLOW_OUT/$name" timeout "${STAGE_TIMEOUT:?$name: no STAGE_TIMEOUT}" "$@" > "$FLOW_OUT/$name/log" 2>&1; then
   tail -n 40 "$FLOW_OUT/$name/log" >&2
   echo "$name: failed" >&2
   exit 1

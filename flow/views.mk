@@ -5,7 +5,9 @@ CLK_SMP_PERIOD_78 ?= 12.82
 # Left empty, the views are made from the databases as they stand, for example a release run's.
 VIEW_STAGE ?= gds
 VIEW78_STAGE ?= eco78-gds
-VIEW_TIMEOUT ?= 1800
+# Each session may take three times the slowest recorded make views, about 5 minutes for all
+# of its sessions (runs/16, the 2589 um floorplan at 8 threads), by the rule of flow/flow.mk.
+VIEW_TIMEOUT ?= 1200
 STA ?= sta
 
 VIEW_CORNERS := slow typical fast
