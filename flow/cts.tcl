@@ -10,6 +10,13 @@ read_sdc constraints/flow.sdc
 set_false_path -from [get_ports scan_en]
 set_dont_use $dont_use_cells
 
+# REGIONS
+# The lane regions hold their members through placement only. The legalizer keeps every
+# cell without a region out of them, and the tree, repair and ECO buffers belong to none.
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
 # SRAM CLOCK PINS
 # The macros' clock pins leave the clock net while the tree is built and are hung on it
 # afterwards, beside the gates of the pointer copies that feed them. The tree builder would

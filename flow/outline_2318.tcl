@@ -10,7 +10,6 @@ set dont_use_cells {
 }
 
 # FLOORPLAN
-set floorplan_style compact
 set core_margin {5.52 5.44}
 set macro_halo 15.0
 set ring_master sky130_sram_2kbyte_1rw1r_32x512_8
@@ -51,28 +50,8 @@ set ring_columns {
   east   {orient R0 macros {6 7 8}}
 }
 
-# Correction lanes of rows 4 to 7 go in the strip at the banks that hold the row's sums.
-# Rows 0 to 3 stay in the west arm beside their input registers, so that only their
-# corrected samples cross the first macro level.
-set lane_rows {
-  4 {strip lower columns {centre east}}
-  5 {strip bottom columns {centre east}}
-  6 {strip upper columns {centre east}}
-  7 {strip top columns {centre east}}
-}
+# Release 1.1 was placed without lane regions (none was bound to a group then).
 set lanes_per_row 4
-
-# Read only by the 2589 um floorplan's scripts (flow/floorplan.tcl, flow/pins.tcl,
-# flow/regions.tcl), not on this outline.
-set min_channel 100.0
-set edge_corridor 50.0
-set notch_aspect [expr {1.3 / 0.8}]
-set lane_rows_north {
-  4 {3 4}
-  5 {5}
-  6 {6 7}
-  7 {8}
-}
 
 # PINS
 set pin_order designed

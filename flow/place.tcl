@@ -6,6 +6,21 @@ set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
 read_sdc constraints/flow.sdc
 set_dont_use $dont_use_cells
 
+# BLOCKAGES DURING GLOBAL PLACEMENT
+# The global placer adds every placement blockage, unclipped, to the fixed area of each
+# region, so the notch alone took each lane region's utilization below zero and placement
+# diverged. The notch and the pin aprons hold no rows, so the blockages are lifted for global
+# placement and put back before legalization.
+set block [ord::get_db_block]
+set lifted_blockages {}
+if {[llength [$block getRegions]]} {
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend lifted_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft] [$blockage getMaxDensity]]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # GLOBAL PLACEMENT
 # Without a designed pin order, a first pass without pins lets the pin placer see where the
 # logic went.
@@ -22,6 +37,13 @@ if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
   global_placement -density $place_density
 } else {
   global_placement -density $place_density -timing_driven -routability_driven -keep_resize_below_overflow $keep_resize_below_overflow
+}
+
+foreach blockage $lifted_blockages {
+  lassign $blockage x0 y0 x1 y1 soft density
+  set restored [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  if {$soft} { $restored setSoft }
+  $restored setMaxDensity $density
 }
 
 # SCAN CHAINS

@@ -16,11 +16,14 @@ set width [[dict get $ring_boxes 0] getDX]
 set height [[dict get $ring_boxes 0] getDY]
 set halo_dbu [expr {round($macro_halo * $dbu)}]
 set notch_top [expr {round(([$core yMin] / double($dbu) + $notch_height) * $dbu)}]
+# A band of rows along every macro edge stays outside the lane regions, for the capture and
+# write registers, the pointer copies and the buffers that the later stages add there.
+set band [expr {round([expr {[info exists region_edge_band] ? $region_edge_band : 0.0}] * $dbu)}]
 set strip_span [dict create \
-  bottom [list $notch_top [expr {[lindex $bottoms 0] - $halo_dbu}]] \
-  lower [list [expr {[lindex $bottoms 0] + $height + $halo_dbu}] [expr {[lindex $bottoms 1] - $halo_dbu}]] \
-  upper [list [expr {[lindex $bottoms 1] + $height + $halo_dbu}] [expr {[lindex $bottoms 2] - $halo_dbu}]] \
-  top [list [expr {[lindex $bottoms 2] + $height + $halo_dbu}] [$core yMax]]]
+  bottom [list $notch_top [expr {[lindex $bottoms 0] - $halo_dbu - $band}]] \
+  lower [list [expr {[lindex $bottoms 0] + $height + $halo_dbu + $band}] [expr {[lindex $bottoms 1] - $halo_dbu - $band}]] \
+  upper [list [expr {[lindex $bottoms 1] + $height + $halo_dbu + $band}] [expr {[lindex $bottoms 2] - $halo_dbu - $band}]] \
+  top [list [expr {[lindex $bottoms 2] + $height + $halo_dbu + $band}] [$core yMax]]]
 set column_span [dict create \
   west [list [$core xMin] [expr {([lindex $lefts 0] + $width + [lindex $lefts 1]) / 2}]] \
   centre [list [expr {([lindex $lefts 0] + $width + [lindex $lefts 1]) / 2}] [expr {([lindex $lefts 1] + $width + [lindex $lefts 2]) / 2}]] \
@@ -29,10 +32,15 @@ set column_span [dict create \
 # BOUND REGIONS
 # The placers honour a region only for the members of a group of that region, so each
 # region gets one group that holds its instances.
-proc bound_region {name box patterns} {
+proc bound_region {name boxes patterns} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
+  set box_area 0.0
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+    lassign $box left bottom right top
+    set box_area [expr {$box_area + ($right - $left) * ($top - $bottom) / double($::dbu * $::dbu)}]
+  }
   set group [odb::dbGroup_create $region $name]
   set members 0
   set area 0.0
@@ -51,9 +59,7 @@ proc bound_region {name box patterns} {
     }
   }
   if {!$members} { error "region $name matches no instance" }
-  lassign $box left bottom right top
-  set box_area [expr {($right - $left) * ($top - $bottom) / double($::dbu * $::dbu)}]
-  puts [format "regions: %s, %d instances, %.0f um2 of cells in a %.0f um2 box (%.1f%% at synthesis)" \
+  puts [format "regions: %s, %d instances, %.0f um2 of cells in %.0f um2 of boxes (%.1f%% at synthesis)" \
     $name $members $area $box_area [expr {100 * $area / $box_area}]]
 }
 
@@ -83,13 +89,15 @@ dict for {key rows} $regions {
       lappend patterns "gen_lane\\\[$lane\\\]\[./\]*" "u_reg_file\[./\]*lane\\\[$lane\\\]*"
     }
   }
-  bound_region "lanes_${strip}_[join $columns _]" [list [tcl::mathfunc::min {*}$xs] $low [tcl::mathfunc::max {*}$xs] $high] $patterns
+  bound_region "lanes_${strip}_[join $columns _]" [list [list [tcl::mathfunc::min {*}$xs] $low [tcl::mathfunc::max {*}$xs] $high]] $patterns
 }
 
 # WEST ARM
 # The slip controller stays beside the position macro, so that the decision loop is not
 # stretched toward the macros that its registers feed. Lane rows kept by their input
-# registers share the region.
+# registers share the region. The region leaves a band along the south edge for the input
+# registers, and one along the west corridor for the register port and the encoder registers,
+# beside the position macro and below it.
 set patterns {u_slip[./]*}
 foreach row [expr {[info exists west_arm_rows] ? $west_arm_rows : {}}] {
   for {set column 0} {$column < $lanes_per_row} {incr column} {
@@ -97,4 +105,15 @@ foreach row [expr {[info exists west_arm_rows] ? $west_arm_rows : {}}] {
     lappend patterns "gen_lane\\\[$lane\\\]\[./\]*" "u_reg_file\[./\]*lane\\\[$lane\\\]*"
   }
 }
-bound_region west_arm [list [$core xMin] [$core yMin] [expr {round($notch_x * $dbu)}] $notch_top] $patterns
+set position_box ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $position_master} { set position_box [$inst getBBox] }
+}
+if {$position_box eq ""} { error "no position macro" }
+set south [expr {[$core yMin] + round($west_arm_south_band * $dbu)}]
+set west [expr {[$core xMin] + round($west_arm_west_band * $dbu)}]
+set passage_left [expr {[$position_box xMax] + $halo_dbu}]
+set notch_left [expr {round($notch_x * $dbu)}]
+bound_region west_arm [list \
+  [list $passage_left $south $notch_left $notch_top] \
+  [list $west $south $passage_left [expr {[$position_box yMin] - $halo_dbu}]]] $patterns
