@@ -157,7 +157,7 @@ F11   high     Found after the review, by two probes that gave  Regions not boun
 F12   high     Found after the review, in the first detailed    Placement blockage 20 um deep in front of the    ``runs/21``: no marker at the
                route of the sized outline: 66 markers at the    west-edge pin group and a free site beside       west-edge pins in the first
                west-edge pins, where the position registers'    each hold delay cell                             detailed route of commit f229970
-               hold cells (two or three a bit of ``enc_pos``)   (``flow/compact_apron.tcl``)
+               hold cells (two or three a bit of ``enc_pos``)   (``flow/outline_2318.tcl``) 
                filled the corner to 83%
 F13   high     Found after the review, in the first sign-off of Close stage: a ``buf_4`` at each macro pin over  ``runs/22``: capacitance 6 pins to
                the sized outline: ring macro 6's read data      its limit, in the room of the nearest wide       0 in one round; ``runs/24``: slew

@@ -368,8 +368,7 @@ and channels, 49.68 um edge corridors without rows, a free area of 2.27 mm2
 and 16% utilization.
 
 A smaller outline is sized from the attempts' figures
-(``flow/floorplan_compact.tcl`` with the settings ``flow/compact_*.tcl``, the
-latest ``flow/compact_apron.tcl``). It is the flow's default since commit
+(``flow/floorplan_compact.tcl`` with the settings ``flow/outline_2318.tcl``). It is the flow's default since commit
 1bf21d1; the 2589.44 um floorplan above is built with ``flow/settings.tcl``
 and ``flow/floorplan.tcl``. Its corridors give each of the ten port-0
 side pins three tracks beside the halo (24.38 um), the west gap takes 68% of
@@ -393,7 +392,7 @@ The markers at the pins came from hold cells. ``enc_pos`` has a minimum input
 delay of zero against the mean clock arrival, and the position registers'
 gated clock arrives about 0.7 ns after the mean at the fast corner, so each
 bit takes two or three hold delay cells, and these were legalized next to the
-pins. ``flow/compact_apron.tcl`` keeps a placement blockage 20 um deep in
+pins. ``flow/outline_2318.tcl`` keeps a placement blockage 20 um deep in
 front of the west-edge pin group (tap columns excepted) and a free site on
 each side of every hold delay cell. Its first sign-off run (commit f229970,
 ``runs/21``) left no marker at the pins and failed on four items: setup

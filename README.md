@@ -117,7 +117,7 @@ make signoff     # every stage to GDS, our own checks, then the sign-off command
 CI runs `.ci/run`, which calls `make test`. Build output goes to `build/`.
 Each flow stage reruns only when the content of its inputs changes. The flow
 builds the sized outline (`flow/floorplan_compact.tcl` with
-`flow/compact_apron.tcl`). The 2589.44 um floorplan of the earlier layouts is
+`flow/outline_2318.tcl`). The 2589.44 um floorplan of the earlier layouts is
 built with `FLOW_SETTINGS=flow/settings.tcl FLOORPLAN_TCL=flow/floorplan.tcl`
 on the make command line.
 
