@@ -11,6 +11,11 @@ detailed-route violations. Area is the placed standard-cell area without
 taps, where it was measured. The record of each run that decided
 something is the numbered file beside this one.
 
+Records up to 28 name the settings files of their time. The sized outline's
+chain of files (``flow/compact.tcl`` to ``flow/compact_apron.tcl``) is now the
+one file ``flow/outline_2318.tcl``, with the same values and the same
+floorplan and grid databases (MD5).
+
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2  outcome
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
