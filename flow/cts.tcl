@@ -11,10 +11,8 @@ set_false_path -from [get_ports scan_en]
 set_dont_use $dont_use_cells
 
 # REGIONS
-# The lane regions hold their members through placement only. The legalizer keeps every
-# cell without a region out of them, and the tree, repair and ECO buffers belong to none.
+# The lane regions bind global placement only and stay for its fill report.
 set block [ord::get_db_block]
-foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 # SRAM CLOCK PINS

@@ -46,6 +46,16 @@ foreach blockage $lifted_blockages {
   $restored setMaxDensity $density
 }
 
+# REGIONS AFTER GLOBAL PLACEMENT
+# Buffers that the repair puts on long nets through a region could not be legalized outside
+# it, so the groups are dropped once the lanes are placed. The regions keep their members
+# for the fill report after legalization.
+if {[llength [$block getRegions]]} {
+  set fill_step global
+  source $::env(FLOW_DIR)/region_fill.tcl
+  foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+}
+
 # SCAN CHAINS
 source $::env(FLOW_DIR)/stitch.tcl
 
@@ -91,7 +101,10 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-if {[llength [[ord::get_db_block] getRegions]]} { source $::env(FLOW_DIR)/region_fill.tcl }
+if {[llength [$block getRegions]]} {
+  set fill_step legal
+  source $::env(FLOW_DIR)/region_fill.tcl
+}
 
 # REPORTS
 estimate_parasitics -placement
