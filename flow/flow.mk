@@ -236,3 +236,29 @@ route-probe: place
 	@PROBE_ODB=$(FLOW_OUT)/place/place.odb STAGE_TIMEOUT=$(PROBE_TIMEOUT) $(STAGE) probe $(FLOW_OUT)/place.stamp "$(FLOW_DIR)/route_probe.tcl $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/route_probe.tcl
 	@grep -A7 "^Layer" $(FLOW_OUT)/probe/log | tail -8
+
+# AREA BREAKDOWN
+# Standard-cell area of a database by kind, against the scan stage's netlist.
+AREA_ODB ?= $(FLOW_OUT)/close/final.odb
+AREA_REFERENCE_ODB ?= $(FLOW_OUT)/scan/scan.odb
+AREA_OUT ?= $(FLOW_OUT)/area
+.PHONY: area-breakdown
+area-breakdown:
+	@mkdir -p $(AREA_OUT)
+	@AREA_ODB=$(AREA_ODB) AREA_REFERENCE_ODB=$(AREA_REFERENCE_ODB) AREA_OUT=$(AREA_OUT) \
+	  timeout 1800 $(OPENROAD_RUN) $(FLOW_DIR)/area_breakdown.tcl > $(AREA_OUT)/area_breakdown.log 2>&1 || { tail -5 $(AREA_OUT)/area_breakdown.log >&2; exit 1; }
+	@grep -q "^\[ERROR" $(AREA_OUT)/area_breakdown.log && { grep "^\[ERROR" $(AREA_OUT)/area_breakdown.log >&2; exit 1; } || true
+	@cat $(AREA_OUT)/area_breakdown.rpt
+
+# CLOCK SPREAD
+# Arrival spread of the sample clock at its sinks, slow corner, with and without the close
+# stage's clock delay cells. A routed database is extracted first.
+CLOCK_ODB ?= $(FLOW_OUT)/close/final.odb
+CLOCK_OUT ?= $(FLOW_OUT)/clock_spread
+.PHONY: clock-spread
+clock-spread: $(MACRO_LIBS) $(MACRO_LIBS_FAST) $(MACRO_LEFS)
+	@mkdir -p $(CLOCK_OUT)
+	@CLOCK_ODB=$(CLOCK_ODB) CLOCK_OUT=$(CLOCK_OUT) \
+	  timeout 3600 $(OPENROAD_RUN) $(FLOW_DIR)/clock_spread.tcl > $(CLOCK_OUT)/clock_spread.log 2>&1 || { tail -5 $(CLOCK_OUT)/clock_spread.log >&2; exit 1; }
+	@grep -q "^\[ERROR" $(CLOCK_OUT)/clock_spread.log && { grep "^\[ERROR" $(CLOCK_OUT)/clock_spread.log >&2; exit 1; } || true
+	@cat $(CLOCK_OUT)/clock_spread.rpt
