@@ -61,13 +61,18 @@ set reference_block [[$reference getChip] getBlock]
 set reference_masters {}
 set reference_area 0.0
 set reference_scan 0
+set reference_plain 0
+set physical 0
 foreach inst [$reference_block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   dict set reference_masters [$inst getName] [list [$master getName] [master_area $master]]
   set reference_area [expr {$reference_area + [master_area $master]}]
   if {[string match "sky130_fd_sc_hd__sdf*" [$master getName]]} { incr reference_scan }
+  if {[string match "sky130_fd_sc_hd__df*" [$master getName]]} { incr reference_plain }
+  if {[cell_kind [$master getName]] in {tap fill decap diode}} { incr physical }
 }
+if {$physical} { error "area: $::env(AREA_REFERENCE_ODB) holds $physical tap, fill or diode cells, so it is no synthesized netlist" }
 set found 0
 foreach inst [$block getInsts] {
   if {[dict exists $reference_masters [$inst getName]]} { incr found }
@@ -107,7 +112,7 @@ foreach inst [$block getInsts] {
 
 # DRIVER OF A NET
 # Back through buffers and inverters of any origin to the first other driver: a port, a macro
-# pin or a cell. Returns {kind name net}.
+# pin or a cell. Returns {kind name net}, and for a cell its database name too.
 set roots {}
 proc trace_root {net} {
   set seen {}
@@ -127,7 +132,7 @@ proc trace_root {net} {
     if {[$master isBlock]} { set root [list macro "[plain_name $inst]/[[$driver getMTerm] getName]" [plain_name $net]]; break }
     set input [input_iterm $inst]
     if {[cell_kind [$master getName]] ni {buffer inverter} || $input eq "" || [$input getNet] eq "NULL" || [llength $seen] > 200} {
-      set root [list cell [plain_name $inst] [plain_name $net]]
+      set root [list cell [plain_name $inst] [plain_name $net] [$inst getName]]
       break
     }
     set net [$input getNet]
@@ -184,12 +189,55 @@ proc net_class {root {output_net NULL}} {
     if {[string match rst_* $bus]} { return reset }
     return "port $bus"
   }
+  set class [name_class $net $name]
+  if {$class eq "other" && $kind eq "cell"} { set class [fed_class [lindex $root 3]] }
+  return $class
+}
+proc name_class {args} {
   dict for {class patterns} $::net_classes {
     foreach pattern $patterns {
-      if {[string match $pattern $net] || [string match $pattern $name]} { return $class }
+      foreach name $args { if {[string match $pattern $name]} { return $class } }
     }
   }
   return other
+}
+
+# Gates of the modules that synthesis flattened (u_ring, u_reg_file) lost their prefix (g1821).
+# Such a gate takes the class that most of the registers and clock gates within six levels of
+# logic after it hold.
+set fed_classes {}
+proc fed_class {inst_name} {
+  if {[dict exists $::fed_classes $inst_name]} { return [dict get $::fed_classes $inst_name] }
+  set votes {}
+  set front [list [$::block findInst $inst_name]]
+  set seen {}
+  for {set level 0} {$level < 6 && [llength $front]} {incr level} {
+    set next {}
+    foreach inst $front {
+      set output [output_iterm $inst]
+      if {$output eq "" || [$output getNet] eq "NULL"} continue
+      foreach iterm [[$output getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isOutputSignal] || [dict exists $seen [$load getName]]} continue
+        dict set seen [$load getName] 1
+        set master [$load getMaster]
+        if {[$master isBlock]} continue
+        if {[cell_kind [$master getName]] in {flop clock_gate}} {
+          dict incr votes [name_class [plain_name $load]]
+        } else {
+          lappend next $load
+        }
+      }
+    }
+    set front $next
+  }
+  set class other
+  set best 0
+  dict for {candidate count} $votes {
+    if {$candidate ne "other" && $count > $best} { set class $candidate; set best $count }
+  }
+  dict set ::fed_classes $inst_name $class
+  return $class
 }
 
 # Terminal names of the pins that a net reaches through added buffers and inverters
@@ -253,6 +301,7 @@ set added_area 0.0
 set synthesized_ties 0
 set plain_twins 0.0
 set scan_area 0.0
+set scan_count 0
 set hold_classes {}
 set resizes {}
 set repair_classes {}
@@ -277,6 +326,15 @@ foreach inst [$block getInsts] {
     set added_area [expr {$added_area + $area}]
   }
 
+  # Scan flops of every size against plain flops of the same drive
+  if {$kind eq "flop" && [string match "sky130_fd_sc_hd__sdf*" $master_name]} {
+    incr scan_count
+    set scan_area [expr {$scan_area + $area}]
+    set twin [[ord::get_db] findMaster [string map {__sdf __df} $master_name]]
+    if {$twin eq "NULL"} { error "area: no plain twin of $master_name" }
+    set plain_twins [expr {$plain_twins + [master_area $twin]}]
+  }
+
   # Physical cells and ties
   if {$kind in {tap fill decap diode tie}} {
     set label [dict get {tap "tap cells" fill "fill cells" decap "decap cells" diode "antenna diodes" tie "tie cells"} $kind]
@@ -297,10 +355,6 @@ foreach inst [$block getInsts] {
       puts $listing "$plain\t$master_name\t[format %.3f $area]\tresized from $reference_master\t\t"
     } elseif {$kind eq "flop" && [string match "sky130_fd_sc_hd__sdf*" $master_name]} {
       add "synthesized scan flops" $area
-      set scan_area [expr {$scan_area + $area}]
-      set twin [[ord::get_db] findMaster [string map {__sdf __df} $master_name]]
-      if {$twin eq "NULL"} { error "area: no plain twin of $master_name" }
-      set plain_twins [expr {$plain_twins + [master_area $twin]}]
     } elseif {$kind eq "flop"} {
       add "synthesized flops" $area
     } elseif {$kind eq "clock_gate"} {
@@ -422,12 +476,13 @@ foreach entry $ordered {
 }
 lappend rows [list total $total_count [format %.1f $total] 100.0 ""]
 puts $report [table $rows]
-puts $report [format "The reference holds %d standard cells, %.1f um2, with %d scan flops: the scan stage had replaced every flop." \
-  $reference_count $reference_area $reference_scan]
-if {$scan_area > 0} {
-  puts $report [format "Kept scan flops take %.1f um2, %.1f um2 more than their plain twins (%.1f um2)." \
-    $scan_area [expr {$scan_area - $plain_twins}] $plain_twins]
+puts $report [format "The reference holds %d standard cells, %.1f um2, with %d scan flops and %d plain flops." \
+  $reference_count $reference_area $reference_scan $reference_plain]
+if {$reference_scan && !$reference_plain} {
+  puts $report "The scan stage had replaced every flop there, so scan replacement is no step between the two databases."
 }
+puts $report [format "Scan flops of every size: %d, %.1f um2, %.1f um2 more than plain flops of the same drive (%.1f um2)." \
+  $scan_count $scan_area [expr {$scan_area - $plain_twins}] $plain_twins]
 puts $report "Tie cells from synthesis: $synthesized_ties."
 puts $report [format "Synthesized cells no longer in the database: %d, %.1f um2." $removed_count $removed_area]
 puts $report ""
