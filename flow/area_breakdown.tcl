@@ -304,6 +304,7 @@ set scan_area 0.0
 set scan_count 0
 set hold_classes {}
 set resizes {}
+set clock_masters {}
 set repair_classes {}
 set repair_by_origin {}
 set driver_nets {}
@@ -372,6 +373,7 @@ foreach inst [$block getInsts] {
     if {$input_net eq "NULL"} { add "unclassified: added $kind without input" $area; continue }
     if {[dict exists $clock_nets [$input_net getName]] || [regexp {^(port_clock_delay|skew_delay)} $plain]} {
       add "clock: [origin $plain $clock_origins]" $area
+      dict lappend clock_masters [origin $plain $clock_origins] [regsub {^sky130_fd_sc_hd__} $master_name {}]
       puts $listing "$plain\t$master_name\t[format %.3f $area]\tclock: [origin $plain $clock_origins]\tclock\t"
       continue
     }
@@ -453,6 +455,12 @@ proc table {rows} {
   }
   return "$text$rule\n"
 }
+# "3 buf_8, 1 buf_16" from a list of masters
+proc master_counts {masters} {
+  set counts {}
+  foreach master $masters { dict incr counts $master }
+  return [join [lmap {master number} [lsort -stride 2 -index 0 $counts] { format "%d %s" $number $master }] ", "]
+}
 proc group_rows {groups} {
   set rows {}
   dict for {key areas} $groups { lappend rows [list $key [llength $areas] [sum $areas]] }
@@ -514,6 +522,13 @@ if {[llength $rows] > 15} {
 }
 puts $report [table $shown]
 
+puts $report "Clock cells by origin and master"
+set rows [list {origin cells masters}]
+dict for {origin masters} $clock_masters {
+  lappend rows [list $origin [llength $masters] [master_counts $masters]]
+}
+puts $report [table $rows]
+
 puts $report "Hold cells by the net class that they delay, and those that reach only scan data pins"
 set rows {}
 dict for {class entries} $hold_classes {
@@ -536,10 +551,7 @@ puts $report "Top 20 driver nets by repair buffer and repeater area"
 set rows [list {net class cells {area um2} masters}]
 foreach row [lrange [group_rows $driver_nets] 0 19] {
   lassign $row net count area
-  set counts {}
-  foreach master [dict get $masters_by_net $net] { dict incr counts $master }
-  set masters [join [lmap {master number} [lsort -stride 2 -index 0 $counts] { format "%d %s" $number $master }] ", "]
-  lappend rows [list $net [dict get $driver_classes $net] $count $area $masters]
+  lappend rows [list $net [dict get $driver_classes $net] $count $area [master_counts [dict get $masters_by_net $net]]]
 }
 puts $report [table $rows]
 
@@ -563,16 +575,15 @@ foreach reset {smp_rst_n reg_rst_n} {
     if {[$net getWire] eq "NULL"} { set routed 0; continue }
     incr wire [[$net getWire] getLength]
   }
-  set counts {}
+  set masters {}
   set area 0.0
   set holds 0
   foreach inst $cells {
     if {[string match hold* [$inst getName]]} { incr holds; continue }
-    dict incr counts [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
+    lappend masters [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
     set area [expr {$area + [master_area [$inst getMaster]]}]
   }
-  set masters [join [lmap {master number} [lsort -stride 2 -index 0 $counts] { format "%d %s" $number $master }] ", "]
-  lappend rows [list $reset [expr {[llength $cells] - $holds}] [format %.1f $area] $masters $holds \
+  lappend rows [list $reset [llength $masters] [format %.1f $area] [master_counts $masters] $holds \
     [expr {$routed ? [format %.0f [expr {$wire / double($dbu)}]] : "not routed"}]]
 }
 puts $report [table $rows]
