@@ -93,18 +93,9 @@ dict for {key rows} $regions {
 }
 
 # WEST ARM
-# The slip controller stays beside the position macro, so that the decision loop is not
-# stretched toward the macros that its registers feed. Lane rows kept by their input
-# registers share the region. The region leaves a band along the south edge for the input
-# registers, and one along the west corridor for the register port and the encoder registers,
-# beside the position macro and below it.
-set patterns {u_slip[./]*}
-foreach row [expr {[info exists west_arm_rows] ? $west_arm_rows : {}}] {
-  for {set column 0} {$column < $lanes_per_row} {incr column} {
-    set lane [expr {$lanes_per_row * $row + $column}]
-    lappend patterns "gen_lane\\\[$lane\\\]\[./\]*" "u_reg_file\[./\]*lane\\\[$lane\\\]*"
-  }
-}
+# The lanes kept by their input registers fill the passage beside the position macro and the
+# rows below it. The region leaves a band along the south edge for the input registers, and one
+# along the west corridor for the register port and the encoder registers.
 set position_box ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $position_master} { set position_box [$inst getBBox] }
@@ -114,6 +105,28 @@ set south [expr {[$core yMin] + round($west_arm_south_band * $dbu)}]
 set west [expr {[$core xMin] + round($west_arm_west_band * $dbu)}]
 set passage_left [expr {[$position_box xMax] + $halo_dbu}]
 set notch_left [expr {round($notch_x * $dbu)}]
-bound_region west_arm [list \
-  [list $passage_left $south $notch_left $notch_top] \
-  [list $west $south $passage_left [expr {[$position_box yMin] - $halo_dbu}]]] $patterns
+set below_position [list $west $south $passage_left [expr {[$position_box yMin] - $halo_dbu}]]
+set lane_patterns {}
+foreach row [expr {[info exists west_arm_rows] ? $west_arm_rows : {}}] {
+  for {set column 0} {$column < $lanes_per_row} {incr column} {
+    set lane [expr {$lanes_per_row * $row + $column}]
+    lappend lane_patterns "gen_lane\\\[$lane\\\]\[./\]*" "u_reg_file\[./\]*lane\\\[$lane\\\]*"
+  }
+}
+
+# SLIP CONTROLLER
+# The decision loop stays between the position macro's read port and the notch line, and
+# reaches into the passage, so that the loop is not stretched toward the macros that its
+# registers feed. Without a region of its own it shared the west arm's with four lane rows,
+# and a sixth of it was pulled into the bottom strip.
+if {[info exists slip_box_width]} {
+  set above_position [expr {[$position_box yMax] + $halo_dbu}]
+  set slip_right [expr {$passage_left + round($slip_box_width * $dbu)}]
+  bound_region slip_controller [list [list [$core xMin] $above_position $slip_right $notch_top]] {u_slip[./]*}
+  bound_region west_arm [list \
+    [list $passage_left $south $notch_left $above_position] \
+    [list $slip_right $above_position $notch_left $notch_top] \
+    $below_position] $lane_patterns
+} else {
+  bound_region west_arm [list [list $passage_left $south $notch_left $notch_top] $below_position] [concat {u_slip[./]*} $lane_patterns]
+}
