@@ -406,9 +406,10 @@ Data-flow placement at the outline goal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The regions are bound to groups, so the structure that the plan was sized for
-can now be built. We place it first at the goal's box and then, if global
-routing overflows there, at a box sized from that run's congestion. The
-settings are ``flow/trials/plan_goal.tcl`` and ``flow/trials/plan_2240.tcl``.
+can now be built. We place it first at the goal's box and then at a box sized
+from the review of this plan (design review, fourth review) and from the
+goal's run. The settings are in ``flow/trials/``: ``plan_goal.tcl`` and
+``plan_2290.tcl``, and ``free_2290.tcl`` for the 2290 um box without regions.
 
 Each region holds its cells as follows:
 
@@ -416,8 +417,8 @@ Each region holds its cells as follows:
 region         members                             placed where
 ============== =================================== ==========================
 west arm       slip controller, lanes of rows 0-3  west of the notch, below
-               with their gain and offset          its top
-               registers
+               with their gain and offset          its top, beside and below
+               registers                           the position macro
 bottom strip   lanes of row 5                      along the notch, whole
                                                    width
 lower strip    lanes of row 4                      between levels 1 and 2
@@ -426,52 +427,54 @@ top strip      lanes of row 7                      along the north edge
 ============== =================================== ==========================
 
 The input registers, the register port, the ring's stage logic and the pointer
-copies belong to no region and go where their nets pull them. Clock-tree and
-repair buffers join no group either.
+copies belong to no region. The placers keep every such cell out of the
+regions, so the regions leave three rows along every macro edge for the
+capture and write registers and the pointer copies, a 30 um band along the
+south edge for the input registers, and a 60 um band along the west corridor
+for the register port and the encoder registers. The groups bind global
+placement only and are dropped before the repair that follows it, since the
+repair's buffers on long nets through a region could not be legalized
+outside it. Clock-tree, repair and ECO buffers therefore go where they are
+needed.
 
 The fill of each region is planned with the growth from synthesis to sign-off
 of release 1.1: 363,376 um2 at synthesis against 537,343 um2 at sign-off, a
 factor of 1.48 (``runs/27``). At placement the growth is smaller, about 1.25.
-A lane row is 32.5k um2 at synthesis and the ring's logic 45k um2, a quarter of
-which we count in each strip.
+A lane row is 32.5k um2 at synthesis and the ring's logic 45k um2.
 
 ==================== ============ ============ ============ ============
-figure               goal box     2240 um box  release 1.1  source
+figure               goal box     2290 um box  release 1.1  source
 ==================== ============ ============ ============ ============
-core, um             2208.92 x    2239.74 x    2317.94 x    floorplan
-                     2208.64      2238.56      2371.84      report
-die, um2             4,927,246    5,062,995    5,549,307
-notch, um            1384.14 x    1380.92 x    1337.22 x
-                     704.48       723.52       821.44
-west arm width, um   824.78       858.82       980.72
-passage beside the   330          364          486
+core, um             2208.92 x    2289.88 x    2317.94 x    floorplan
+                     2208.64      2298.40      2371.84      report
+die, um2             4,927,246    5,313,469    5,549,307
+notch, um            1384.14 x    1414.96 x    1337.22 x
+                     704.48       742.56       821.44
+west arm width, um   824.78       874.92       980.72
+passage beside the   330          380          486
 position macro, um
-strip heights, um    53.1, 73.5,  58.5, 73.5,  129.2, 58.6,
-(bottom, lower,      73.5, 53.1   73.5, 58.5   58.6, 53.1
+strip heights, um    53.1, 73.5,  85.7, 80.3,  129.2, 58.6,
+(bottom, lower,      73.5, 53.1   80.3, 58.5   58.6, 53.1
 upper, top)
-gap between columns  55.43        70.84        149.52 west,
-(each), um                                     70.36 east
-west arm fill after  67%          60%          n/a (no
-growth                                         regions)
-strip fill after     about 73%    about 65%    n/a
-growth
-tracks across a      381          455          642
-macro level
-nets across the      about 290    about 290    208 (placed)
-first level
+gaps between columns 55.43,       136.77,      149.52,
+(west, east), um     55.43        55.05        70.36
+tracks of the west   191          385          416
+corridor and gap
+nets leaving the     at least     at least     208 across
+west arm northward   287          287          the level
 ==================== ============ ============ ============ ============
 
-The tracks across a macro level are those of the two edge corridors and the two
-gaps at 2.39 adjusted vertical tracks per um on met2 and met4. The nets that
-cross the first level are, with rows 0 to 3 in the west arm, the corrected
-samples of rows 0 to 3 (about 32 bits a row) on their way to their stages in
-the west and centre columns, the raw samples of rows 4, 6 and 7 (32 bits a
-row), and about 70 others: the register bus to the lanes, the pointers to the
-copy registers beside the upper macros, the decision and chip selects, the
-ring's reset and the scan chains. Row 5's samples turn east in the bottom
-strip and cross no level. At the goal the first level therefore needs about
-three quarters of its tracks, where three earlier layouts without regions
-crossed it with 428 to 484 nets and overflowed.
+The tracks are counted at 2.39 adjusted vertical tracks per um on met2 and
+met4. With rows 0 to 3 in the west arm, the nets that leave it northward are
+the corrected samples of rows 0 to 3 on their way to their stages in the west
+and centre columns, the raw samples of rows 4, 6 and 7, and about 90 others:
+the register bus to the lanes, the pointers to the copy registers beside the
+upper macros, the decision and chip selects, the ring's reset and the scan
+chains. Those that find no track above the west arm turn east along the bottom
+strip to the east gap. At the goal the west corridor and gap carry 191 tracks
+for at least 287 nets, so the goal box cannot route with this structure
+(fourth review, P2). The 2290 um box gives the west gap all but the east gap's
+55 um, and the bottom strip 26 rows for the nets that turn east.
 
 The notch stays a fifth of the box. Its height follows from the west arm's
 width, which is the position macro, its corridor and halo, and the passage
@@ -485,11 +488,13 @@ registers of rows 0 to 3 lie above their pins in the west arm, next to their
 lanes. Those of rows 4 to 7 send their raw samples north through the passage
 beside the position macro and through the west corridor and gap.
 
-The sample clock is built as one tree over both arms. The lanes of rows 4 to 7
-bring their flops and clock gates to the north strips, so the tree spans the
-same area as before with more of its leaves in the north arm. What the
-tree is built to at the chosen outline (insertion delay, skew, levels) is
-stated once the outline is chosen.
+The sample clock is built as one tree over both arms. In release 1.1 it
+reaches its 5,184 sinks 4.46 to 7.78 ns after the port at the slow corner,
+through 9 to 18 buffer levels, before the close stage adds its two delay cells
+(``runs/29``). The lanes of rows 4 to 7 bring their flops and clock gates to the
+north strips, so the tree spans the same area with more of its leaves in the
+north arm. What the tree is built to at a new outline (insertion delay, skew,
+levels) is stated once an outline is chosen.
 
 Pins
 ~~~~

@@ -1,0 +1,171 @@
+Where the cell area goes, and the sample clock's spread
+=======================================================
+
+Release 1.1 holds 363,376 um2 of cells at synthesis (after scan replacement)
+and 537,343 um2 at sign-off (``runs/27``), 48% more. This record breaks the
+growth down by kind, from a rebuild of release 1.1's flow inputs in an empty
+build folder (commit bb3a47a, ``make close NUM_THREADS=8``, started
+2026-12-28). The breakdown is ``make area-breakdown``
+(``flow/area_breakdown.tcl``) on that build's global-route database against
+its scan database. The clock figures are ``make clock-spread``
+(``flow/clock_spread.tcl``) on the same database, with parasitics estimated
+from the global route.
+
+The rebuild did not reach the final database in this session. This machine
+ran every stage slower than in ``runs/28``: placement 2,634 s (1,839), the tree
+154 s, global routing 4,574 s (1,869), and the route stage was still running
+when the session's work landed. So the route stage's repeaters and antenna
+diodes, and the close stage's 115 touched instances, are not in the tables
+below. They remain to be broken down on the final database.
+
+Cell area after global routing
+------------------------------
+
+The global-route database holds 69,434 standard cells and 552,740 um2 with
+taps (531,725 um2 without).
+
+================================================= ====== ========= =======
+class                                             cells  area um2  share
+================================================= ====== ========= =======
+synthesized logic at its synthesized size         30,967 175,964   31.8%
+synthesized cells resized (at their new size)     9,556  150,338   27.2%
+synthesized scan flops at their synthesized size  3,066  83,623    15.1%
+repair buffers and repeaters                      5,110  61,149    11.1%
+clock tree (builder's buffers, dummy loads,       1,832  37,482    6.8%
+latency buffers, the tree stage's own buffers)
+tap cells                                         16,796 21,015    3.8%
+hold cells                                        1,793  17,713    3.2%
+clock gates                                       263    5,265     1.0%
+tie cells                                         51     191       0.0%
+================================================= ====== ========= =======
+
+From the scan database to this one, 60 synthesized cells (225 um2) were
+removed, resizing added 52,039 um2 and 25,582 new cells added 137,551 um2.
+Scan flops are 31,074 um2 larger than plain flops of the same drive, which is
+already in the synthesized area.
+
+=========================== ======= =============================================
+growth                      um2     cause
+=========================== ======= =============================================
+resizing                    +52,039 Setup repair at placement, after the tree and
+                                    after global routing, to 0.3 ns: 6,239 logic
+                                    cells up by 44,473 um2, flops by 4,130 um2
+repair buffers, repeaters   +61,149 Slew, capacitance and setup repair on long
+                                    nets (below)
+clock tree                  +37,482 1,028 builder buffers, 350 dummy loads, 94
+                                    latency buffers, 254 clock-pin tile buffers,
+                                    84 port-register balance buffers
+taps                        +21,015 One tap every 14 um in every other row; it
+                                    follows the core area
+hold cells                  +17,713 Below
+=========================== ======= =============================================
+
+Repair buffers and repeaters, by the class of the net that they drive,
+traced back through buffer chains to the original driver:
+
+================== ====== ======== ==================================================
+class              cells  area um2 largest nets
+================== ====== ======== ==================================================
+ring sums          738    13,318
+lane arithmetic    1,531  13,165   inside the lanes
+pointer copies     562    8,245    ``dec_read_pointer[*]``, 10 to 13 buffers a bit,
+                                   mostly ``buf_16``
+register bus       453    6,076    ``port_address[*]``, about 19 buffers a bit
+``scan_en``        145    3,949    128 ``buf_16``, 17 ``clkbuf_16``
+slip controller    256    2,178
+reset              128    2,016    ``smp_rst_n``: 124 repeaters (11 ``buf_12``, 29
+                                   ``buf_16``, 49 ``buf_8``, the rest smaller)
+lane settings      174    1,957
+``adc_data``       256    1,922    the input buffer of each pin
+macro read data    244    1,568
+raw samples        141    1,393
+``test_mode``      90     1,201
+stage valid bits   59     1,174
+corrected samples  56     918
+others             269    2,249
+================== ====== ======== ==================================================
+
+Hold cells, by the class of the net that they delay:
+
+================= ===== ======== ============================================
+class             cells area um2 note
+================= ===== ======== ============================================
+register bus      441   4,373    226 of them reach only scan data pins
+ring sums         270   2,721    155 reach only scan data pins
+``adc_data``      256   2,563    one a bit
+pointer copies    163   1,627
+``reg_wdata``     148   1,414
+lane arithmetic   114   1,136
+slip controller   112   1,111
+``reg_addr``      74    686
+corrected samples 57    566
+``enc_pos``       32    320      one a bit at this stage
+others            126   1,196
+================= ===== ======== ============================================
+
+What a tighter placement or a flow setting removes
+--------------------------------------------------
+
+* The repair buffers and the resizing together are 113k um2, 31% of the
+  synthesized area. They follow wire length: the pointer copies, the register
+  bus and the ring sums fan out over the whole north arm, and the lanes sit
+  where their nets pull them, so some lane nets span their own lane. A
+  data-flow placement with each lane row next to its stage shortens the ring
+  sums and the corrected samples, but lengthens the raw samples and the
+  register bus, which then reach the north strips (``runs/30``).
+* ``scan_en`` and ``smp_rst_n`` are buffered by the resizer as long chains of
+  large buffers (145 and 124 cells, 6.0k um2 together). A balanced buffer tree
+  would save part of that area. For the reset it would also shorten the
+  recovery paths to ``u_ring.sum_data`` that set the 78 MHz revision's worst
+  slack (``runs/25``). This is a flow change and was not made here.
+* The hold cells on ``adc_data``, ``reg_wdata``, ``reg_addr`` and ``enc_pos``
+  come from the minimum input delay of zero against a clock that reaches the
+  input registers 2 to 3 ns after the port at the fast corner. They belong to
+  the port budgets, not to the floorplan. The hold cells on the register bus
+  and the ring sums that reach only scan data pins (381 cells) are shift-mode
+  hold fixes between neighbouring flops on different branches of the tree.
+* Taps scale with the core, so a smaller outline removes them in proportion.
+* The tree builder chose ``clkbuf_16`` for all 1,028 of its buffers and 94
+  latency buffers (28.1k um2), although its list also offers ``clkbuf_4``
+  and ``clkbuf_8``. Clusters of at most 20 sinks within 60 um would be served
+  by smaller leaf buffers. The tree's clock-pin slew and skew limits must be
+  judged again with such a list, so it was not tried here.
+
+No change was made from this record in this session: each of the fixes above
+changes the layout, and is judged only by a new run through sign-off.
+
+The sample clock's spread
+-------------------------
+
+The integration notes give the sample clock at its pins 4.762 to 7.914 ns
+after the port at the slow corner, from the final database of ``runs/27``.
+On the global-route database of the rebuild, before the close stage, the tree
+alone gives:
+
+======================================= ========= ======= ======= ======
+late arrival at the slow corner, ns     earliest  latest  mean    spread
+======================================= ========= ======= ======= ======
+the tree (global-route parasitics)      4.458     7.781   6.479   3.323
+======================================= ========= ======= ======= ======
+
+Its 5,184 sinks (flop, clock-gate and SRAM clock pins) sit 9 to 18 buffer
+levels from the port, 87% of them at 14 to 17. The close stage of ``runs/24``
+and ``runs/27`` added two clock delay cells (``clkdlybuf4s50_1``, about
+0.8 ns each), in front of the ``sum_valid`` port register and of the slip
+loop's ``gap_e1``, so two sinks moved. The spread is therefore the tree's
+own; the close stage's cells account for the two sinks behind them only.
+The split on the final database itself was not run (the rebuild did not reach
+it).
+
+Route stage repeatability
+-------------------------
+
+``runs/26`` parted from ``runs/24`` and ``runs/28`` by one route guide in
+round 2 of the route stage's post-route repair. Two plain global routes of
+the rebuild's tree database (``global_route -congestion_iterations 30
+-allow_congestion``, 2 threads, address-space randomization on) wrote
+identical guide files (MD5 243f60e8...). The full global route is therefore
+repeatable, and the difference lies in the incremental global route or the
+detailed routing inside the post-route repair. The rebuild's route stage was
+still running when this record was written, so its guide count in round 2 is
+not recorded here. The cause stays untraced.
