@@ -36,12 +36,17 @@ DR5   high     A slow stage grew the window past 496 entries;   LONG check at 50
 DR6   high     With all lanes in the west arm, that arm was     Lanes of rows 4 to 7 sit beside their stage      open: no region was honoured
                filled to 66% and the north arm to 13%           channels in the north arm                        (F11), and in ``runs/20``'s probe
                                                                                                                  r2 the lanes of rows 4, 5 and 7
-                                                                                                                 sat in the west arm, so the fix
-                                                                                                                 did not take effect. The floorplan
-                                                                                                                 check in CI measures the fill per
-                                                                                                                 arm and at the inside corner
-                                                                                                                 (``runs/21``: west arm 49.2%,
-                                                                                                                 north arm 23.1%)
+                                                                                                                 sat in the west arm. With bound
+                                                                                                                 regions (``runs/30``, T2) the fix
+                                                                                                                 took effect (west arm 51.7%,
+                                                                                                                 north arm 45.1% of their rows),
+                                                                                                                 but that layout overflowed global
+                                                                                                                 routing by 113,423, so release
+                                                                                                                 1.1 keeps its free placement. The
+                                                                                                                 floorplan check in CI measures
+                                                                                                                 the fill per arm and at the
+                                                                                                                 inside corner (``runs/21``: west
+                                                                                                                 arm 49.2%, north arm 23.1%)
 DR7   medium   The sticky status bit sat behind the status      Status flags are held in ungated flops           bench ``test=range`` (flags read
                register's gate, which opened only on a write                                                     back)
 DR8   medium   ``rst_smp_n`` during a read with ``reg_ack``     The front end owns ``reg_ack`` and ``reg_rdata``  bench ``test=reset_smp``
@@ -148,12 +153,12 @@ F9    low      The region table left 18.4k um2 of cells in no   Table completed 
 F10   low      The core width was off the site grid, so the     Core width and column positions on the site      floorplan report
                notch and the gaps were computed from            grid
                different widths
-F11   high     Found after the review, by two probes that gave  Regions not bound (bound through groups, global  ``runs/20``: placement of each
-               the same global route with and without a lane    placement diverged); in the sized outline the    lane row in probe r2; probes h1
-               row's region: no region was ever honoured (no    west arm's fill is held by the target density    and g1; global route of the run of
-               ``dbGroup``), so the lanes of rows 4, 5 and 7    and the passage's width. The region scripts      commit d4e52b9
-               sat in the west arm, and the fixes of DR6, F5,   still run in the sized outline's floorplan, the
-               F6, F7 and F9 did not take effect                default, without effect
+F11   high     Found after the review, by two probes that gave  Each region's members join a group of the        ``runs/20``: placement of each
+               the same global route with and without a lane    region, and placement blockages are lifted       lane row in probe r2; probes h1
+               row's region: no region was ever honoured (no    during global placement, whose region            and g1. ``runs/30``: 97 to 99% of
+               ``dbGroup``), so the lanes of rows 4, 5 and 7    utilization counted them unclipped (g1's         each north lane row in its strip
+               sat in the west arm, and the fixes of DR6, F5,   divergence). Release 1.1's outline is built      after legalization (T2); that
+               F6, F7 and F9 did not take effect                without regions, as it was signed off            layout overflowed by 113,423
 F12   high     Found after the review, in the first detailed    Placement blockage 20 um deep in front of the    ``runs/21``: no marker at the
                route of the sized outline: 66 markers at the    west-edge pin group and a free site beside       west-edge pins in the first
                west-edge pins, where the position registers'    each hold delay cell                             detailed route of commit f229970
@@ -193,4 +198,68 @@ F18   high     Found after the review, in the empty-build run:  The 78 MHz round
                (0.869 ns, two pins), and the ECO, which neither ``ECO_CLOCK_CELLS=0``, commit 980f522)           round 2 sized u_slip.g3134 up and
                repairs nor ranks slew, kept that round                                                           was kept; electrical 19 of 19,
                                                                                                                  SIGNOFF OPEN on goals only
+===== ======== ================================================ ================================================ ==================================
+
+Fourth review: the data-flow placement
+--------------------------------------
+
+The data-flow placement written for the outline goal (specification, Floorplan,
+Data-flow placement at the outline goal, commit 1a2aa54) was reviewed before
+its runs by working concrete cases through the plan alone: tracks against
+crossings at each macro level, each region's fill, the slip loop and the
+pointer copies at the new distances, the read capture, and the ADC bus beside
+the notch. The trials are in ``runs/30-data-flow-placement.rst``.
+
+===== ======== ================================================ ================================================ ==================================
+id    severity failing case                                     fix                                              covered by
+===== ======== ================================================ ================================================ ==================================
+P1    high     The lane regions covered the west arm and every  Regions leave three rows along each macro edge,  ``runs/30``: the first goal run
+               strip, and the placers keep every cell without a 30 um along the south edge and 60 um along the   stopped on GPL-0301 (108.6%); with
+               region out of a region: the ring's stage logic,  west corridor; the groups bind global placement  the bands, 97 to 99% of each north
+               capture and write registers, pointer copies,     only (``flow/regions_compact.tcl``,              lane row lay in its strip after
+               input registers, register port and every later   ``flow/place.tcl``)                              legalization (T2); at the goal the
+               buffer (72k um2 at synthesis) had 66k um2 of                                                      cells without a region did not
+               rows left at the goal box                                                                         spread and global placement did
+                                                                                                                 not converge (T1). Open at the
+                                                                                                                 goal
+P2    high     At the goal box at least 287 nets leave the west The west gap takes all but 55 um of the width    ``runs/30``: at 2290 um, 171 nets
+               arm northward, against 191 tracks of the west    between the columns; the box grows to 2290 um    crossed the first level, yet
+               corridor and west gap above it; the rest must    for a 137 um west gap (385 tracks with the       global routing overflowed by
+               run east along the bottom strip to the east gap  corridor). The goal box cannot route with this   113,423 (T2). Open
+                                                                structure
+P3    high     The 53 um bottom strip of the goal box holds row Bottom strip of 26 rows (85.7 um) in the 2290 um ``runs/30``: the bottom strip
+               5's lanes and has about 100 horizontal tracks    box                                              still overflowed horizontally in
+               for the 89 to 254 nets that turn east in it                                                       T2. Open
+P4    high     The passage beside the position macro carries    Passage of 380 um in the 2290 um box             ``runs/30``: overflow beside the
+               330 to 400 nets through 789 tracks at the goal,                                                   position macro and in the west
+               71% of the tracks of the 466 um passage that                                                      corridor in T2 and T3. Open
+               overflowed
+P5    medium   Strip fill counted whole boxes, not rows, and no Region fill from the rows, after global          ``runs/30``: T2's strips held 42.8
+               share for taps, pointer copies and the delay     placement and after legalization                 to 54.1% of their rows after
+               line of macro 0 (about 84% in the goal box's     (``flow/region_fill.tcl``)                       legalization
+               bottom strip)
+P6    medium   The west arm's cells without a region (input     Bands outside the west arm's region for them     ``runs/30``: T2's west arm held
+               registers, register file decode and read         (P1)                                             51.7% of its rows, its region
+               multiplexer, register port, position registers                                                    59.2%
+               with their hold cells) add 25 to 35k um2 at
+               synthesis: 78 to 82% at the goal
+P7    medium   A flat register read-back multiplexer would      None in the RTL; the synthesized multiplexer     ``runs/30``: 171, 160 and 70 nets
+               bring 288 read bits across the first level       tree is placed freely, and the crossings are     across the three levels in T2; the
+                                                                counted on the placed database                   read-back bits were not counted
+                                                                                                                 apart. Open
+P8    medium   The slip controller shares an 825 x 704 um       A region of its own above the position macro,    ``runs/30``: in T2, 641 of its
+               region with four lane rows and may be pulled     which stands 90 um below the notch line          3,611 cells lay in the bottom
+               north by the pointer fan-out                     (``flow/trials/plan_2290_slip.tcl``)             strip and the loop missed by 1.966
+                                                                                                                 ns after placement; T4 tries the
+                                                                                                                 fix
+P9    medium   Lane cells compete for the rows beside the       Three rows along every macro edge stay outside   ``runs/30``: read capture +3.112
+               macros' read edges, where the read capture has   the lane regions (P1)                            ns after placement in T2 (release
+               1.1 to 2.2 ns after its margin                                                                    1.1: +4.085); not judged after
+                                                                                                                 routing
+P10   low      The input registers of rows 4 to 7 belong to no  None                                             ``runs/30``: all 257 input
+               group and may drift north, where their clock                                                      registers lay in the west arm in
+               arrives later                                                                                     T2
+P11   low      Row 5 is not level-free: about 20 to 30 sum bits None                                             Not counted apart. Open
+               of its stage go into ring macro 7 across the
+               first level on the east side
 ===== ======== ================================================ ================================================ ==================================
