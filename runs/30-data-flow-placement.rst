@@ -85,11 +85,11 @@ T2      ``plan_2290.tcl``        2289.88 x    5,313,469     -1.966,    171, 160,
                                  2298.40                    -1.966                   16,457, 14,185)                         loop broken, routing far over
 T3      ``free_2290.tcl``        2289.88 x    5,313,469     +0.342,    271, 210, 54  38,372 (9,646, 19,724,       5.34       no region; the west arm spilled
                                  2298.40                    +0.348                   4,440, 4,562)                           lanes north
-T4      ``plan_2290_slip.tcl``   2289.88 x    5,313,469     (b)        (b)           (b)                          (b)        T2 with a slip-controller region
-                                 2298.40
+T4      ``plan_2290_slip.tcl``   2289.88 x    5,313,469     (a)        (a)           (a)                          (a)        T2 with a slip-controller region;
+                                 2298.40                                                                                     global placement did not converge
 ======= ======================== ============ ============= ========== ============= ============================ ========== ====================================
 
-(a) no placement. (b) see below.
+(a) no placement.
 
 
 The goal box
@@ -145,12 +145,30 @@ took them over ring macros 0 to 2 and through the notch. Bound or not, the
 the free placement that release 1.1 uses.
 
 
+Outcome
+-------
+
+No trial beats release 1.1, so its outline stays the default and the
+release, and the die-area goal stays pending. Counting the three layouts of
+``runs/17``, the goal box has now been tried four times, and the plan's
+structure once at the goal and once at 2290 um. What limits the outline:
+
+* the tracks across the macro levels beside the west arm (P2), which the
+  goal box cannot give to the nets that leave the west arm;
+* the strips between the macro levels, which are too thin to hold a lane row
+  without stretching it, so the data-flow placement doubles the wirelength;
+* the global placer with several bound regions: two of the three runs with
+  the bands of P1 did not converge (T1, T4; T2 did), each time in the cells that
+  belong to no region.
+
 What was not run
 ----------------
 
 * T4 (T2 with the slip controller in a region of its own above the position
-  macro, 90 um below the notch line) was started to judge P8, and its result
-  is given below if it reached placement before this record was written.
+  macro, 90 um below the notch line) was started to judge P8. Its global
+  placement failed as T1's did: the overflow of the cells without a region
+  rose from 0.42 at iteration 450 to 0.87 at 640, and the wirelength from
+  2.4 m to 13 m. We stopped it at iteration 1,876, so P8 stays open.
 * No trial between 5,313,469 and 5,549,307 um2 was run. T3's overflow sits
   over the first two macro levels and in the notch, where release 1.1's box
   has 28 um more width in the west gap, 43 um more bottom strip and a 106 um

@@ -74,6 +74,12 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 27     980f522  sign-off        0.236           0.028   339       0     537,403   78 MHz, ECO repairs slew; frozen passed, goals open
 28     980f522  sign-off        0.311           0.028   339       0     537,324   empty build/ at release 1.1; runs/24's base
 28     980f522  sign-off        0.265           0.028   339       0     537,375   78 MHz, empty build/; frozen passed, goals open
+29     bb3a47a  global route    0.392   0.000   0.050   339             531,725   release 1.1 rebuilt; area by kind
+30     1a2aa54  placement                                                         goal box, bound regions; GPL-0301
+30     f6f2ed8  placement                                                         goal box with bands; did not converge
+30     14439f5  global route                            113,423                   2290 x 2300, regions; placed WNS -1.966
+30     558d5c0  global route                            38,372                    2290 x 2300, no region; placed 0.342
+30     b4f7b5c  placement                                                         T2 with a slip region; did not converge
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in
