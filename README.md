@@ -24,7 +24,7 @@ commit that measured it. The run records are in `runs/`.
 | latency | at most 8 cycles | 6 cycles | bench, runs/27, 980f522 |
 | throughput | one set per cycle | 100% | bench, runs/27, 980f522 |
 | cells | about 36,000 | 43,912 synthesized; 54,554 placed (sign-off's counts) | runs/27, 980f522 |
-| outline | near-square L, south-east fifth notched; die at most 4,930,000 um2 | core 2317.94 x 2371.84 um, notch a fifth of the box; die 2328.98 x 2382.72 um, 5,549,307 um2; **missed** | runs/27, 980f522; attempts in runs/17, runs/20 |
+| outline | near-square L, south-east fifth notched; die at most 4,930,000 um2 | core 2317.94 x 2371.84 um, notch a fifth of the box; die 2328.98 x 2382.72 um, 5,549,307 um2; **missed** | runs/27, 980f522; attempts in runs/17, runs/20, runs/30 |
 | utilization | 45% of the free area | 27.9% synthesized, 34.6% placed; **missed** | `make check-floorplan`, runs/27, 980f522; runs/17, runs/20 |
 | routing | no overflow, no violation | no router marker, routing check passed. The global route overflows by 339, which detailed routing resolves | runs/27, 980f522 |
 | antennas | none | none | runs/27, 980f522 |
@@ -74,16 +74,25 @@ a review finding or a failing test.
 - Die-area goal and utilization (`signoff/pending`). The tracks between the
   macro levels set the box, not the cells. Three layouts at the goal
   overflowed global routing (runs/17). The sized outline is the smallest box
-  that routed (runs/20, runs/21).
+  that routed (runs/20, runs/21). The plan's data-flow placement, with the
+  lanes of rows 4 to 7 bound to the north strips, did not place at the goal
+  box and overflowed by 113,423 at 2289.88 x 2298.40 um (runs/30), so no
+  smaller outline has been found.
 - The global route overflows by 339 where the west and east gaps enter the
   first macro level. The detailed router and the reroute stage resolve it.
-- The placement regions never took effect (no group was made), so the lanes
-  sit where their nets pull them. Review findings DR6, F5, F6, F7 and F9 stay
-  open for this (finding F11, runs/20).
+- Placement regions are bound to groups for global placement since runs/30,
+  and release 1.1's outline is built without them, as it was signed off.
+  Global placement with several bound regions did not converge in two of
+  three runs. Review findings DR6, F5, F6, F7, F9 and P1 to P11 stay open
+  (`doc/design_review.rst`).
 - The route stage is not repeatable from run to run at the same inputs and
   thread count: runs/26 parted from runs/24 and runs/28 by one route guide.
-  The cause was not traced. The layouts of runs/27 and runs/28 therefore
-  differ.
+  The full global route repeats exactly (runs/29), so the difference lies in
+  the post-route repair's incremental routing; the cause was not traced. The
+  layouts of runs/27 and runs/28 therefore differ.
+- The cell area grows from 363,376 um2 at synthesis to 552,740 um2 after global
+  routing (runs/29): resizing, repair buffers, the tree, taps and hold cells.
+  The breakdown of the final database was not run.
 - The 78 MHz ECO does not reach its 0.3 ns aim (+0.236 ns). The paths left
   are recovery checks of the ring's sum registers behind about 40 reset
   repeaters (runs/25). The 0.023 ns that round 2 lost on them was not traced
@@ -111,6 +120,8 @@ make views       # abstract, timing models and parasitics per corner, netlist an
 make views-check # read each view back with the tool that consumes it
 make eco78       # timing ECO rounds at 78 MHz on the routed base database
 make scan-inputs # proof behind the functional-mode setup exception on scan_in (SCAN_ODB=...)
+make area-breakdown AREA_ODB=...  # cell area by kind against the scan database
+make clock-spread CLOCK_ODB=...   # the sample clock's arrival spread at its sinks
 make signoff     # every stage to GDS, our own checks, then the sign-off command
 ```
 
@@ -119,7 +130,8 @@ Each flow stage reruns only when the content of its inputs changes. The flow
 builds the sized outline (`flow/floorplan_compact.tcl` with
 `flow/outline_2318.tcl`). The 2589.44 um floorplan of the earlier layouts is
 built with `FLOW_SETTINGS=flow/settings.tcl FLOORPLAN_TCL=flow/floorplan.tcl`
-on the make command line.
+on the make command line. The trial floorplans of runs/30 are built with
+`FLOW_SETTINGS=flow/trials/NAME.tcl`.
 
 ## Tools
 
