@@ -496,6 +496,14 @@ north strips, so the tree spans the same area with more of its leaves in the
 north arm. What the tree is built to at a new outline (insertion delay, skew,
 levels) is stated once an outline is chosen.
 
+The runs are in ``runs/30``. At the goal box global placement did not
+converge: the cells without a region did not spread in the bands and gaps.
+At 2290 um the lanes stayed in their strips, but each lane stretched along
+its thin strip, the wirelength doubled to 7.49 m and global routing
+overflowed by 113,423; without regions the same box overflowed by 38,372.
+The sized outline of release 1.1, placed without regions, therefore stays
+the default, and the outline goal stays open.
+
 Pins
 ~~~~
 
