@@ -63,9 +63,9 @@ SYNTH_TIMEOUT := 600       # 52 s, runs/26
 SCAN_TIMEOUT := 600        # not recorded (seconds)
 FLOORPLAN_TIMEOUT := 600   # 6 s, runs/23
 PDN_TIMEOUT := 600         # not recorded (seconds)
-PLACE_TIMEOUT := 9600      # 3,113 s, runs/24
+PLACE_TIMEOUT := 11100     # 3,672 s, runs/30 (4 threads)
 CTS_TIMEOUT := 600         # 162 s, runs/26
-GRT_TIMEOUT := 12000       # 3,916 s, runs/24
+GRT_TIMEOUT := 13800       # 4,574 s, runs/29
 ROUTE_TIMEOUT := 22200     # 7,289 s, runs/26
 REROUTE_TIMEOUT := 3600    # 1,088 s, runs/26
 CLOSE_TIMEOUT := 6600      # 2,166 s, runs/26
@@ -73,7 +73,7 @@ FINISH_TIMEOUT := 600      # 11 s with the GDS, runs/27
 GDS_TIMEOUT := 600         # 11 s with the final stage, runs/27
 ECO78_TIMEOUT := 5400      # 1,649 s, runs/25 (rounds 0 to 4)
 ECO78_GDS_TIMEOUT := 600   # as the GDS stage
-PROBE_TIMEOUT := 12000     # the global route of the grt stage without its repair
+PROBE_TIMEOUT := 13800     # the global route of the grt stage without its repair
 CI_TIMEOUT := 600          # 200 s for the whole of CI, runs/21
 
 # STAGES
