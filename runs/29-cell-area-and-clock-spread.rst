@@ -164,8 +164,13 @@ Route stage repeatability
 round 2 of the route stage's post-route repair. Two plain global routes of
 the rebuild's tree database (``global_route -congestion_iterations 30
 -allow_congestion``, 2 threads, address-space randomization on) wrote
-identical guide files (MD5 243f60e8...). The full global route is therefore
-repeatable, and the difference lies in the incremental global route or the
-detailed routing inside the post-route repair. The rebuild's route stage was
+identical guide files (MD5 243f60e8...). Two further runs at 4 threads
+routed the same database, swapped 29 ``buf_4`` cells for ``buf_8``,
+legalized and rerouted incrementally (``global_route -start_incremental`` and
+``-end_incremental``); their guide files were identical too (MD5
+44f08ec9...). Global routing, full and incremental, is therefore repeatable
+on a database without wires. What is left is the detailed router and the
+incremental global route on a database with wires, as in the post-route
+repair; neither was tried twice here. The rebuild's route stage was
 still running when this record was written, so its guide count in round 2 is
 not recorded here. The cause stays untraced.
