@@ -92,6 +92,33 @@ T4      ``plan_2290_slip.tcl``   2289.88 x    5,313,469     (a)        (a)      
 (a) no placement.
 
 
+Placement by area and the three loops, from ``make check-floorplan`` on each
+placed database and the place stage's loop report at 13.333 ns (the goal
+trials left no placed database):
+
+======= =========== ================================ ============ ============ ============
+trial   utilization placed utilization: total, west  slip loop,   pointer      read
+        at          arm, north arm, inside corner    ns           copies, ns   capture, ns
+        synthesis
+======= =========== ================================ ============ ============ ============
+R11     27.9%       34.6, 49.2, 23.1, 51.5%          +0.956       +9.103       +4.085
+T1      45.1%       (a)                              (a)          (a)          (a)
+T2      32.6%       45.5, 50.9, 42.2, 59.7%          -1.966       +6.232       +3.112
+T3      32.6%       41.8, 54.8, 34.1, 56.6%          +0.348       +9.084       +3.345
+======= =========== ================================ ============ ============ ============
+
+In T2 the lane regions held 42.8 to 54.1% of their rows after legalization
+and the west arm's region 59.2% (``region_fill_legal.rpt`` of its place
+stage).
+
+.. figure:: 30-t2-placed.png
+
+   Placement density of T2 (bound regions, 2290 x 2300 um).
+
+.. figure:: 30-t3-placed.png
+
+   Placement density of T3 (the same box without regions).
+
 The goal box
 ------------
 
