@@ -165,6 +165,23 @@ row sat inside its strip, and the first macro level was crossed by 171 nets,
   its 3,611 cells were placed in the bottom strip, and the loop missed by
   1.966 ns after placement (release 1.1: +0.956 ns).
 
+Where the overflow sat (``flow/congestion.tcl`` on the congestion report of
+each global route, the largest areas; the report lists a sample of the
+congested gcells, so the sums fall short of the totals):
+
+=================================== ============ ============
+area                                T2           T3
+=================================== ============ ============
+level 0, across a macro (V, H)      3,997, 3,754 4,597, 2,528
+level 1, across a macro (V, H)      2,035, 2,579 2,461, 2,433
+in the notch (H, V)                 2,384, 1,922 3,955, 2,139
+west arm, beside the position       2,552        390
+macro (V)
+west arm, west corridor (V)         2,417        1,085
+level 0, west gap (V)               1,395        500
+bottom strip (H)                    1,086        561
+=================================== ============ ============
+
 The same box without regions (T3) overflowed by 38,372: the smaller west arm
 spilled lanes north, 271 nets crossed the first level, and global routing
 took them over ring macros 0 to 2 and through the notch. Bound or not, the
