@@ -50,7 +50,7 @@ set ring_columns {
   east   {orient R0 macros {6 7 8}}
 }
 
-# Release 1.1 was placed without lane regions (none was bound to a group then).
+# No lane regions: release 1.1's regions were bound to no group and had no effect (runs/20).
 set lanes_per_row 4
 
 # PINS

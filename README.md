@@ -80,8 +80,11 @@ a review finding or a failing test.
   smaller outline has been found.
 - The global route overflows by 339 where the west and east gaps enter the
   first macro level. The detailed router and the reroute stage resolve it.
-- Placement regions are bound to groups for global placement since runs/30,
-  and release 1.1's outline is built without them, as it was signed off.
+- Placement regions are bound to groups for global placement since runs/30.
+  Release 1.1's outline is now built with no region at all, where its
+  signed-off build had unbound regions that the placers ignored (runs/20).
+  Its placement is expected to be unchanged; a rebuild to compare was not
+  run.
   Global placement with several bound regions did not converge in two of
   three runs. Review findings DR6, F5, F6, F7, F9 and P1 to P11 stay open
   (`doc/design_review.rst`).
