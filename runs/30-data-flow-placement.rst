@@ -33,7 +33,8 @@ how the regions must be drawn:
 
 * The global placer adds every placement blockage, unclipped, to the fixed
   area of each region. The notch's blockage alone (999,124 um2) took each
-  lane region of the 2240 um box below zero, and placement diverged::
+  lane region of a 2240 um box (``plan_2240.tcl`` of commit 1a2aa54) below
+  zero, and placement diverged::
 
     [INFO GPL-0017] Fixed instances area:       1002674.144 um^2
     [INFO GPL-0019] Utilization:                    -3.870 %
@@ -65,8 +66,8 @@ to none (review finding P1).
 Trials
 ------
 
-The trials started from the same synthesis and scan databases (commit
-1a2aa54 and later; the flow inputs of each are in ``flow/trials/``). The
+Each trial synthesized the same RTL with the same script, and its settings
+are in ``flow/trials/`` at the commit of its row in the runs table. The
 release 1.1 row is the rebuild of ``runs/29`` at 8 threads. Placed slack is the
 place stage's report at 13.333 ns (``flow/report_loops.tcl``); crossings are
 the nets with pins below and above each macro level; overflow and wirelength
