@@ -123,10 +123,10 @@ dict for {group ports} $west_pin_groups {
 }
 
 # SCAN PINS
-# Chains on clk_smp run in horizontal bands, out east along the lower half and back west along
-# the upper half, so both ends of chain k sit on the west edge in band k. Each pair goes to
-# the free stretch nearest its band that no group holds. The clk_reg chain starts and ends by
-# the register port.
+# The pins of chain k on clk_smp aim at the middle of the k-th eighth of the core's height, and
+# go to the free stretch nearest it that no group holds. The clk_reg chain's pins aim at the
+# channel between the first two macro levels. The stitching orders each chain by place, not by
+# these bands.
 proc is_free {y} {
   set inside 0
   foreach span $::free_west { lassign $span low high; if {$y >= $low + 2 && $y <= $high - 2} { set inside 1 } }
