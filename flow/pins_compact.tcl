@@ -125,8 +125,8 @@ dict for {group ports} $west_pin_groups {
 # SCAN PINS
 # The pins of chain k on clk_smp aim at the middle of the k-th eighth of the core's height, and
 # go to the free stretch nearest it that no group holds. The clk_reg chain's pins aim at the
-# channel between the first two macro levels. The stitching orders each chain by place, not by
-# these bands.
+# channel between the first two macro levels. The stitching cuts its bands by flop count
+# (flow/stitch.tcl), so a chain's band and its pins' eighth need not match.
 proc is_free {y} {
   set inside 0
   foreach span $::free_west { lassign $span low high; if {$y >= $low + 2 && $y <= $high - 2} { set inside 1 } }
