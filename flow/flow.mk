@@ -55,10 +55,9 @@ $(FLOW_OUT)/lef/%.lef: $(SRAM_DIR)/lef/%.lef
 	sed -e 's/^VERSION 5.4 ;/VERSION 5.7 ;/' -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # STAGE TIME-OUTS
-# Each stage may run three times its slowest recorded time on this machine, rounded up to
-# whole 10 minutes. The factor is 2 for a machine of the same kind that took about twice
-# runs/28's time in every stage (placement 3,803 s against 1,839 s, in a clean checkout under
-# a new user), times 1.5 as margin. Each line gives the slowest record.
+# Each stage may run three times its slowest recorded time, rounded up to whole 10 minutes:
+# twice for a slower machine of the same kind (the rebuild of runs/29 took 1.4 to 2.4 times
+# runs/28's stage times), and 1.5 as margin. Each line gives the slowest record.
 SYNTH_TIMEOUT := 600       # 52 s, runs/26
 SCAN_TIMEOUT := 600        # not recorded (seconds)
 FLOORPLAN_TIMEOUT := 600   # 6 s, runs/23
