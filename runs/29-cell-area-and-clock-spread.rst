@@ -173,6 +173,10 @@ legalized and rerouted incrementally (``global_route -start_incremental`` and
 44f08ec9...). Global routing, full and incremental, is therefore repeatable
 on a database without wires. What is left is the detailed router and the
 incremental global route on a database with wires, as in the post-route
-repair; neither was tried twice here. The rebuild's route stage was
-still running when this record was written, so its guide count in round 2 is
-not recorded here. The cause stays untraced.
+repair; neither was tried twice here.
+
+The rebuild's own route stage changed 257 instances in round 2 of its
+post-route repair, as ``runs/26`` did, and its detailed router
+then read 432,414 route guides, as in ``runs/24`` and ``runs/28``. So far
+three runs at these inputs read 432,414 and one (``runs/26``) read 432,415.
+The cause stays untraced.
