@@ -90,9 +90,11 @@ a review finding or a failing test.
   (`doc/design_review.rst`).
 - The route stage is not repeatable from run to run at the same inputs and
   thread count: runs/26 parted from runs/24 and runs/28 by one route guide.
-  The full global route repeats exactly (runs/29), so the difference lies in
-  the post-route repair's incremental routing; the cause was not traced. The
-  layouts of runs/27 and runs/28 therefore differ.
+  Global routing, full and incremental, repeats exactly on a database
+  without wires, and a fourth run read runs/24's guide count (runs/29), so
+  the difference lies in the detailed router or the incremental routing of a
+  wired database; the cause was not traced. The layouts of runs/27 and
+  runs/28 therefore differ.
 - The cell area grows from 363,376 um2 at synthesis to 552,740 um2 after global
   routing (runs/29): resizing, repair buffers, the tree, taps and hold cells.
   The breakdown of the final database was not run.
