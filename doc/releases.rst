@@ -3,7 +3,8 @@ Releases
 
 Both releases build ``etowah_tdi`` at the sized outline, a 2317.94 x 2371.84
 um core with a die of 5,549,307 um2 and 27.9% utilization at synthesis
-(``flow/floorplan_compact.tcl`` with ``flow/compact_apron.tcl``). The base
+(``flow/floorplan_compact.tcl`` with ``flow/compact_apron.tcl`` at their
+commits, whose values ``flow/outline_2318.tcl`` now holds). The base
 revision runs ``clk_smp`` at 13.333 ns. The 78 MHz revision is made from the
 routed base by a timing ECO at 12.82 ns. Neither release is signed off.
 Sign-off gives SIGNOFF OPEN, and with ``--release`` it fails on the pending
