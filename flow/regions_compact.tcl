@@ -18,7 +18,8 @@ set halo_dbu [expr {round($macro_halo * $dbu)}]
 set notch_top [expr {round(([$core yMin] / double($dbu) + $notch_height) * $dbu)}]
 # A band of rows along every macro edge stays outside the lane regions, for the capture and
 # write registers, the pointer copies and the buffers that the later stages add there.
-set band [expr {round([expr {[info exists region_edge_band] ? $region_edge_band : 0.0}] * $dbu)}]
+if {![info exists region_edge_band]} { set region_edge_band 0.0 }
+set band [expr {round($region_edge_band * $dbu)}]
 set strip_span [dict create \
   bottom [list $notch_top [expr {[lindex $bottoms 0] - $halo_dbu - $band}]] \
   lower [list [expr {[lindex $bottoms 0] + $height + $halo_dbu + $band}] [expr {[lindex $bottoms 1] - $halo_dbu - $band}]] \
@@ -30,8 +31,8 @@ set column_span [dict create \
   east [list [expr {([lindex $lefts 1] + $width + [lindex $lefts 2]) / 2}] [$core xMax]]]
 
 # BOUND REGIONS
-# The placers honour a region only for the members of a group of that region, so each
-# region gets one group that holds its instances.
+# Global placement honours a region only for the members of a group of that region, so each
+# region gets one group that holds its instances (flow/place.tcl drops the groups after it).
 proc bound_region {name boxes patterns} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
