@@ -556,10 +556,10 @@ foreach row [lrange [group_rows $driver_nets] 0 19] {
 puts $report [table $rows]
 
 # RESET TREES
-# The added cells whose original driver net is a reset net, and the wire of that net with the
-# nets that the cells drive. Hold cells are counted apart from the repeaters.
+# The added cells whose original driver net is a reset net. Hold cells are counted apart from
+# the repeaters.
 puts $report "Reset nets and their repeaters"
-set rows [list {net repeaters {area um2} masters {hold cells} {wire um}}]
+set rows [list {net repeaters {area um2} masters {hold cells}}]
 foreach reset {smp_rst_n reg_rst_n} {
   set cells {}
   foreach inst [$block getInsts] {
@@ -567,13 +567,6 @@ foreach reset {smp_rst_n reg_rst_n} {
     set input [input_iterm $inst]
     if {$input eq "" || [$input getNet] eq "NULL" || [lindex [trace_root [$input getNet]] 2] ne $reset} continue
     lappend cells $inst
-  }
-  set wire 0
-  set routed 1
-  foreach net [concat [list [$block findNet $reset]] [lmap inst $cells {[output_iterm $inst] getNet}]] {
-    if {$net eq "NULL"} continue
-    if {[$net getWire] eq "NULL"} { set routed 0; continue }
-    incr wire [[$net getWire] getLength]
   }
   set masters {}
   set area 0.0
@@ -583,8 +576,7 @@ foreach reset {smp_rst_n reg_rst_n} {
     lappend masters [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
     set area [expr {$area + [master_area [$inst getMaster]]}]
   }
-  lappend rows [list $reset [llength $masters] [format %.1f $area] [master_counts $masters] $holds \
-    [expr {$routed ? [format %.0f [expr {$wire / double($dbu)}]] : "not routed"}]]
+  lappend rows [list $reset [llength $masters] [format %.1f $area] [master_counts $masters] $holds]
 }
 puts $report [table $rows]
 close $report
