@@ -6,58 +6,64 @@ and 537,343 um2 at sign-off (``runs/27``), 48% more. This record breaks the
 growth down by kind, from a rebuild of release 1.1's flow inputs in an empty
 build folder (commit bb3a47a, ``make close NUM_THREADS=8``, started
 2026-12-28). The breakdown is ``make area-breakdown``
-(``flow/area_breakdown.tcl``) on that build's global-route database against
-its scan database. The clock figures are ``make clock-spread``
-(``flow/clock_spread.tcl``) on the same database, with parasitics estimated
-from the global route.
+(``flow/area_breakdown.tcl``) on that build's routed database (the route
+stage's output, before the reroute and close stages) against its scan
+database. The clock figures are ``make clock-spread``
+(``flow/clock_spread.tcl``) on its global-route database, with parasitics
+estimated from the global route.
 
-The rebuild did not reach the final database in this session. This machine
-ran every stage slower than in ``runs/28``: placement 2,634 s (1,839), the tree
-154 s, global routing 4,574 s (1,869), and the route stage was still running
-when the session's work landed. So the route stage's repeaters and antenna
-diodes, and the close stage's 115 touched instances, are not in the tables
-below. They remain to be broken down on the final database.
+This machine ran every stage slower than in ``runs/28``: placement 2,634 s
+(1,839), the tree 154 s, global routing 4,574 s (1,869) and the route stage
+6,331 s (4,354). The close stage's 115 touched instances (``runs/27``) are
+therefore not in the tables below, and the breakdown of the final database
+was not run.
 
-Cell area after global routing
-------------------------------
+Cell area after routing
+-----------------------
 
-The global-route database holds 69,434 standard cells and 552,740 um2 with
-taps (531,725 um2 without).
+The routed database holds 71,334 standard cells and 558,293 um2 with taps,
+537,278 um2 without them, which is sign-off's count for the final database
+within 65 um2.
 
 ================================================= ====== ========= =======
 class                                             cells  area um2  share
 ================================================= ====== ========= =======
-synthesized logic at its synthesized size         30,967 175,964   31.8%
-synthesized cells resized (at their new size)     9,556  150,338   27.2%
-synthesized scan flops at their synthesized size  3,066  83,623    15.1%
-repair buffers and repeaters                      5,110  61,149    11.1%
-clock tree (builder's buffers, dummy loads,       1,832  37,482    6.8%
-latency buffers, the tree stage's own buffers)
+synthesized logic at its synthesized size         30,964 175,943   31.5%
+synthesized cells resized (at their new size)     9,559  150,402   26.9%
+synthesized scan flops at their synthesized size  3,066  83,623    15.0%
+repair buffers and repeaters                      5,119  61,269    11.0%
+clock tree (builder's buffers, dummy loads,       1,848  37,883    6.8%
+latency buffers, the tree and route stages'
+own buffers)
 tap cells                                         16,796 21,015    3.8%
-hold cells                                        1,793  17,713    3.2%
-clock gates                                       263    5,265     1.0%
+hold cells                                        1,833  18,111    3.2%
+clock gates                                       263    5,265     0.9%
+antenna diodes                                    1,835  4,592     0.8%
 tie cells                                         51     191       0.0%
 ================================================= ====== ========= =======
 
 From the scan database to this one, 60 synthesized cells (225 um2) were
-removed, resizing added 52,039 um2 and 25,582 new cells added 137,551 um2.
+removed, resizing added 52,081 um2 and 27,482 new cells added 143,061 um2.
 Scan flops are 31,074 um2 larger than plain flops of the same drive, which is
-already in the synthesized area.
+already in the synthesized area. The global-route database had the same
+classes within 0.5k um2 each, without the diodes.
 
 =========================== ======= =============================================
 growth                      um2     cause
 =========================== ======= =============================================
-resizing                    +52,039 Setup repair at placement, after the tree and
-                                    after global routing, to 0.3 ns: 6,239 logic
-                                    cells up by 44,473 um2, flops by 4,130 um2
-repair buffers, repeaters   +61,149 Slew, capacitance and setup repair on long
-                                    nets (below)
-clock tree                  +37,482 1,028 builder buffers, 350 dummy loads, 94
+resizing                    +52,081 Setup repair at placement, after the tree and
+                                    after global routing, to 0.3 ns: 6,242 logic
+                                    cells up by 44,515 um2, flops by 4,130 um2
+repair buffers, repeaters   +61,269 Slew, capacitance and setup repair on long
+                                    nets (below); 7 of them from the route stage
+clock tree                  +37,883 1,028 builder buffers, 350 dummy loads, 94
                                     latency buffers, 254 clock-pin tile buffers,
-                                    84 port-register balance buffers
+                                    84 port-register balance buffers, 16 route
+                                    stage clock repeaters
 taps                        +21,015 One tap every 14 um in every other row; it
                                     follows the core area
-hold cells                  +17,713 Below
+hold cells                  +18,111 Below
+antenna diodes              +4,592  Antenna repair after detailed routing
 =========================== ======= =============================================
 
 Repair buffers and repeaters, by the class of the net that they drive,
@@ -66,23 +72,23 @@ traced back through buffer chains to the original driver:
 ================== ====== ======== ==================================================
 class              cells  area um2 largest nets
 ================== ====== ======== ==================================================
-ring sums          738    13,318
+ring sums          744    13,408
 lane arithmetic    1,531  13,165   inside the lanes
 pointer copies     562    8,245    ``dec_read_pointer[*]``, 10 to 13 buffers a bit,
                                    mostly ``buf_16``
 register bus       453    6,076    ``port_address[*]``, about 19 buffers a bit
 ``scan_en``        145    3,949    128 ``buf_16``, 17 ``clkbuf_16``
-slip controller    256    2,178
+slip controller    258    2,193
 reset              128    2,016    ``smp_rst_n``: 124 repeaters (11 ``buf_12``, 29
                                    ``buf_16``, 49 ``buf_8``, the rest smaller)
 lane settings      174    1,957
 ``adc_data``       256    1,922    the input buffer of each pin
-macro read data    244    1,568
+macro read data    245    1,583
 raw samples        141    1,393
 ``test_mode``      90     1,201
 stage valid bits   59     1,174
 corrected samples  56     918
-others             269    2,249
+others             277    2,069
 ================== ====== ======== ==================================================
 
 Hold cells, by the class of the net that they delay:
@@ -90,17 +96,17 @@ Hold cells, by the class of the net that they delay:
 ================= ===== ======== ============================================
 class             cells area um2 note
 ================= ===== ======== ============================================
-register bus      441   4,373    226 of them reach only scan data pins
-ring sums         270   2,721    155 reach only scan data pins
+register bus      442   4,383    227 of them reach only scan data pins
+ring sums         277   2,791    143 reach only scan data pins
 ``adc_data``      256   2,563    one a bit
-pointer copies    163   1,627
+pointer copies    182   1,817
 ``reg_wdata``     148   1,414
-lane arithmetic   114   1,136
-slip controller   112   1,111
+slip controller   119   1,179
+lane arithmetic   117   1,166
 ``reg_addr``      74    686
 corrected samples 57    566
-``enc_pos``       32    320      one a bit at this stage
-others            126   1,196
+``enc_pos``       32    320      one a bit
+others            129   1,227
 ================= ===== ======== ============================================
 
 What a tighter placement or a flow setting removes
@@ -122,7 +128,7 @@ What a tighter placement or a flow setting removes
   come from the minimum input delay of zero against a clock that reaches the
   input registers 2 to 3 ns after the port at the fast corner. They belong to
   the port budgets, not to the floorplan. The hold cells on the register bus
-  and the ring sums that reach only scan data pins (381 cells) are shift-mode
+  and the ring sums that reach only scan data pins (370 cells) are shift-mode
   hold fixes between neighbouring flops on different branches of the tree.
 * Taps scale with the core, so a smaller outline removes them in proportion.
 * The tree builder chose ``clkbuf_16`` for all 1,028 of its buffers and 94
