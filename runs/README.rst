@@ -74,7 +74,7 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 27     980f522  sign-off        0.236           0.028   339       0     537,403   78 MHz, ECO repairs slew; frozen passed, goals open
 28     980f522  sign-off        0.311           0.028   339       0     537,324   empty build/ at release 1.1; runs/24's base
 28     980f522  sign-off        0.265           0.028   339       0     537,375   78 MHz, empty build/; frozen passed, goals open
-29     bb3a47a  global route    0.392   0.000   0.050   339             531,725   release 1.1 rebuilt; area by kind
+29     bb3a47a  detailed route  -0.020  -0.020  0.027   339       51    537,278   release 1.1 rebuilt; area by kind
 30     1a2aa54  placement                                                         goal box, bound regions; GPL-0301
 30     f6f2ed8  placement                                                         goal box with bands; did not converge
 30     14439f5  global route                            113,423                   2290 x 2300, regions; placed WNS -1.966
