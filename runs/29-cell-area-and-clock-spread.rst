@@ -14,7 +14,9 @@ estimated from the global route.
 
 This machine ran every stage slower than in ``runs/28``: placement 2,634 s
 (1,839), the tree 154 s, global routing 4,574 s (1,869) and the route stage
-6,331 s (4,354). The close stage's 115 touched instances (``runs/27``) are
+6,331 s (4,354). The route stage ended, as in ``runs/24``, at setup
+-0.020 ns, hold +0.027 ns, 51 router markers and 24 pins over the slew
+limit, which the reroute and close stages repair. The close stage's 115 touched instances (``runs/27``) are
 therefore not in the tables below, and the breakdown of the final database
 was not run.
 
