@@ -7,69 +7,70 @@ growth down by kind, from a rebuild of release 1.1's flow inputs in an empty
 build folder (commit bb3a47a, ``make close NUM_THREADS=8``, started
 2026-12-28). The breakdown is ``make area-breakdown``
 (``flow/area_breakdown.tcl``) on that build's routed database (the route
-stage's output, before the reroute and close stages) against its scan
-database. The clock figures are ``make clock-spread``
-(``flow/clock_spread.tcl``) on its global-route database, with parasitics
-estimated from the global route.
+stage's output) and on its final database (the close stage's output), each
+against its scan database. The clock figures are ``make clock-spread``
+(``flow/clock_spread.tcl``) on the final database, extracted at the slow
+corner, and on the global-route database with estimated parasitics.
 
 This machine ran every stage slower than in ``runs/28``: placement 2,634 s
-(1,839), the tree 154 s, global routing 4,574 s (1,869) and the route stage
-6,331 s (4,354). The route stage ended, as in ``runs/24``, at setup
--0.020 ns, hold +0.027 ns, 51 router markers and 24 pins over the slew
-limit, which the reroute and close stages repair. The close stage's 115 touched instances (``runs/27``) are
-therefore not in the tables below, and the breakdown of the final database
-was not run.
+(1,839), the tree 154 s, global routing 4,574 s (1,869), the route stage
+6,331 s (4,354), the reroute stage 633 s (472) and the close stage 2,121 s
+(1,287). The route stage ended, as in ``runs/24``, at setup -0.020 ns, hold
++0.027 ns, 51 router markers and 24 pins over the slew limit, and the close
+stage repaired them in the same four rounds as ``runs/24`` (setup +0.311 ns,
+108 instances touched).
 
-Cell area after routing
------------------------
+Cell area of the final database
+-------------------------------
 
-The routed database holds 71,334 standard cells and 558,293 um2 with taps,
-537,278 um2 without them, which is sign-off's count for the final database
-within 65 um2.
+The final database holds 183,726 standard cells and 1,235,739 um2, of which
+677,400 um2 are fill and 21,015 um2 taps. The rest, 537,324 um2, is
+sign-off's cell area of ``runs/28``, whose base took the same path.
 
 ================================================= ====== ========= =======
-class                                             cells  area um2  share
+class                                             cells  area um2  share of
+                                                                   537,324
 ================================================= ====== ========= =======
-synthesized logic at its synthesized size         30,964 175,943   31.5%
-synthesized cells resized (at their new size)     9,559  150,402   26.9%
-synthesized scan flops at their synthesized size  3,066  83,623    15.0%
-repair buffers and repeaters                      5,119  61,269    11.0%
-clock tree (builder's buffers, dummy loads,       1,848  37,883    6.8%
+synthesized logic at its synthesized size         30,955 175,904   32.7%
+synthesized cells resized (at their new size)     9,571  150,571   28.0%
+synthesized scan flops at their synthesized size  3,063  83,544    15.5%
+repair buffers and repeaters                      5,127  61,229    11.4%
+clock tree (builder's buffers, dummy loads,       1,850  37,903    7.1%
 latency buffers, the tree and route stages'
-own buffers)
-tap cells                                         16,796 21,015    3.8%
-hold cells                                        1,833  18,111    3.2%
-clock gates                                       263    5,265     0.9%
-antenna diodes                                    1,835  4,592     0.8%
+own buffers, the close stage's two delay cells)
+hold cells                                        1,834  18,121    3.4%
+clock gates                                       263    5,265     1.0%
+antenna diodes                                    1,837  4,597     0.9%
 tie cells                                         51     191       0.0%
 ================================================= ====== ========= =======
 
 From the scan database to this one, 60 synthesized cells (225 um2) were
-removed, resizing added 52,081 um2 and 27,482 new cells added 143,061 um2.
-Scan flops are 31,074 um2 larger than plain flops of the same drive, which is
-already in the synthesized area. The global-route database had the same
-classes within 0.5k um2 each, without the diodes.
+removed and resizing added 52,133 um2. Scan flops are 31,074 um2 larger than
+plain flops of the same drive, which is already in the synthesized area. The
+routed database had the same classes within 0.1k um2 each, so the close stage
+adds almost nothing; the global-route database had them within 0.5k um2,
+without the diodes.
 
 =========================== ======= =============================================
 growth                      um2     cause
 =========================== ======= =============================================
-resizing                    +52,081 Setup repair at placement, after the tree and
-                                    after global routing, to 0.3 ns: 6,242 logic
-                                    cells up by 44,515 um2, flops by 4,130 um2
-repair buffers, repeaters   +61,269 Slew, capacitance and setup repair on long
-                                    nets (below); 7 of them from the route stage
-clock tree                  +37,883 1,028 builder buffers, 350 dummy loads, 94
+resizing                    +52,133 Setup repair at placement, after the tree and
+                                    after global routing, to 0.3 ns: 6,251 logic
+                                    cells up by 44,563 um2, flops by 4,134 um2
+repair buffers, repeaters   +61,229 Slew, capacitance and setup repair on long
+                                    nets (below); 7 of them from the route stage,
+                                    8 macro output buffers from the close stage
+clock tree                  +37,903 1,028 builder buffers, 350 dummy loads, 94
                                     latency buffers, 254 clock-pin tile buffers,
                                     84 port-register balance buffers, 16 route
-                                    stage clock repeaters
-taps                        +21,015 One tap every 14 um in every other row; it
-                                    follows the core area
-hold cells                  +18,111 Below
-antenna diodes              +4,592  Antenna repair after detailed routing
+                                    stage clock repeaters, 2 close-stage delay
+                                    cells
+hold cells                  +18,121 Below
+antenna diodes              +4,597  Antenna repair after detailed routing
 =========================== ======= =============================================
 
-Repair buffers and repeaters, by the class of the net that they drive,
-traced back through buffer chains to the original driver:
+Repair buffers and repeaters of the routed database, by the class of the net
+that they drive, traced back through buffer chains to the original driver:
 
 ================== ====== ======== ==================================================
 class              cells  area um2 largest nets
@@ -93,7 +94,7 @@ corrected samples  56     918
 others             277    2,069
 ================== ====== ======== ==================================================
 
-Hold cells, by the class of the net that they delay:
+Hold cells of the routed database, by the class of the net that they delay:
 
 ================= ===== ======== ============================================
 class             cells area um2 note
@@ -132,7 +133,8 @@ What a tighter placement or a flow setting removes
   the port budgets, not to the floorplan. The hold cells on the register bus
   and the ring sums that reach only scan data pins (370 cells) are shift-mode
   hold fixes between neighbouring flops on different branches of the tree.
-* Taps scale with the core, so a smaller outline removes them in proportion.
+* Taps (21k um2) and fill lie outside sign-off's cell area; both follow the
+  core area.
 * The tree builder chose ``clkbuf_16`` for all 1,028 of its buffers and 94
   latency buffers (28.1k um2), although its list also offers ``clkbuf_4``
   and ``clkbuf_8``. A tree stage run on the rebuild's placed database with
@@ -148,24 +150,28 @@ The sample clock's spread
 -------------------------
 
 The integration notes give the sample clock at its pins 4.762 to 7.914 ns
-after the port at the slow corner, from the final database of ``runs/27``.
-On the global-route database of the rebuild, before the close stage, the tree
-alone gives:
+after the port at the slow corner, from the timing models of ``runs/27``
+(their smallest and largest clock tree paths). ``make clock-spread`` on the
+rebuild's final database, extracted at the slow corner, reads the late and
+early arrivals of the rising edge with the 5% OCV derate:
 
-======================================= ========= ======= ======= ======
-late arrival at the slow corner, ns     earliest  latest  mean    spread
-======================================= ========= ======= ======= ======
-the tree (global-route parasitics)      4.458     7.781   6.479   3.323
-======================================= ========= ======= ======= ======
+=========================================== ========= ======= ======= ======
+arrival at the slow corner, ns              earliest  latest  mean    spread
+=========================================== ========= ======= ======= ======
+late, final database                        5.222     8.531   7.291   3.309
+late, without the close stage's delay cells 5.222     8.531   7.291   3.309
+early, final database                       4.725     7.718   6.597   2.994
+late, global-route database (the tree only) 4.458     7.781   6.479   3.323
+=========================================== ========= ======= ======= ======
 
-Its 5,184 sinks (flop, clock-gate and SRAM clock pins) sit 9 to 18 buffer
-levels from the port, 87% of them at 14 to 17. The close stage of ``runs/24``
-and ``runs/27`` added two clock delay cells (``clkdlybuf4s50_1``, about
-0.8 ns each), in front of the ``sum_valid`` port register and of the slip
-loop's ``gap_e1``, so two sinks moved. The spread is therefore the tree's
-own; the close stage's cells account for the two sinks behind them only.
-The split on the final database itself was not run (the rebuild did not reach
-it).
+The close stage added two clock delay cells (``clkdlybuf4s50_1``, 0.823 and
+0.818 ns), in front of the ``sum_valid`` port register and of the slip loop's
+``gap_e1``. Neither register is the earliest or the latest sink, so the
+spread is the tree's own, and the close stage moved two of the 5,184 sinks.
+The sinks (flop, clock-gate and SRAM clock pins) sit 12 to 21 buffer levels
+from the port on the final database, 88% of them at 17 to 20. 82% of them
+arrive within 1.25 ns (6.75 to 8.00 ns). The spread comes from the few
+sinks at either end: 70 arrive before 6.00 ns and 49 after 8.25 ns.
 
 Route stage repeatability
 -------------------------
