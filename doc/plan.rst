@@ -489,9 +489,10 @@ lanes. Those of rows 4 to 7 send their raw samples north through the passage
 beside the position macro and through the west corridor and gap.
 
 The sample clock is built as one tree over both arms. In release 1.1 it
-reaches its 5,184 sinks 4.46 to 7.78 ns after the port at the slow corner,
-through 9 to 18 buffer levels, before the close stage adds its two delay cells
-(``runs/29``). The lanes of rows 4 to 7 bring their flops and clock gates to the
+reaches its 5,184 sinks 5.22 to 8.53 ns after the port at the slow corner
+(late, with the 5% derate, extracted), through 12 to 21 buffer levels. That
+spread is the tree's own: the close stage's two delay cells move two sinks,
+neither at either end (``runs/29``). The lanes of rows 4 to 7 bring their flops and clock gates to the
 north strips, so the tree spans the same area with more of its leaves in the
 north arm. What the tree is built to at a new outline (insertion delay, skew,
 levels) is stated once an outline is chosen.
