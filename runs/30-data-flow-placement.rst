@@ -215,7 +215,7 @@ What was not run
   rose from 0.42 at iteration 450 to 0.87 at 640, and the wirelength from
   2.4 m to 13 m. We stopped it at iteration 1,876, so P8 stays open.
 * T2's and T3's global-route stages were still in the repair that follows
-  the global route after about two hours (T3 from 03:00, T2 from 03:07) and
+  the global route after about two hours and
   were stopped, so their timing after global routing is not recorded.
 * No trial between 5,313,469 and 5,549,307 um2 was run. T3's overflow sits
   over the first two macro levels and in the notch, where release 1.1's box
