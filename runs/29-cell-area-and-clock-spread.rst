@@ -132,7 +132,8 @@ What a tighter placement or a flow setting removes
   input registers 2 to 3 ns after the port at the fast corner. They belong to
   the port budgets, not to the floorplan. The hold cells on the register bus
   and the ring sums that reach only scan data pins (370 cells) are shift-mode
-  hold fixes between neighbouring flops on different branches of the tree.
+  hold fixes between scan neighbours. We read them as clock skew between
+  neighbours on different branches of the tree; this was not traced.
 * Taps (21k um2) and fill lie outside sign-off's cell area; both follow the
   core area.
 * The tree builder chose ``clkbuf_16`` for all 1,028 of its buffers and 94
