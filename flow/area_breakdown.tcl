@@ -168,9 +168,10 @@ set net_classes {
   "stage valid" {stage_valid* *.stage_valid* u_slip.stage_valid*}
   "lane settings" {cfg_gain* cfg_offset* u_reg_file.gen_lane*.gain_q* u_reg_file.gen_lane*.offset_q*}
   "register bus" {port_* u_reg_port.* u_reg_file.*}
-  "pointer copies" {dec_read_pointer* dec_write_pointer* u_slip.*pointer* u_slip.pos_read_* u_ring.gen_bank*.read_address*
-    u_ring.gen_bank*.write_address* u_ring.gen_bank*.write_pointer* u_ring.gen_bank*.write_e* u_ring.gen_bank*.read_e*
-    u_ring.gen_bank*.read_enable* u_ring.gen_bank*.write_enable* u_ring.gen_bank*.u_mem.*}
+  "pointer copies" {dec_read_pointer* dec_write_pointer* u_slip.*pointer* u_slip.pos_read_* u_slip.u_pos_mem.*address*
+    u_ring.gen_bank*.read_address* u_ring.gen_bank*.write_address* u_ring.gen_bank*.write_pointer* u_ring.gen_bank*.write_e*
+    u_ring.gen_bank*.read_e* u_ring.gen_bank*.read_enable* u_ring.gen_bank*.write_enable* u_ring.gen_bank*.u_mem.*address*
+    u_ring.gen_bank*.u_mem.*select*}
   "lane arithmetic" {gen_lane*}
   "ring sums" {u_ring.*}
   "slip controller" {u_slip.*}
@@ -275,7 +276,10 @@ set repair_origins {
   {^output[0-9]} "port output buffers"
   {^route_repeater} "route-stage repeaters"
   {^macro_output_buffer} "macro output buffers (close stage)"
-  {^(wire|max_length|max_cap|split|rebuffer|clone|load_slew|fanout)} "resizer buffers"
+  {^(wire|max_length)} "wire repeaters (repair_design)"
+  {^load_slew} "load slew buffers (repair_design)"
+  {^(max_cap|fanout)} "capacitance and fanout buffers (repair_design)"
+  {^(rebuffer|split|clone)} "setup buffers and clones (repair_timing)"
 }
 proc origin {name origins} {
   foreach {pattern label} $origins { if {[regexp $pattern $name]} { return $label } }
@@ -471,18 +475,35 @@ proc group_rows {groups} {
 set report [open $out/area_breakdown.rpt w]
 puts $report "database   $::env(AREA_ODB)"
 puts $report "reference  $::env(AREA_REFERENCE_ODB)"
-puts $report [format "standard cells %d, %.1f um2; macros %d" $total_count $total $macros]
+set physical_count 0
+set physical_area 0.0
+foreach line {"tap cells" "fill cells" "decap cells"} {
+  if {![dict exists $lines $line]} continue
+  incr physical_count [lindex [dict get $lines $line] 0]
+  set physical_area [expr {$physical_area + [lindex [dict get $lines $line] 1]}]
+}
+puts $report [format "standard cells %d, %.1f um2; without tap, fill and decap cells %d, %.1f um2; macros %d" \
+  $total_count $total [expr {$total_count - $physical_count}] [expr {$total - $physical_area}] $macros]
 puts $report ""
 
+# Shares are of the cells without tap, fill and decap cells, which come last.
 puts $report "Area by class"
 set rows [list {class cells {area um2} {share %} {change um2}}]
 set ordered [lsort -real -decreasing -index 2 [lmap {line figures} $lines { list $line {*}$figures }]]
-foreach entry $ordered {
-  lassign $entry line count area change
-  lappend rows [list $line $count [format %.1f $area] [format %.1f [expr {100.0 * $area / $total}]] \
-    [expr {$change != 0.0 ? [format %+.1f $change] : ""}]]
+set logic_area [expr {$total - $physical_area}]
+foreach physical {0 1} {
+  foreach entry $ordered {
+    lassign $entry line count area change
+    if {($line in {"tap cells" "fill cells" "decap cells"}) != $physical} continue
+    set share [format %.1f [expr {100.0 * $area / $logic_area}]]
+    if {$physical} { set share "" }
+    set shown_change [format %+.1f $change]
+    if {$change == 0.0} { set shown_change "" }
+    lappend rows [list $line $count [format %.1f $area] $share $shown_change]
+  }
+  if {!$physical} { lappend rows [list "without tap, fill and decap cells" [expr {$total_count - $physical_count}] [format %.1f $logic_area] 100.0 ""] }
 }
-lappend rows [list total $total_count [format %.1f $total] 100.0 ""]
+lappend rows [list total $total_count [format %.1f $total] "" ""]
 puts $report [table $rows]
 puts $report [format "The reference holds %d standard cells, %.1f um2, with %d scan flops and %d plain flops." \
   $reference_count $reference_area $reference_scan $reference_plain]
@@ -503,6 +524,7 @@ lappend rows [list "reference standard cells" $reference_count [format %.1f $ref
 lappend rows [list "removed" -$removed_count [format %.1f [expr {-$removed_area}]]]
 lappend rows [list "resized, change" "" [format %+.1f $resize_change]]
 lappend rows [list "added" $added_count [format %+.1f $added_area]]
+lappend rows [list "  of these tap, fill and decap cells" $physical_count [format %.1f $physical_area]]
 lappend rows [list "database standard cells" $total_count [format %.1f [expr {$reference_area - $removed_area + $resize_change + $added_area}]]]
 puts $report [table $rows]
 puts $report ""
@@ -555,11 +577,29 @@ foreach row [lrange [group_rows $driver_nets] 0 19] {
 }
 puts $report [table $rows]
 
+# Routed length of a wire in database units, from its decoded paths
+proc wire_length {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set last ""
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne ""} { incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}] }
+      set last $point
+    } elseif {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    }
+  }
+  return $length
+}
+
 # RESET TREES
-# The added cells whose original driver net is a reset net. Hold cells are counted apart from
-# the repeaters.
+# The added cells whose original driver net is a reset net, and the wire of that net with the
+# nets that the cells drive. Hold cells are counted apart from the repeaters.
 puts $report "Reset nets and their repeaters"
-set rows [list {net repeaters {area um2} masters {hold cells}}]
+set rows [list {net repeaters {area um2} masters {hold cells} {wire um}}]
 foreach reset {smp_rst_n reg_rst_n} {
   set cells {}
   foreach inst [$block getInsts] {
@@ -567,6 +607,13 @@ foreach reset {smp_rst_n reg_rst_n} {
     set input [input_iterm $inst]
     if {$input eq "" || [$input getNet] eq "NULL" || [lindex [trace_root [$input getNet]] 2] ne $reset} continue
     lappend cells $inst
+  }
+  set wire 0
+  set routed 1
+  foreach net [concat [list [$block findNet $reset]] [lmap inst $cells {[output_iterm $inst] getNet}]] {
+    if {$net eq "NULL"} continue
+    if {[$net getWire] eq "NULL"} { set routed 0; continue }
+    incr wire [wire_length [$net getWire]]
   }
   set masters {}
   set area 0.0
@@ -576,7 +623,8 @@ foreach reset {smp_rst_n reg_rst_n} {
     lappend masters [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
     set area [expr {$area + [master_area [$inst getMaster]]}]
   }
-  lappend rows [list $reset [llength $masters] [format %.1f $area] [master_counts $masters] $holds]
+  lappend rows [list $reset [llength $masters] [format %.1f $area] [master_counts $masters] $holds \
+    [expr {$routed ? [format %.0f [expr {$wire / double($dbu)}]] : "not routed"}]]
 }
 puts $report [table $rows]
 close $report

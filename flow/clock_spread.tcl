@@ -106,6 +106,10 @@ set level_counts {}
 set gate_counts {}
 set delayed 0
 set early_arrivals {}
+set named {}
+set delay_cell_sinks {}
+set kind_arrivals {}
+set kind_own_arrivals {}
 foreach pin $sinks {
   set time [get_property $pin arrival_max_rise]
   if {$time eq ""} { error "clock spread: no arrival at [get_full_name $pin]" }
@@ -113,9 +117,15 @@ foreach pin $sinks {
   lassign [net_path [sta::sta_to_db_net [get_nets -of_objects $pin]]] levels gates delays
   set own $time
   foreach cell $delays { set own [expr {$own - [delay_cell_delay $cell]}] }
+  foreach cell $delays { dict lappend delay_cell_sinks $cell [format "%s %.3f ns, %.3f ns without" [get_full_name $pin] $time $own] }
   if {[llength $delays]} { incr delayed }
   lappend arrivals $time
   lappend own_arrivals $own
+  lappend named [list [get_full_name $pin] $time $own $levels [llength $delays]]
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  set kind [expr {[string match "*dlclkp*" $ref] ? "clock gates" : [string match "*sram*" $ref] ? "SRAM clock pins" : "registers"}]
+  dict lappend kind_arrivals $kind $time
+  dict lappend kind_own_arrivals $kind $own
   dict incr level_counts $levels
   dict incr gate_counts $gates
 }
@@ -132,18 +142,32 @@ puts $report "parasitics   $parasitics"
 puts $report "corner       slow ([file tail $::env(SLOW_LIB)]), rise arrivals from the clk_smp port's edge, on-chip variation"
 puts $report ""
 puts $report "clk_smp sinks [llength $sinks]: register, clock-gate and SRAM clock pins"
-puts $report [format "%-40s %8s %8s %8s %8s" "" earliest latest mean spread]
-puts $report [format "%-40s %8s %8s %8s %8s" "late arrival, ns" {*}[summary $arrivals]]
-puts $report [format "%-40s %8s %8s %8s %8s" "late, without close-stage delay cells, ns" {*}[summary $own_arrivals]]
-puts $report [format "%-40s %8s %8s %8s %8s" "early arrival, ns" {*}[summary $early_arrivals]]
+puts $report [format "%-46s %8s %8s %8s %8s" "" earliest latest mean spread]
+puts $report [format "%-46s %8s %8s %8s %8s" "late arrival, ns" {*}[summary $arrivals]]
+puts $report [format "%-46s %8s %8s %8s %8s" "  without close-stage delay cells" {*}[summary $own_arrivals]]
+foreach kind {registers "clock gates" "SRAM clock pins"} {
+  if {![dict exists $kind_arrivals $kind]} continue
+  puts $report [format "%-46s %8s %8s %8s %8s" "  [llength [dict get $kind_arrivals $kind]] $kind" {*}[summary [dict get $kind_arrivals $kind]]]
+  puts $report [format "%-46s %8s %8s %8s %8s" "    without close-stage delay cells" {*}[summary [dict get $kind_own_arrivals $kind]]]
+}
+puts $report [format "%-46s %8s %8s %8s %8s" "early arrival, ns" {*}[summary $early_arrivals]]
 puts $report ""
-puts $report "[dict size $delay_cell_delays] close-stage delay cells on the tree, [format %d $delayed] sinks behind them"
-foreach cell [lsort [dict keys $delay_cell_delays]] { puts $report [format "  %-32s %.3f ns" [string map {\\ {}} $cell] [dict get $delay_cell_delays $cell]] }
+puts $report "[dict size $delay_cell_delays] close-stage delay cells on the tree, $delayed sinks behind them"
+foreach cell [lsort [dict keys $delay_cell_delays]] {
+  puts $report [format "  %s %.3f ns, in front of" [string map {\\ {}} $cell] [dict get $delay_cell_delays $cell]]
+  foreach sink [dict get $delay_cell_sinks $cell] { puts $report "    $sink" }
+}
 puts $report ""
 puts $report [format "buffer levels from the port %d to %d; clock gates on the way %d to %d" \
   [tcl::mathfunc::min {*}[dict keys $level_counts]] [tcl::mathfunc::max {*}[dict keys $level_counts]] \
   [tcl::mathfunc::min {*}[dict keys $gate_counts]] [tcl::mathfunc::max {*}[dict keys $gate_counts]]]
 foreach levels [lsort -integer [dict keys $level_counts]] { puts $report [format "  %2d levels  %5d sinks" $levels [dict get $level_counts $levels]] }
+puts $report ""
+puts $report "Earliest and latest five sinks (late arrival, without close-stage delay cells, levels, delay cells)"
+set sorted [lsort -real -index 1 $named]
+foreach entry [concat [lrange $sorted 0 4] [lrange $sorted end-4 end]] {
+  puts $report [format "  %-60s %7.3f %7.3f %3d %2d" {*}$entry]
+}
 puts $report ""
 
 # HISTOGRAM
