@@ -54,12 +54,13 @@ without the diodes.
 =========================== ======= =============================================
 growth                      um2     cause
 =========================== ======= =============================================
-resizing                    +52,133 Setup repair at placement, after the tree and
-                                    after global routing, to 0.3 ns: 6,251 logic
-                                    cells up by 44,563 um2, flops by 4,134 um2
-repair buffers, repeaters   +61,229 Slew, capacitance and setup repair on long
-                                    nets (below); 7 of them from the route stage,
-                                    8 macro output buffers from the close stage
+resizing                    +52,133 6,251 logic cells up by 44,563 um2, nearly all
+                                    by the slew repair of the global-route stage
+                                    (``repair_design -slew_margin 40``: 7,510 slew
+                                    violations, 6,952 cells resized) and of
+                                    placement (margin 20: 3,808 cells); flops up
+                                    by 4,134 um2
+repair buffers, repeaters   +61,229 By origin below
 clock tree                  +37,903 1,028 builder buffers, 350 dummy loads, 94
                                     latency buffers, 254 clock-pin tile buffers,
                                     84 port-register balance buffers, 16 route
@@ -69,40 +70,56 @@ hold cells                  +18,121 Below
 antenna diodes              +4,597  Antenna repair after detailed routing
 =========================== ======= =============================================
 
-Repair buffers and repeaters of the routed database, by the class of the net
-that they drive, traced back through buffer chains to the original driver:
+Repair buffers and repeaters by the repair that named them:
+
+============================================== ===== ========
+origin                                         cells area um2
+============================================== ===== ========
+wire repeaters (``repair_design``)             3,578 45,028
+load slew buffers (``repair_design``)          965   11,723
+port input buffers                             328   2,522
+capacitance and fanout buffers                 124   702
+setup buffers and clones (``repair_timing``)   46    556
+port output buffers                            71    533
+route-stage repeaters                          7     105
+macro output buffers (close stage)             8     60
+============================================== ===== ========
+
+The same, by the class of the net that they drive, traced back through
+buffer chains to the original driver:
 
 ================== ====== ======== ==================================================
 class              cells  area um2 largest nets
 ================== ====== ======== ==================================================
-ring sums          744    13,408
+ring sums          944    15,076   the ring's row registers and the macros' write
+                                   data
 lane arithmetic    1,531  13,165   inside the lanes
-pointer copies     562    8,245    ``dec_read_pointer[*]``, 10 to 13 buffers a bit,
+pointer copies     370    6,573    ``dec_read_pointer[*]``, 10 to 13 buffers a bit,
                                    mostly ``buf_16``
 register bus       453    6,076    ``port_address[*]``, about 19 buffers a bit
 ``scan_en``        145    3,949    128 ``buf_16``, 17 ``clkbuf_16``
-slip controller    258    2,193
+slip controller    250    2,111
 reset              128    2,016    ``smp_rst_n``: 124 repeaters (11 ``buf_12``, 29
                                    ``buf_16``, 49 ``buf_8``, the rest smaller)
 lane settings      174    1,957
 ``adc_data``       256    1,922    the input buffer of each pin
-macro read data    245    1,583
+macro read data    253    1,643
 raw samples        141    1,393
 ``test_mode``      90     1,201
 stage valid bits   59     1,174
-corrected samples  56     918
+corrected samples  56     906
 others             277    2,069
 ================== ====== ======== ==================================================
 
-Hold cells of the routed database, by the class of the net that they delay:
+Hold cells, by the class of the net that they delay:
 
 ================= ===== ======== ============================================
 class             cells area um2 note
 ================= ===== ======== ============================================
 register bus      442   4,383    227 of them reach only scan data pins
-ring sums         277   2,791    143 reach only scan data pins
+ring sums         310   3,122    173 reach only scan data pins
 ``adc_data``      256   2,563    one a bit
-pointer copies    182   1,817
+pointer copies    150   1,496
 ``reg_wdata``     148   1,414
 slip controller   119   1,179
 lane arithmetic   117   1,166
@@ -116,7 +133,14 @@ What a tighter placement or a flow setting removes
 --------------------------------------------------
 
 * The repair buffers and the resizing together are 113k um2, 31% of the
-  synthesized area. They follow wire length: the pointer copies, the register
+  synthesized area, and most of it is slew repair: ``repair_design``'s wire
+  repeaters (45.0k um2) and load-slew buffers (11.7k um2), and the upsizing
+  of the global-route stage. That stage repairs slew with a 40% margin (to
+  0.45 ns of the 0.75 ns limit), because one 979 um net read 0.998 ns once
+  routed in an earlier run. Since then the close stage repairs slew on
+  sign-off's extraction (``runs/24``), so a smaller margin at global routing
+  is the first lever on the area. It changes the layout and was not tried
+  here. The repairs also follow wire length: the pointer copies, the register
   bus and the ring sums fan out over the whole north arm, and the lanes sit
   where their nets pull them, so some lane nets span their own lane. A
   data-flow placement with each lane row next to its stage shortens the ring
@@ -131,7 +155,7 @@ What a tighter placement or a flow setting removes
   come from the minimum input delay of zero against a clock that reaches the
   input registers 2 to 3 ns after the port at the fast corner. They belong to
   the port budgets, not to the floorplan. The hold cells on the register bus
-  and the ring sums that reach only scan data pins (370 cells) are shift-mode
+  and the ring sums that reach only scan data pins (400 cells) are shift-mode
   hold fixes between scan neighbours. We read them as clock skew between
   neighbours on different branches of the tree; this was not traced.
 * Taps (21k um2) and fill lie outside sign-off's cell area; both follow the
