@@ -97,8 +97,9 @@ a review finding or a failing test.
   runs/28 therefore differ.
 - The cell area grows from 363,376 um2 at synthesis to 537,324 um2 on the
   final database, by resizing (+52k), repair buffers (+61k), the tree (+38k),
-  hold cells (+18k) and antenna diodes (+5k) (runs/29). None of these causes
-  has been fixed yet.
+  hold cells (+18k) and antenna diodes (+5k) (runs/29). Most of the resizing
+  and repeaters come from slew repair, at a 40% margin in the global-route
+  stage. None of these causes has been fixed yet.
 - The 78 MHz ECO does not reach its 0.3 ns aim (+0.236 ns). The paths left
   are recovery checks of the ring's sum registers behind about 40 reset
   repeaters (runs/25). The 0.023 ns that round 2 lost on them was not traced
