@@ -79,7 +79,7 @@ Try A8 ran the committed stage of commit 24a7df1 end to end on the same base
 (4 threads, up to four rounds):
 
 ===== ========= ======== ========= ========= =========== ======= ================================================
-round setup, ns hold, ns slew pins cap. pins port skew, touched done
+round setup, ns hold, ns slew pins cap. pins port skew,  touched done
                                              ns          in all
 ===== ========= ======== ========= ========= =========== ======= ================================================
 0     -0.020    +0.028   24        6         -0.846      0       routed base
