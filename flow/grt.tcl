@@ -36,11 +36,8 @@ global_route -congestion_iterations 30 -congestion_report_file $::env(STAGE_DIR)
 # low and hold with it free, as after the clock tree.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports test_mode]
-# Antenna diodes and detours come later: a 979 um data net with nine pins met the limit here
-# and read 0.998 ns at the slow corner once routed (earlier sign-off run), so the slew gets a
-# wider margin than at placement. Splitting wires over 500 um instead ran for over nine
-# minutes on one thread without finishing its first pass, and was stopped.
-repair_design -slew_margin 40 -cap_margin 20
+# The slew margin is a setting (grt_slew_margin, with its reason in the settings).
+repair_design -slew_margin $grt_slew_margin -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $route_setup_margin

@@ -112,6 +112,12 @@ set hold_cell_padding 1
 # Sign-off found 0.5 ns less setup slack on a scan-input path than the global-route
 # estimate (runs/12).
 set route_setup_margin 0.3
+# Slew repair here works to 60% of the limit. Antenna diodes and detours come later: a 979 um
+# data net with nine pins met the limit here and read 0.998 ns at the slow corner once routed
+# (runs/15), so the slew got a wider margin than at placement (20). Splitting wires over
+# 500 um instead ran for over nine minutes on one thread without finishing its first pass, and
+# was stopped. This margin resizes about 6,950 cells at this stage (runs/29).
+set grt_slew_margin 40
 
 # DETAILED ROUTE
 set post_route_setup_margin 0.05
