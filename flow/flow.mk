@@ -100,7 +100,7 @@ pdn: floorplan
 	  $(OPENROAD_RUN) $(FLOW_DIR)/pdn.tcl
 
 place: pdn
-	@PDN_ODB=$(FLOW_OUT)/pdn/pdn.odb STAGE_TIMEOUT=$(PLACE_TIMEOUT) $(STAGE) place $(FLOW_OUT)/pdn.stamp "$(FLOW_DIR)/place.tcl $(FLOW_DIR)/region_fill.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/report_loops.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
+	@PDN_ODB=$(FLOW_OUT)/pdn/pdn.odb STAGE_TIMEOUT=$(PLACE_TIMEOUT) $(STAGE) place $(FLOW_OUT)/pdn.stamp "$(FLOW_DIR)/place.tcl $(FLOW_DIR)/fanout_trees.tcl $(FLOW_DIR)/region_fill.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/report_loops.tcl constraints/flow.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl
 
 cts: place

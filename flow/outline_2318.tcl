@@ -94,6 +94,13 @@ set place_density 0.55
 # 2589 um core), since the placed repair that follows is enough.
 set keep_resize_below_overflow 0.0
 set setup_margin 0.3
+# Nets that get a buffer tree by location before the repair (flow/fanout_trees.tcl). None
+# here: the repair buffers every net, the reset and scan_en as long chains (runs/29).
+set fanout_tree_nets {}
+set fanout_tree_leaf 24
+set fanout_tree_branch 8
+set fanout_tree_leaf_cell sky130_fd_sc_hd__buf_4
+set fanout_tree_branch_cell sky130_fd_sc_hd__buf_8
 
 # SCAN
 set scan_chains {clk_smp 8 clk_reg 1}

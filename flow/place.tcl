@@ -81,6 +81,11 @@ if {$floating} { error "$floating supply pins are not connected" }
 write_db $::env(STAGE_DIR)/global.odb
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} { exit }
 
+# BUFFER TREES
+# The nets named in fanout_tree_nets get buffer trees by location before the repair
+# (flow/fanout_trees.tcl); with none named, the repair alone buffers them.
+if {[llength $fanout_tree_nets]} { source $::env(FLOW_DIR)/fanout_trees.tcl }
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4

@@ -59,8 +59,12 @@ set met5_strap_pitch 27.2
 set place_density 0.40
 set keep_resize_below_overflow 1.0
 set setup_margin 0.3
+# No buffer trees before the repair (flow/fanout_trees.tcl).
+set fanout_tree_nets {}
 # Sign-off found 0.5 ns less setup slack on one scan-input path than the global-route estimate.
 set route_setup_margin 0.3
+# Slew repair at global routing to 60% of the limit (flow/outline_2318.tcl).
+set grt_slew_margin 40
 set post_route_setup_margin 0.05
 set post_route_hold_margin 0.02
 # A free site on each side of every hold delay cell (clock-tree, global-route and routing
