@@ -64,10 +64,12 @@ proc fanout_tree {net_name tag leaf branch leaf_cell branch_cell} {
       }
       set x [format %.3f [expr {$x / [llength $group]}]]
       set y [format %.3f [expr {$y / [llength $group]}]]
-      # The tool appends a number to each name.
+      # The tool appends a number to each name. A net must not share its buffer's name: a
+      # parasitics reader takes the net's nodes (name:index) for pins of the buffer and drops
+      # them (STA-1652 on every tree net in runs/31).
       set name ${tag}_tree${level}_${index}_
       set buffer [insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins [lmap item $group { lindex $item 2 }] \
-        -location [list $x $y] -buffer_name $name -net_name $name]
+        -location [list $x $y] -buffer_name ${name}buf_ -net_name ${name}net_]
       lappend next [list $x $y [get_pins [get_full_name $buffer]/A]]
       incr index
       incr count
