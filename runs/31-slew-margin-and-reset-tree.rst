@@ -1,5 +1,5 @@
 The area levers of record 29: the global-route slew margin and the reset tree
-============================================================================
+=============================================================================
 
 Record 29 traced most of the growth of the cell area, from 363,376 um2 at
 synthesis to 537,324 um2 on the final database, to slew repair at a 40%
@@ -128,3 +128,117 @@ and one hold delay cell (1.21 ns) that the removal check at the fast corner
 called for; as a chain it took about 10 ns to the sum registers. The trunk
 from the bypass gate to the eight second-level buffers crosses the die, so
 the repair still puts about seven repeaters on it.
+
+The route stage of the reset-tree trial ended on a check of the flow: the
+parasitics reader dropped 1,001 nodes of 53 tree nets::
+
+    [WARNING STA-1652] .../route/slow.spef line 229761, pin smp_rst_n_tree1_3_16083:192 not found.
+    route: a constraint matches nothing
+
+``flow/fanout_trees.tcl`` had given each tree buffer and its output net the
+same name, and a SPEF node ``name:index`` of such a net reads as a pin of
+the buffer. The script now names them apart (``..._buf_N`` and
+``..._net_N``). The trial's routed database took the fix by renaming its 72
+tree nets (``flow/trials/rename_tree_nets.tcl``; the layout is unchanged),
+and its reroute and close stages then ran (``make close -o route``). Its
+route stage's own repair rounds read those 53 nets without their wires.
+
+Through routing and the close stage
+-----------------------------------
+
+Both trials were taken through the route, reroute and close stages, at 8
+threads (margin 20) and 7 threads (reset tree). Cell area is without taps
+and fill, antenna diodes included, in um2.
+
+=============================== =========== =========== ===========
+route stage                     rebuild     margin 20   reset tree
+=============================== =========== =========== ===========
+stage time, s                   6,331       7,514       about 6,000
+round 1: setup / hold, ns       -0.555 /    -0.141 /    -0.080 /
+                                -0.032      -0.019      -0.057
+round 1: pins over 0.75 ns      48          165         96
+repeaters on routed wires       23          81          73
+last round: setup / hold, ns    -0.020 /    -0.000 /    +0.086 /
+                                +0.027      +0.006      +0.022
+last round: pins over 0.75 ns   24          87          62
+router markers after the stage  51          0           0
+cell area, routed               537,278     502,478     500,442
+=============================== =========== =========== ===========
+
+The slew repair of the global-route stage at 40 had sized up the drivers
+of many nets that reach the limit only once routed. At 20, the list of the
+route stage's round 2 (76 pins) is led by the read capture of ring macro 6
+and then by small gates of the ring's stage logic and the slip controller
+(``nand2_1``, ``nor2``, ``o21ai`` drivers), and its round 2 added no repeater:
+the route stage's repair puts repeaters on long routed wires only, and
+sizes no driver. They are left to the close stage,
+which sizes drivers of pins over 0.70 ns in rounds without new macro
+buffers.
+
+The close stage's rounds (``close/rounds.rpt``; setup and hold in ns at
+13.333 ns on sign-off's extraction, slew and capacitance pins over their
+limits, port skew in ns):
+
+===== ================================ ================================ ================================
+round rebuild (margin 40, chain)       margin 20                        reset tree, margin 20
+===== ================================ ================================ ================================
+0     -0.020 / +0.028, 24 slew, 7 cap, -0.000 / +0.006, 87 slew, 5 cap, +0.086 / +0.022, 62 slew, 2 cap,
+      skew -0.846                      skew -0.825                      skew -0.432
+1     +0.311 / +0.015, 24 slew, 0 cap, +0.499 / +0.030, 87 slew, 0 cap, +0.714 / +0.012, 64 slew, 0 cap,
+      skew -0.395                      skew -0.396                      skew +0.400; 49 clock delay
+                                                                        cells
+2     +0.311 / +0.028, 4 slew, 1 cap   -2.102 / +0.029, 107 slew, 5     -3.741 / +0.022, 37 slew, 2 cap;
+                                       cap; 51 drivers sized up, 190    40 drivers sized up, 157 cells
+                                       cells moved, 477 nets routed     moved, 420 nets routed again
+                                       again
+3     +0.311 / +0.028, 4 slew, 0 cap   stopped by the stage's time-out  -14.393 / -0.170, 152 slew, 13
+                                       (6,600 s) in its detailed route  cap; then stopped by hand
+4     +0.311 / +0.028, 0 slew, 0 cap;  not run                          not run
+      kept
+===== ================================ ================================ ================================
+
+Both trials failed in round 2 the same way. In the margin-20 trial the path from ring macro 6's read capture
+to macro 7's write data lost 2.1 ns on one net, ``_01330_`` from ``g1239``
+(``nand2_1``) to ``g1254``: its pins stand 142 um apart (108 um before the
+round moved them), and routed again it carried 0.444 pF, so that its slew
+reached 7.1 ns. The detour lies in the strip between ring macros 6 and 7,
+where the read capture of macro 6 already breaks the slew limit. In the
+reset-tree trial a ``nor2_1`` (``g2890``) into macro 6's read capture
+carried 0.393 pF once routed again, with an 11.2 ns slew (-3.741 ns). The close
+stage's rounds were not made for about 90 driver sizings: each sizing frees
+and moves neighbours (finding F16) and routes their nets again in a crowded
+strip.
+
+The reset tree's gain shrinks on sign-off's extraction. The worst recovery
+check (the ``asynchronous`` path group of ``setup_func_slow.rpt``) reads
++0.900 ns after the tree trial's round 1 and +0.874 ns after its round 2,
+against +0.656 ns in the rebuild's kept round 4 and +0.499 ns in the
+margin-20 trial's round 1; at global routing the tree had +1.95 ns against
++0.392 ns. The reset still passes a 1.27 ns hold delay cell at the
+synchronizer's output, which the removal check at the fast corner called
+for, and about seven repeaters on the trunk. The tree trial's round 1 added
+49 clock delay cells, where the rebuild added two; this was read from the
+round's action line, and the registers were not listed.
+
+What it shows
+-------------
+
+* The global-route margin is the lever that record 29 named: at 20 the
+  routed cell area is 35k um2 (6.5%) smaller and the global-route stage
+  five times faster. The cost moves downstream: 87 pins over the slew limit
+  after the route stage against 24, on drivers that only the close stage
+  sizes, and its sizing in the strip between ring macros 6 and 7 set off
+  detours of 0.39 to 0.44 pF. Neither trial reached a round with every
+  item met, so neither went to sign-off, and the default flow keeps 40.
+* The fix that the record calls for is driver sizing for slew inside the
+  route stage's repair, before its detailed route, where the router still
+  has the room that the close stage lacks; the strip between ring macros 6
+  and 7 needs it first. This was not built in this session.
+* The reset tree gives the recovery checks +0.900 ns on sign-off's
+  extraction against +0.656 ns for the chain, for 10 mm of wire, and global
+  routing overflowed less (295 against 339). Most of its gain at global
+  routing (+1.95 ns) is lost to the hold delay cell at the synchronizer and
+  the trunk's repeaters. Trees on
+  ``scan_en`` and ``test_mode`` cost 41 mm of wire for no slack and are not
+  used. The tree is off by default until a whole run with it signs off.
+* No outline changed: die area and utilization are still release 1.1's.

@@ -80,6 +80,12 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 30     14439f5  global route                            113,423                   2290 x 2300, regions; placed WNS -1.966
 30     558d5c0  global route                            38,372                    2290 x 2300, no region; placed 0.342
 30     b4f7b5c  placement                                                         T2 with a slip region; did not converge
+31     80b1b69  global route    0.099   0.000   0.023   339             495,729   slew margin 20, from record 29's tree
+31     80b1b69  global route    0.099   0.000   0.023   339             490,646   slew margin 0; not routed
+31     c76b6a1  global route    0.025   0.000   0.048   882                       trees on reset, scan_en, test_mode; stopped
+31     1a71b44  global route    0.245   0.000   0.052   295             493,555   reset tree, margin 20
+31     80b1b69  close stage     0.499   0.000   0.030             0     502,493   margin 20; round 1 of 3, 87 slew pins; time-out
+31     1a71b44  close stage     0.714   0.000   0.012             0     501,223   reset tree; round 1 of 3, 64 slew pins; stopped
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in

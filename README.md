@@ -99,7 +99,15 @@ a review finding or a failing test.
   final database, by resizing (+52k), repair buffers (+61k), the tree (+38k),
   hold cells (+18k) and antenna diodes (+5k) (runs/29). Most of the resizing
   and repeaters come from slew repair, at a 40% margin in the global-route
-  stage. None of these causes has been fixed yet.
+  stage. runs/31 tried that margin at 20 and a buffer tree on the
+  sample-domain reset, from release 1.1's databases: the routed cell area
+  fell by 35k to 37k um2 (502,478 and 500,442 against 537,278), but 87 and
+  62 pins stayed over the slew limit after routing, against 24, and in
+  both trials the close stage's driver sizing set off detours in the strip
+  between ring macros 6 and 7 (-2.102 and -3.741 ns in round 2); neither
+  reached a round with every item met. Neither change is in the default flow
+  (`grt_slew_margin` stays 40, `fanout_tree_nets` empty); the next step is
+  driver sizing inside the route stage's repair.
 - The 78 MHz ECO does not reach its 0.3 ns aim (+0.236 ns). The paths left
   are recovery checks of the ring's sum registers behind about 40 reset
   repeaters (runs/25). The 0.023 ns that round 2 lost on them was not traced
