@@ -133,6 +133,11 @@ set post_route_hold_margin 0.02
 # corner, with a repeater every 600 um of routed path (runs/16).
 set post_route_slew_limit 0.6375
 set route_repeater_spacing 600.0
+# Drivers of nets over the same limit are first sized up to a stronger cell of the same
+# function, or get a buffer beside them where none is stronger, when this is 1 (flow/routing.tcl).
+# Off here: release 1.1's layout left no such net, while at a global-route slew margin of 20 the
+# route stage ended with 32 nets, 35 to 220 um of routed path, under weak drivers (runs/32).
+set post_route_size_drivers 0
 
 # TIMING GROUPS
 set slip_cells {u_slip*}

@@ -59,6 +59,12 @@ for {set round 1} {1} {incr round} {
   foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]] }
   global_route -start_incremental
   set limit [expr {$round == 1 ? $post_route_slew_limit : 0.75}]
+  # A sized driver loads its own driver more, so sizing repeats, at most three passes a round.
+  for {set pass 1} {$post_route_size_drivers && $pass <= 3} {incr pass} {
+    lassign [size_slew_drivers $limit [expr {0.8 * $limit}] post${round}_$pass] sized buffered
+    puts "route: $sized drivers sized and $buffered buffered for slew in round $round, pass $pass"
+    if {!($sized + $buffered)} break
+  }
   set added [route_repeaters $limit $route_repeater_spacing post$round]
   incr repeaters $added
   puts "route: $added repeaters on routed wires in round $round"

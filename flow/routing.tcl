@@ -137,3 +137,76 @@ proc route_repeaters {limit spacing tag} {
   close $plan
   return $count
 }
+
+# POST-ROUTE DRIVER SIZING
+# A net over the limit whose routed path is shorter than the repeater spacing gets no repeater,
+# so its driver is sized instead: at a global-route slew margin of 20, 32 nets of 35 to 220 um
+# stayed over 0.75 ns after three rounds, under nor2_1, nand2_1, xor2_1, o21ai_0 and hold delay
+# cells (runs/32). Each driver steps up through the stronger cells of its function (same name
+# but for the drive strength, none in dont_use) until every pin of the net reads under
+# `target` on the parasitics in the session, which stay valid since the net keeps its pins.
+# A driver with no stronger cell (a hold delay cell) gets a buf_4 beside it for all its loads;
+# a driver still over at its strongest is left to the repeaters. Clock nets and port nets are left to the repeaters and the port buffers.
+# Returns {sized buffered}.
+proc size_slew_drivers {limit target tag} {
+  global dont_use_cells
+  set sized 0
+  set buffered 0
+  # Net names first: a sized cell's pins are made anew, so pin handles taken before go stale.
+  set names {}
+  foreach entry [slow_slew_pins $limit] {
+    set name [get_full_name [get_nets -of_objects [lindex $entry 0]]]
+    if {$name ni $names} { lappend names $name }
+  }
+  foreach name $names {
+    set net [get_nets $name]
+    set db_net [sta::sta_to_db_net $net]
+    if {[llength [$db_net getBTerms]] || [$db_net getSigType] ne "SIGNAL"} continue
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set inst [get_cells -of_objects $driver]
+    set from [get_property $inst ref_name]
+    set steps {}
+    if {[regexp {^(.+)_([0-9]+)$} $from -> base strength]} {
+      foreach cell [get_lib_cells */${base}_*] {
+        set cell_name [get_name $cell]
+        if {![regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $cell_name -> s] || $s <= $strength} continue
+        set barred 0
+        foreach pattern $dont_use_cells { if {[string match $pattern $cell_name]} { set barred 1 } }
+        if {!$barred && [lsearch -exact [lmap x $steps {lindex $x 1}] $cell_name] < 0} { lappend steps [list $s $cell_name] }
+      }
+    }
+    set worst [net_worst_slew $net]
+    set to $from
+    foreach step [lsort -integer -index 0 $steps] {
+      replace_cell [get_full_name $inst] [lindex $step 1]
+      set to [lindex $step 1]
+      set worst [net_worst_slew $net]
+      if {$worst <= $target} break
+    }
+    if {$to ne $from} {
+      incr sized
+      puts [format "route: %s sized %s to %s on net %s, %.3f ns now" [get_full_name $inst] $from $to $name $worst]
+    }
+    if {![llength $steps] && $worst > $target} {
+      set loads [lmap pin [get_pins -of_objects $net -filter "direction==input"] {get_full_name $pin}]
+      lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      set prefix "route_driver_buf_${tag}_$buffered"
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $name -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $prefix -net_name ${prefix}_net
+      incr buffered
+      puts [format "route: buf_4 beside %s (%s) for the %d loads of net %s" [get_full_name $inst] $to [llength $loads] $name]
+    }
+  }
+  return [list $sized $buffered]
+}
+
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}

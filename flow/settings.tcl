@@ -74,6 +74,8 @@ set hold_cell_padding 0
 # 0.75 ns limit at the slow corner, repeaters every 600 um of routed path.
 set post_route_slew_limit 0.6375
 set route_repeater_spacing 600.0
+# Driver sizing before the repeaters (flow/routing.tcl), off as in flow/outline_2318.tcl.
+set post_route_size_drivers 0
 
 # SCAN
 set scan_chains {clk_smp 8 clk_reg 1}
