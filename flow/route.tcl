@@ -61,7 +61,7 @@ for {set round 1} {1} {incr round} {
   set limit [expr {$round == 1 ? $post_route_slew_limit : 0.75}]
   # A sized driver loads its own driver more, so sizing repeats, at most three passes a round.
   for {set pass 1} {$post_route_size_drivers && $pass <= 3} {incr pass} {
-    lassign [size_slew_drivers $limit [expr {0.8 * $limit}] post${round}_$pass] sized buffered
+    lassign [size_slew_drivers $limit [expr {0.8 * $limit}] post${round}_$pass [expr {$pass == 1}]] sized buffered
     puts "route: $sized drivers sized and $buffered buffered for slew in round $round, pass $pass"
     if {!($sized + $buffered)} break
   }

@@ -145,10 +145,12 @@ proc route_repeaters {limit spacing tag} {
 # cells (runs/32). Each driver steps up through the stronger cells of its function (same name
 # but for the drive strength, none in dont_use) until every pin of the net reads under
 # `target` on the parasitics in the session, which stay valid since the net keeps its pins.
-# A driver with no stronger cell (a hold delay cell) gets a buf_4 beside it for all its loads;
-# a driver still over at its strongest is left to the repeaters. Clock nets and port nets are left to the repeaters and the port buffers.
-# Returns {sized buffered}.
-proc size_slew_drivers {limit target tag} {
+# A hold delay cell has no stronger cell, so when `buffer` is 1 it gets a buf_4 beside it for
+# all its loads. Only then: the buffered net keeps its old parasitics in the session and would
+# read as over again. A driver still over at its strongest cell is left to the repeaters, since
+# a buffer beside it would drive the same long wire. Clock nets and port nets are left to the
+# repeaters and the port buffers. Returns {sized buffered}.
+proc size_slew_drivers {limit target tag buffer} {
   global dont_use_cells
   set sized 0
   set buffered 0
@@ -188,7 +190,7 @@ proc size_slew_drivers {limit target tag} {
       incr sized
       puts [format "route: %s sized %s to %s on net %s, %.3f ns now" [get_full_name $inst] $from $to $name $worst]
     }
-    if {![llength $steps] && $worst > $target} {
+    if {$buffer && [string match *dly* $from] && $worst > $target} {
       set loads [lmap pin [get_pins -of_objects $net -filter "direction==input"] {get_full_name $pin}]
       lassign [[sta::sta_to_db_inst $inst] getLocation] x y
       set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
