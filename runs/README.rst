@@ -86,6 +86,9 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 31     1a71b44  global route    0.245   0.000   0.052   295             493,555   reset tree, margin 20
 31     80b1b69  close stage     0.499   0.000   0.030             0     502,493   margin 20; round 1 of 3, 87 slew pins; time-out
 31     1a71b44  close stage     0.714   0.000   0.012             0     501,223   reset tree; round 1 of 3, 64 slew pins; stopped
+32     f225785  placement       0.316   0.000                                      release 1.1's outline without regions; placement as record 29's
+32     d32dce1  sign-off        0.485           0.023   339       0     503,340   S1: margin 20, route-stage sizing; only record failed, goals open
+32     d32dce1  sign-off        0.479           0.022   295       0     501,900   S2: with the reset tree; one net over the slew limit
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in

@@ -83,8 +83,10 @@ a review finding or a failing test.
 - Placement regions are bound to groups for global placement since runs/30.
   Release 1.1's outline is now built with no region at all, where its
   signed-off build had unbound regions that the placers ignored (runs/20).
-  Its placement is expected to be unchanged; a rebuild to compare was not
-  run.
+  Its placement is unchanged: the place stage at commit f225785 (no region,
+  8 threads) put every one of the 64,579 instances at the same place, in the
+  same orientation and with the same cell as record 29's rebuild of release
+  1.1's inputs, and its timing report is the same (runs/32).
   Global placement with several bound regions did not converge in two of
   three runs. Review findings DR6, F5, F6, F7, F9 and P1 to P11 stay open
   (`doc/design_review.rst`).
@@ -104,10 +106,17 @@ a review finding or a failing test.
   fell by 35k to 37k um2 (502,478 and 500,442 against 537,278), but 87 and
   62 pins stayed over the slew limit after routing, against 24, and in
   both trials the close stage's driver sizing set off detours in the strip
-  between ring macros 6 and 7 (-2.102 and -3.741 ns in round 2); neither
-  reached a round with every item met. Neither change is in the default flow
-  (`grt_slew_margin` stays 40, `fanout_tree_nets` empty); the next step is
-  driver sizing inside the route stage's repair.
+  between ring macros 6 and 7 (-2.102 and -3.741 ns in round 2). runs/32
+  moved that sizing into the route stage (`post_route_size_drivers`). At
+  margin 20 with that sizing (`flow/trials/slew_20_sizing.tcl`) the close
+  stage met every item in round 2, and a trial sign-off run at commit
+  d32dce1 passed every check but the record and the open goal: setup
+  +0.485 ns, hold +0.023 ns, 503,340 um2 of cells against 537,343. With the
+  reset tree as well, one net in the slip controller stayed over the slew
+  limit (0.884 ns under a nor4_4). None of these changes is in the default
+  flow yet (`grt_slew_margin` stays 40, `fanout_tree_nets` empty,
+  `post_route_size_drivers` 0): a new default needs its own clean-checkout
+  `make signoff` and 78 MHz ECO. They reduce the cell area, not the die.
 - The 78 MHz ECO does not reach its 0.3 ns aim (+0.236 ns). The paths left
   are recovery checks of the ring's sum registers behind about 40 reset
   repeaters (runs/25). The 0.023 ns that round 2 lost on them was not traced
