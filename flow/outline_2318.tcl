@@ -119,12 +119,13 @@ set hold_cell_padding 1
 # Sign-off found 0.5 ns less setup slack on a scan-input path than the global-route
 # estimate (runs/12).
 set route_setup_margin 0.3
-# Slew repair here works to 60% of the limit. Antenna diodes and detours come later: a 979 um
+# Slew repair here works to 80% of the limit, as at placement. Release 1.1 used 40: a 979 um
 # data net with nine pins met the limit here and read 0.998 ns at the slow corner once routed
-# (runs/15), so the slew got a wider margin than at placement (20). Splitting wires over
-# 500 um instead ran for over nine minutes on one thread without finishing its first pass, and
-# was stopped. This margin resizes about 6,950 cells at this stage (runs/29).
-set grt_slew_margin 40
+# (runs/15). The route and close stages now repair slew on extracted parasitics, and margin 40
+# resized about 6,950 cells at this stage (runs/29). At 20 the global route overflows as at 40
+# (339, before the repair) and the closed layout carries 34k um2 less cell area (runs/31,
+# runs/32).
+set grt_slew_margin 20
 
 # DETAILED ROUTE
 set post_route_setup_margin 0.05
@@ -134,10 +135,12 @@ set post_route_hold_margin 0.02
 set post_route_slew_limit 0.6375
 set route_repeater_spacing 600.0
 # Drivers of nets over the same limit are first sized up to a stronger cell of the same
-# function, or get a buffer beside them where none is stronger, when this is 1 (flow/routing.tcl).
-# Off here: release 1.1's layout left no such net, while at a global-route slew margin of 20 the
-# route stage ended with 32 nets, 35 to 220 um of routed path, under weak drivers (runs/32).
-set post_route_size_drivers 0
+# function, or get a buffer beside a hold delay cell, before repeaters are placed
+# (flow/routing.tcl). At a global-route slew margin of 20 the route stage otherwise ended with
+# 32 such nets of 35 to 220 um of routed path, too short for a repeater, and the close stage's
+# sizing of them set off detours (runs/31). With this on, the route stage ended with 7 pins
+# over and the close stage met every item in its second round (runs/32).
+set post_route_size_drivers 1
 
 # TIMING GROUPS
 set slip_cells {u_slip*}
