@@ -236,6 +236,31 @@ route-probe: place
 	  $(OPENROAD_RUN) $(FLOW_DIR)/route_probe.tcl
 	@grep -A7 "^Layer" $(FLOW_OUT)/probe/log | tail -8
 
+# ROUTE-STAGE REPEATABILITY
+# REPEAT_RUNS sessions of flow/route_repeat.tcl on a routed database, two at a time, each at
+# NUM_THREADS: an incremental global route after a fixed cell swap. Their guide files must be
+# equal; the target fails if they differ or if a session fails.
+REPEAT_ODB ?= $(FLOW_OUT)/route/route.odb
+REPEAT_OUT ?= $(FLOW_OUT)/route_repeat
+REPEAT_RUNS ?= 4
+.PHONY: route-repeat
+route-repeat: $(MACRO_LIBS) $(MACRO_LIBS_FAST) $(MACRO_LEFS)
+	@rm -rf $(REPEAT_OUT) && mkdir -p $(REPEAT_OUT)
+	@test -f $(REPEAT_ODB) || { echo "route-repeat: no database $(REPEAT_ODB)" >&2; exit 1; }
+	@for tag in $$(seq 1 $(REPEAT_RUNS)); do \
+	  ( STAGE_DIR=$(REPEAT_OUT) REPEAT_ODB=$(REPEAT_ODB) REPEAT_TAG=$$tag timeout 3600 $(OPENROAD_RUN) $(FLOW_DIR)/route_repeat.tcl > $(REPEAT_OUT)/log_$$tag 2>&1; echo $$? > $(REPEAT_OUT)/rc_$$tag ) & \
+	  if [ $$((tag % 2)) = 0 ]; then wait; fi; \
+	done; wait
+	@fail=0; for tag in $$(seq 1 $(REPEAT_RUNS)); do \
+	  rc=$$(cat $(REPEAT_OUT)/rc_$$tag); \
+	  if [ "$$rc" != 0 ] || grep -q "^\[ERROR" $(REPEAT_OUT)/log_$$tag || [ ! -s $(REPEAT_OUT)/guides_$$tag.txt ]; then \
+	    echo "route-repeat: session $$tag failed (exit $$rc)" >&2; tail -3 $(REPEAT_OUT)/log_$$tag >&2; fail=1; \
+	  else echo "session $$tag: $$(md5sum < $(REPEAT_OUT)/guides_$$tag.txt | cut -c1-32) $$(wc -l < $(REPEAT_OUT)/guides_$$tag.txt) lines"; fi; \
+	done; [ $$fail = 0 ] || exit 1
+	@n=$$(for f in $(REPEAT_OUT)/guides_*.txt; do md5sum < $$f; done | sort -u | wc -l); \
+	  if [ $$n = 1 ]; then echo "route-repeat: $(REPEAT_RUNS) sessions wrote the same guides"; \
+	  else echo "route-repeat: $(REPEAT_RUNS) sessions wrote $$n different guide files" >&2; exit 1; fi
+
 # AREA BREAKDOWN
 # Standard-cell area of a database by kind, against the scan stage's netlist.
 AREA_ODB ?= $(FLOW_OUT)/close/final.odb
