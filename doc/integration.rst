@@ -22,13 +22,14 @@ base      13.333 ns   every stage from synthesis to GDS           SIGNOFF OPEN
 ========= =========== =========================================== ==============
 
 Both revisions are built at the sized outline (a 2317.94 x 2371.84 um core).
-In the release 1.1 run (runs/27), the base revision passed every check of
-sign-off but the outline goal. On that base the ECO read setup +0.147 ns at
-12.82 ns. It aims at 0.3 ns. In two rounds it resized 8 cells, moved 14 (sign-off's
-count) and added 3 antenna diodes, and reached +0.236 ns; its second round sized up
-a driver whose output the first round's legalization had taken over the slew
-limit. The 78 MHz revision then passed every check of sign-off but the
-outline goal, the frozen check included. The
+In the release 1.2 run (runs/33), the base revision passed every check of
+sign-off but the outline goal. On that base the ECO read setup -0.028 ns at
+12.82 ns. It aims at 0.3 ns. In its kept round it resized 11 cells (one
+driver for slew) and moved 14, 25 instances in all, and reached +0.154 ns;
+its later rounds added slew pins and no setup. The 78 MHz revision then
+passed every check of sign-off but the outline goal, the frozen check
+included (11 cells resized, 16 moved and 173 nets routed again by sign-off's
+count). The
 two revisions differ only in those cells and the nets routed again around
 them, and their views in those and in the ``clk_smp`` period of the
 functional SDC.
@@ -171,15 +172,14 @@ The timing models give the insertion delay of each clock from its port to its
 earliest and latest clock pin. The table gives the
 smallest ``min_clock_tree_path`` and the largest ``max_clock_tree_path`` value
 over both edges, from the base views of the run above; the 78 MHz views
-differ by at most 2 ps. The latest ``clk_smp``
-pins sit behind the close stage's clock delay cells: one in front of a port
-register, and one at the slip loop's ``gap_e1``.
+differ by at most 1 ps. The close stage of that run added three clock delay
+cells; which pins set the latest arrival was not read from this run.
 
 =========== ================== ================== ==================
 clock       slow               typical            fast
 =========== ================== ================== ==================
-``clk_smp`` 4.762 to 7.914 ns  2.713 to 4.465 ns  1.825 to 2.951 ns
-``clk_reg`` 1.497 to 1.913 ns  0.822 to 1.058 ns  0.549 to 0.711 ns
+``clk_smp`` 4.781 to 7.910 ns  2.726 to 4.458 ns  1.838 to 2.951 ns
+``clk_reg`` 1.503 to 1.914 ns  0.826 to 1.059 ns  0.551 to 0.712 ns
 =========== ================== ================== ==================
 
 Both resets are asserted asynchronously and released through a two-flop

@@ -1,12 +1,12 @@
 Releases
 ========
 
-Both releases build ``etowah_tdi`` at the sized outline, a 2317.94 x 2371.84
+Every release builds ``etowah_tdi`` at the sized outline, a 2317.94 x 2371.84
 um core with a die of 5,549,307 um2 and 27.9% utilization at synthesis
 (``flow/floorplan_compact.tcl`` with ``flow/compact_apron.tcl`` at their
 commits, whose values ``flow/outline_2318.tcl`` now holds). The base
 revision runs ``clk_smp`` at 13.333 ns. The 78 MHz revision is made from the
-routed base by a timing ECO at 12.82 ns. Neither release is signed off.
+routed base by a timing ECO at 12.82 ns. No release is signed off.
 Sign-off gives SIGNOFF OPEN, and with ``--release`` it fails on the pending
 rows of the die-area goal.
 
@@ -19,6 +19,9 @@ ECO scripts built the layout.
 ======= ============== ============== ================ ================================
 release records        flow inputs    layout made in   ``signoff run ... --release``
 ======= ============== ============== ================ ================================
+1.2     the commit     commit e7c0d77 ``runs/33``      both revisions fail on goals
+        that adds                                      only
+        ``runs/33``
 1.1     commit bb3a47a commit 980f522 ``runs/27``      both revisions fail on goals
                                                        only
 1.0     commit c57f5a1 commit 955f172 ``runs/23``,     base fails on goals only, 78 MHz
@@ -61,9 +64,50 @@ The sized outline
   the base's tree is frozen (``runs/27``).
 
 The placement regions meant to put the lanes of rows 4 to 7 in the north arm
-were never honoured, in any layout, because no group was made (review finding
-F11, ``runs/20``). The region scripts still run in the floorplan and have no
-effect.
+were never honoured in releases 1.0 and 1.1, because no group was made (review
+finding F11, ``runs/20``). Regions are bound to groups since ``runs/30``, and
+the sized outline is built without them (``runs/32``).
+
+Release 1.2 (flow inputs of commit e7c0d77)
+-------------------------------------------
+
+Release 1.2 keeps release 1.1's outline, floorplan, pins, grid, tree and
+ECO, and changes two settings of ``flow/outline_2318.tcl``: slew repair at
+a 20% margin in the global-route stage, where 1.1 used 40%, and driver
+sizing for slew in the route stage before its repeaters
+(``post_route_size_drivers 1``). The settings were tried as S1 in
+``runs/31`` and ``runs/32``. The base carries 503,335 um2 of cells against
+537,324 (-33,989 um2, mostly the resizing of the margin-40 slew repair),
+setup +0.485 ns against +0.312, and 112.6 mW against 113.8 (``runs/33``).
+Release 1.1's outline is built with no placement region, as it was in fact
+placed (the regions of its build were never bound; ``runs/32``).
+
+``make signoff NUM_THREADS=8`` ran in a clean clone of commit e7c0d77 with
+an empty ``build/`` and an empty ``HOME`` (``runs/33``). Its record checks
+failed only on the cell area, against release 1.1's figures; the
+``--record`` runs then wrote this release's figures to
+``runs/signoff.csv``, and the ``--release`` runs read them:
+
+================ ============================================ ============================================
+revision         ``signoff run ... --record``                 ``signoff run ... --release``
+================ ============================================ ============================================
+base, 13.333 ns  **SIGNOFF OPEN etowah_tdi: 29 passed;        **SIGNOFF FAIL etowah_tdi: 30 passed;
+                 open: goals**                                failed: goals** (``die_area_um2``
+                                                              5,549,307 against 4,930,000)
+78 MHz, 12.82 ns **SIGNOFF OPEN etowah_tdi_78: 30 passed;     **SIGNOFF FAIL etowah_tdi_78: 31 passed;
+                 open: goals**                                failed: goals** (as the base)
+================ ============================================ ============================================
+
+The 78 MHz ECO kept its first round: +0.154 ns at 12.82 ns, 25 instances
+touched (0.05% of 54,055). It starts at -0.028 ns on this base, where it
+started at +0.143 ns on release 1.1's, and does not reach its 0.3 ns aim.
+The worst path of both revisions is the recovery check of
+``u_ring.sum_data[43]`` behind the repeaters of ``smp_rst_n``.
+
+The views, the pin table (pins unchanged from release 1.1), the picture and
+the integration notes come from this run. The stage time-outs of
+``flow/flow.mk`` changed after commit e7c0d77 (route 30,000 s, ECO 8,700 s);
+they are not stage inputs, so the layout is the same at either commit.
 
 Release 1.1 (commit bb3a47a)
 ----------------------------

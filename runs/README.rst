@@ -89,10 +89,11 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 32     f225785  placement       0.316   0.000                                      release 1.1's outline without regions; placement as record 29's
 32     d32dce1  sign-off        0.485           0.023   339       0     503,340   S1: margin 20, route-stage sizing; only record failed, goals open
 32     d32dce1  sign-off        0.479           0.022   295       0     501,900   S2: with the reset tree; one net over the slew limit
+33     e7c0d77  sign-off        0.485           0.023   339       0     503,335   release 1.2: clean checkout, both revisions open on the die goal only
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in
-the release run of record 27 (the same database as record 26's), written by ``make picture``
+the release run of record 33, written by ``make picture``
 (``flow/picture.tcl``). The rows of record 20 are probes of the clock tree's
 database; their placed slack is in that record. The sign-off row gives sign-off's own slack, with
 extracted parasitics: setup at the slow corner in functional mode and the
@@ -100,4 +101,4 @@ worst hold-type check (removal in shift mode). Its DRC column is the
 detailed router's count, and its area the placed cell area without macros.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 revision, written by ``signoff run signoff/etowah_tdi.toml --record`` and
-``signoff run signoff/etowah_tdi_78.toml --record`` in record 27.
+``signoff run signoff/etowah_tdi_78.toml --record`` in record 33.

@@ -10,7 +10,7 @@ leave the block on every valid cycle. The block is one flat level on sky130hd
 with about 44,000 cells at synthesis, nine 512x32 ring macros and one 1024x8
 position macro. A 78 MHz revision is made from the routed base by a timing ECO.
 
-![Routed layout of the base revision at the sized outline, from the release 1.1 run (runs/27): nine ring macros in three columns in the north arm, the position macro in the west arm, the standard cells and their wires in the west arm and the channels, the notch at the south-east](runs/layout.png)
+![Routed layout of the base revision at the sized outline, from the release 1.2 run (runs/33): nine ring macros in three columns in the north arm, the position macro in the west arm, the standard cells and their wires in the west arm and the channels, the notch at the south-east](runs/layout.png)
 
 ## Targets
 
@@ -19,50 +19,48 @@ commit that measured it. The run records are in `runs/`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV; hold at ff | setup +0.312 ns, hold +0.028 ns; every setup, hold, recovery and removal item met in both modes at all corners | `make signoff`, runs/27, 980f522 |
-| 78.0 MHz by ECO | 12.82 ns, at most 5% of instances touched | setup +0.236 ns, hold +0.028 ns at 12.82 ns; every slack and electrical item met; 25 instances touched (0.05%); frozen check passed | runs/27, 980f522 |
-| latency | at most 8 cycles | 6 cycles | bench, runs/27, 980f522 |
-| throughput | one set per cycle | 100% | bench, runs/27, 980f522 |
-| cells | about 36,000 | 43,912 synthesized; 54,554 placed (sign-off's counts) | runs/27, 980f522 |
-| outline | near-square L, south-east fifth notched; die at most 4,930,000 um2 | core 2317.94 x 2371.84 um, notch a fifth of the box; die 2328.98 x 2382.72 um, 5,549,307 um2; **missed** | runs/27, 980f522; attempts in runs/17, runs/20, runs/30 |
-| utilization | 45% of the free area | 27.9% synthesized, 34.6% placed; **missed** | `make check-floorplan`, runs/27, 980f522; runs/17, runs/20 |
-| routing | no overflow, no violation | no router marker, routing check passed. The global route overflows by 339, which detailed routing resolves | runs/27, 980f522 |
-| antennas | none | none | runs/27, 980f522 |
-| slew and capacitance | Liberty and 0.75 ns | every pin met; worst slew 0.544 ns at the slow corner (an SRAM address pin), worst macro output 24.24 fF of 27.56 | runs/27, 980f522 |
-| clocks | port registers within 0.5 ns of the mean; clock pins 150 ps at typical | met; `clk_smp` port skew 0.394 ns, worst clock pin 96 ps | runs/27, 980f522 |
-| static IR drop | at most 3% per rail | 0.035% | runs/27, 980f522 |
-| power | | 113.8 mW (68.9 mW in the macros), estimate (typical-only SRAM views) | runs/27, 980f522 |
-| DRC, LVS | clean | clean | runs/27, 980f522 |
-| coverage | 90% of lines and branches | 100% lines, 99.3% branches | runs/27, 980f522 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; no port or bench test can see the survivors (runs/10) | runs/27, 980f522 |
-| scan | eight chains on clk_smp, one on clk_reg | 9 chains over 4,954 scan flops traced; shift simulation passes through all nine chains | `make scan-shift`, runs/27, 980f522 |
-| scan inputs in functional mode | setup false from scan_in (constraints/func_scan.sdc) | proven on both final netlists: the nine scan inputs reach only SCD pins, which ignore them with scan_en low | `make scan-inputs` on both databases, runs/27, 980f522 |
-| reset state | no control output unknown after reset | passes (Icarus, all-X start, both start orders) | `make xcheck`, runs/27, 980f522 |
-| flow against sign-off timing | | the close stage's last round and the ECO's kept round read the same setup and hold as sign-off (+0.312 / +0.028 ns; +0.236 / +0.028 ns at 12.82 ns) | runs/27, 980f522; runs/18 |
+| sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV; hold at ff | setup +0.485 ns, hold +0.023 ns; every setup, hold, recovery and removal item met in both modes at all corners | `make signoff`, runs/33, e7c0d77 |
+| 78.0 MHz by ECO | 12.82 ns, at most 5% of instances touched | setup +0.154 ns, hold +0.023 ns at 12.82 ns; every slack and electrical item met; 25 instances touched (0.05%); frozen check passed | runs/33, e7c0d77 |
+| latency | at most 8 cycles | 6 cycles | bench, runs/33, e7c0d77 |
+| throughput | one set per cycle | 100% | bench, runs/33, e7c0d77 |
+| cells | about 36,000 | 43,912 synthesized; 54,055 placed (sign-off's counts) | runs/33, e7c0d77 |
+| outline | near-square L, south-east fifth notched; die at most 4,930,000 um2 | core 2317.94 x 2371.84 um, notch a fifth of the box; die 2328.98 x 2382.72 um, 5,549,307 um2; **missed** | runs/33, e7c0d77; attempts in runs/17, runs/20, runs/30 |
+| utilization | 45% of the free area | 27.9% at synthesis; **missed** | `make check-floorplan`, runs/33, e7c0d77; runs/17, runs/20 |
+| routing | no overflow, no violation | no router marker, routing check passed. The global route overflows by 339, which detailed routing resolves | runs/33, e7c0d77 |
+| antennas | none | none | runs/33, e7c0d77 |
+| slew and capacitance | Liberty and 0.75 ns | every pin met; worst slew 0.640 ns at the slow corner (an SRAM address pin), worst macro output 25.77 fF of 27.56 | runs/33, e7c0d77 |
+| clocks | port registers within 0.5 ns of the mean; clock pins 150 ps at typical | met; `clk_smp` port skew 0.396 ns, worst clock pin 120 ps | runs/33, e7c0d77 |
+| static IR drop | at most 3% per rail | 0.035% | runs/33, e7c0d77 |
+| power | | 112.6 mW (68.9 mW in the macros), estimate (typical-only SRAM views) | runs/33, e7c0d77 |
+| DRC, LVS | clean | clean | runs/33, e7c0d77 |
+| coverage | 90% of lines and branches | 100% lines, 99.3% branches | runs/33, e7c0d77 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; no port or bench test can see the survivors (runs/10) | runs/33, e7c0d77 |
+| scan | eight chains on clk_smp, one on clk_reg | 9 chains over 4,954 scan flops traced; shift simulation passes through all nine chains | `make scan-shift`, runs/33, e7c0d77 |
+| scan inputs in functional mode | setup false from scan_in (constraints/func_scan.sdc) | proven on both final netlists: the nine scan inputs reach only SCD pins, which ignore them with scan_en low | `make scan-inputs` on both databases, runs/33, e7c0d77 |
+| reset state | no control output unknown after reset | passes (Icarus, all-X start, both start orders) | `make xcheck`, runs/33, e7c0d77 |
+| flow against sign-off timing | | the close stage's last round and the ECO's kept round read the same setup and hold as sign-off (+0.485 / +0.023 ns; +0.154 / +0.023 ns at 12.82 ns) | runs/33, e7c0d77; runs/18 |
 
 ## Status
 
-The block is not signed off. In the release 1.1 run (runs/27) both revisions
-passed every timing, electrical, clock, DRC, LVS, routing, antenna, IR and
-power item of sign-off, and the 78 MHz revision also the frozen check. The
-die-area goal is open. The die is 5,549,307 um2 against the specification's
-4,930,000 um2, and the utilization 27.9% against 45%. Those rows are in
-`signoff/pending`, each with its figure and cause, so sign-off gives SIGNOFF
-OPEN and the release bar (`--release`) fails on them.
+The block is not signed off. One target is open: the die is 5,549,307 um2
+against the specification's 4,930,000 um2 (utilization 27.9% against 45%).
+Its rows are in `signoff/pending`, with figure and cause, so sign-off gives
+SIGNOFF OPEN and the release bar (`--release`) fails on them alone. Every
+other item of sign-off passes on both revisions.
 
-These are the verdicts of release 1.1 (commit bb3a47a for its records, commit
-980f522 for its flow inputs), from `make signoff NUM_THREADS=8` in runs/27,
-which ran in a copy of the `build/` that runs/26 had begun empty:
+The current release is 1.2: flow inputs of commit e7c0d77, records of
+commit this release's records commit (the one that adds runs/33). Its verdicts come from `make signoff NUM_THREADS=8` in a clean
+clone with an empty `build/` and an empty `HOME` (runs/33):
 
 | revision | `make signoff` | `signoff run ... --release` |
 |---|---|---|
-| base, 13.333 ns | SIGNOFF OPEN etowah_tdi: 30 passed; open: goals | SIGNOFF FAIL etowah_tdi: 30 passed; failed: goals |
-| 78 MHz, 12.82 ns | SIGNOFF OPEN etowah_tdi_78: 31 passed; open: goals | SIGNOFF FAIL etowah_tdi_78: 31 passed; failed: goals |
+| base, 13.333 ns | SIGNOFF FAIL etowah_tdi: 29 passed; failed: record; open: goals (the record was release 1.1's cell area); after `--record`: SIGNOFF OPEN, 29 passed; open: goals | SIGNOFF FAIL etowah_tdi: 30 passed; failed: goals |
+| 78 MHz, 12.82 ns | SIGNOFF FAIL etowah_tdi_78: 30 passed; failed: record; open: goals (as the base); after `--record`: SIGNOFF OPEN, 30 passed; open: goals | SIGNOFF FAIL etowah_tdi_78: 31 passed; failed: goals |
 
-`make signoff` in an empty `build/` at commit 980f522 gave the same verdicts
-(runs/28). Release 1.0 is commit c57f5a1, with the flow inputs of commit
-955f172 (runs/23, runs/24). Both releases, how they were built, their figures,
-round tables and pending rows are in `doc/releases.rst`.
+Release 1.2 keeps release 1.1's floorplan. It repairs slew at a 20% margin
+at global route, where 1.1 used 40%, and sizes weak drivers for slew in the
+route stage, which removes 33,989 um2 of cells. Releases 1.0 and 1.1,
+how each was built and their figures are in `doc/releases.rst`.
 
 **RTL freeze** is declared at commit 0664fe5, the first commit whose
 clean-checkout `make signoff` ran through (runs/16). The RTL has not changed
@@ -73,62 +71,30 @@ a review finding or a failing test.
 
 - Die-area goal and utilization (`signoff/pending`). The tracks between the
   macro levels set the box, not the cells. Three layouts at the goal
-  overflowed global routing (runs/17). The sized outline is the smallest box
-  that routed (runs/20, runs/21). The plan's data-flow placement, with the
-  lanes of rows 4 to 7 bound to the north strips, did not place at the goal
-  box and overflowed by 113,423 at 2289.88 x 2298.40 um (runs/30), so no
-  smaller outline has been found.
-- The global route overflows by 339 where the west and east gaps enter the
-  first macro level. The detailed router and the reroute stage resolve it.
-- Placement regions are bound to groups for global placement since runs/30.
-  Release 1.1's outline is now built with no region at all, where its
-  signed-off build had unbound regions that the placers ignored (runs/20).
-  Its placement is unchanged: the place stage at commit f225785 (no region,
-  8 threads) put every one of the 64,579 instances at the same place, in the
-  same orientation and with the same cell as record 29's rebuild of release
-  1.1's inputs, and its timing report is the same (runs/32).
-  Global placement with several bound regions did not converge in two of
-  three runs. Review findings DR6, F5, F6, F7, F9 and P1 to P11 stay open
-  (`doc/design_review.rst`).
-- The route stage is not repeatable from run to run at the same inputs and
-  thread count: runs/26 parted from runs/24 and runs/28 by one route guide.
-  Global routing, full and incremental, repeats exactly on a database
-  without wires, and a fourth run read runs/24's guide count (runs/29), so
-  the difference lies in the detailed router or the incremental routing of a
-  wired database; the cause was not traced. The layouts of runs/27 and
-  runs/28 therefore differ.
-- The cell area grows from 363,376 um2 at synthesis to 537,324 um2 on the
-  final database, by resizing (+52k), repair buffers (+61k), the tree (+38k),
-  hold cells (+18k) and antenna diodes (+5k) (runs/29). Most of the resizing
-  and repeaters come from slew repair, at a 40% margin in the global-route
-  stage. runs/31 tried that margin at 20 and a buffer tree on the
-  sample-domain reset, from release 1.1's databases: the routed cell area
-  fell by 35k to 37k um2 (502,478 and 500,442 against 537,278), but 87 and
-  62 pins stayed over the slew limit after routing, against 24, and in
-  both trials the close stage's driver sizing set off detours in the strip
-  between ring macros 6 and 7 (-2.102 and -3.741 ns in round 2). runs/32
-  moved that sizing into the route stage (`post_route_size_drivers`). At
-  margin 20 with that sizing (`flow/trials/slew_20_sizing.tcl`) the close
-  stage met every item in round 2, and a trial sign-off run at commit
-  d32dce1 passed every check but the record and the open goal: setup
-  +0.485 ns, hold +0.023 ns, 503,340 um2 of cells against 537,343. With the
-  reset tree as well, one net in the slip controller stayed over the slew
-  limit (0.884 ns under a nor4_4). None of these changes is in the default
-  flow yet (`grt_slew_margin` stays 40, `fanout_tree_nets` empty,
-  `post_route_size_drivers` 0): a new default needs its own clean-checkout
-  `make signoff` and 78 MHz ECO. They reduce the cell area, not the die.
-- The 78 MHz ECO does not reach its 0.3 ns aim (+0.236 ns). The paths left
-  are recovery checks of the ring's sum registers behind about 40 reset
-  repeaters (runs/25). The 0.023 ns that round 2 lost on them was not traced
-  (runs/27).
+  overflowed global routing (runs/17). The plan's data-flow placement, with
+  the lanes of rows 4 to 7 bound to the north strips, did not place at the
+  goal box and overflowed by 113,423 at 2289.88 x 2298.40 um (runs/30). The
+  sized outline is still the smallest box that routed.
+- Global routing of the released layout overflows by 339 where the west and
+  east gaps enter the first macro level (met2 8, met3 120, met4 211; runs/33).
+  The detailed router and the reroute stage resolve it, but the flow's rule
+  of zero overflow at global route is not met.
+- Review findings DR6, F5, F6, F7, F9 and P1 to P11 stay open
+  (`doc/design_review.rst`): the released outline is built without placement
+  regions, and global placement with several bound regions did not converge
+  in two of three runs (runs/30, runs/32).
+- The route stage is not exactly repeatable at the same inputs and thread
+  count: runs/26 parted from runs/24 and runs/28 by one route guide in round
+  2 of the post-route repair. Four sessions of an incremental global route on release 1.2's routed database, read from disk, wrote the same guides (`make route-repeat`, runs/33), so the split lies in the state that the detailed router leaves in the route stage's own session, or in the router itself; it was not traced further.
+- The 78 MHz ECO does not reach its 0.3 ns aim (+0.154 ns at 12.82 ns, 25 instances touched). The worst path of both revisions is the recovery check of `u_ring.sum_data[43]` behind about 40 large repeaters on the sample-domain reset (129 in all on `smp_rst_n`); the ECO's sizing gains 0.18 ns there and no more (runs/33).
 - The close stage's legalizer can carry a freed neighbour far (124 um in
   trial B, runs/24, finding F16).
 - Slow and fast figures on SRAM paths, the power and the IR drop rest on the
   SRAMs' typical-only Liberty views and are estimates.
-- Two differences were not traced. Sign-off counts 14 moved cells where the
-  ECO's rounds moved 9 and 6 (runs/27), and the ECO's repair session of
-  runs/28 read 0.713 ns of slew on a net where sign-off reads no pin above
-  0.544 ns.
+- Two differences of release 1.1 were not traced: sign-off counted 14 moved
+  cells where the ECO's rounds moved 9 and 6 (runs/27), and the ECO's repair
+  session of runs/28 read 0.713 ns of slew on a net where sign-off read no
+  pin above 0.544 ns.
 
 ## Build and test
 
@@ -146,6 +112,7 @@ make eco78       # timing ECO rounds at 78 MHz on the routed base database
 make scan-inputs # proof behind the functional-mode setup exception on scan_in (SCAN_ODB=...)
 make area-breakdown AREA_ODB=...  # cell area by kind against the scan database
 make clock-spread CLOCK_ODB=...   # the sample clock's arrival spread at its sinks
+make route-repeat REPEAT_ODB=...  # incremental global routes of a routed database, which must repeat
 make signoff     # every stage to GDS, our own checks, then the sign-off command
 ```
 
