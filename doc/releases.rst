@@ -19,9 +19,8 @@ ECO scripts built the layout.
 ======= ============== ============== ================ ================================
 release records        flow inputs    layout made in   ``signoff run ... --release``
 ======= ============== ============== ================ ================================
-1.2     the commit     commit e7c0d77 ``runs/33``      both revisions fail on goals
-        that adds                                      only
-        ``runs/33``
+1.2     commit a3fa7e7 commit e7c0d77 ``runs/33``      both revisions fail on goals
+                                                       only
 1.1     commit bb3a47a commit 980f522 ``runs/27``      both revisions fail on goals
                                                        only
 1.0     commit c57f5a1 commit 955f172 ``runs/23``,     base fails on goals only, 78 MHz
@@ -68,8 +67,8 @@ were never honoured in releases 1.0 and 1.1, because no group was made (review
 finding F11, ``runs/20``). Regions are bound to groups since ``runs/30``, and
 the sized outline is built without them (``runs/32``).
 
-Release 1.2 (flow inputs of commit e7c0d77)
--------------------------------------------
+Release 1.2 (commit a3fa7e7)
+----------------------------
 
 Release 1.2 keeps release 1.1's outline, floorplan, pins, grid, tree and
 ECO, and changes two settings of ``flow/outline_2318.tcl``: slew repair at

@@ -49,7 +49,7 @@ SIGNOFF OPEN and the release bar (`--release`) fails on them alone. Every
 other item of sign-off passes on both revisions.
 
 The current release is 1.2: flow inputs of commit e7c0d77, records of
-commit this release's records commit (the one that adds runs/33). Its verdicts come from `make signoff NUM_THREADS=8` in a clean
+commit a3fa7e7. Its verdicts come from `make signoff NUM_THREADS=8` in a clean
 clone with an empty `build/` and an empty `HOME` (runs/33):
 
 | revision | `make signoff` | `signoff run ... --release` |
