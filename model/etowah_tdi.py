@@ -73,6 +73,7 @@ class EtowahTdi:
         self.last_position = 0
         self.last_travel = 0
         self.fill_start = None
+        self.backlog = 0
         self.restarts = []
 
     # REGISTER FILE
@@ -139,14 +140,15 @@ class EtowahTdi:
         self.read_pointer = entry - 1
         self.last_position = position
         self.last_travel = 0
+        self.backlog = 0
         self.restarts.append(entry)
         return 0
 
     def _check(self, entry, position):
-        """Range checks and the slip decision; return (flag, travel, read pointer)."""
+        """Range checks and the slip decision; return (flag, travel, read pointer, backlog)."""
         step = (position - self.last_position) & POSITION_MASK
         if step > GAP_LIMIT:
-            return GAP, 0, None
+            return GAP, 0, None, 0
         travel = self.last_travel + step
         previous = self.read_pointer
 
@@ -155,9 +157,11 @@ class EtowahTdi:
             return number < entry and known is not None and travel - known.travel >= self.pitch
 
         if due(previous + 1) and entry - (previous + 1) < WINDOW_MIN:
-            return SHORT, travel, None
-        if due(previous + 3):
-            return RATE, travel, None
+            return SHORT, travel, None, 0
+        # Past two due entries R still moves two and reads the backlog on later sets.
+        backlog = self.backlog + 1 if due(previous + 3) else 0
+        if backlog > 2:
+            return RATE, travel, None, 0
         if due(previous + 2):
             pointer = previous + 2
         elif due(previous + 1):
@@ -165,8 +169,8 @@ class EtowahTdi:
         else:
             pointer = previous
         if entry - pointer >= LONG_LIMIT:
-            return LONG, travel, None
-        return 0, travel, pointer
+            return LONG, travel, None, 0
+        return 0, travel, pointer, backlog
 
     def _capture(self, samples, position):
         corrected = self.corrected(samples)
@@ -180,13 +184,14 @@ class EtowahTdi:
             travel = self._start_fill(entry, position)
             first = True
         else:
-            flag, travel, pointer = self._check(entry, position)
+            flag, travel, pointer, backlog = self._check(entry, position)
             if flag:
                 self.status |= flag
                 travel = self._start_fill(entry, position)
                 first = True
             else:
                 self.read_pointer = pointer
+                self.backlog = backlog
                 first = False
 
         source = self.entries[self.read_pointer]

@@ -41,6 +41,7 @@ module etowah_reg_file #(
   // REQUEST SYNCHRONIZER AND ACCESS EDGE
 
   logic request_sync;
+  logic ready;                                // acknowledge low, cleared by the reset
   logic access, write_access;
 
   etowah_sync_bit u_request_sync (
@@ -50,13 +51,22 @@ module etowah_reg_file #(
     .q     (request_sync)
   );
 
-  assign access       = request_sync && !acknowledge;
+  // The access term also opens the read-data gate. It is built from two flops that the reset
+  // clears, so no arrival order of the reset across the block can open that gate.
+  assign access       = request_sync && ready;
   assign write_access = access && hold_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)             acknowledge <= 1'b0;
-    else if (access)        acknowledge <= 1'b1;
-    else if (!request_sync) acknowledge <= 1'b0;
+    if (!rst_n) begin
+      acknowledge <= 1'b0;
+      ready       <= 1'b0;
+    end else if (access) begin
+      acknowledge <= 1'b1;
+      ready       <= 1'b0;
+    end else if (!request_sync) begin
+      acknowledge <= 1'b0;
+      ready       <= 1'b1;
+    end
   end
 
   // ADDRESS DECODE
@@ -213,7 +223,7 @@ module etowah_reg_file #(
   end
 
   // The hold has no reset, so a sample-domain reset cannot change it while the front end
-  // may still be loading it behind a stale acknowledge.
+  // may still be loading it behind a stale acknowledge. Its gate opens only on access.
   logic read_clk;
 
   etowah_clock_gate u_gate_read (.clk(clk), .enable(access), .test_mode(test_mode), .gated_clk(read_clk));
@@ -229,6 +239,9 @@ module etowah_reg_file #(
   always_ff @(negedge rst_n) checks_armed <= 1'b1;
 
   // A raised acknowledge blocks the next access, so a start pulse lasts one cycle.
+  ready_inverts_acknowledge: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !request_sync || ready == !acknowledge);
+
   start_within_access: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !cfg_start || acknowledge);
 

@@ -29,6 +29,7 @@ module etowah_reg_port (
   } port_state_t;
 
   port_state_t state, state_next;
+  logic        idle;                          // state is PORT_IDLE, cleared by the reset
   logic        request_next, reg_ack_next;
   logic        acknowledge_sync;
   logic        accept, complete;
@@ -44,7 +45,10 @@ module etowah_reg_port (
 
   // HANDSHAKE
 
-  assign accept   = (state == PORT_IDLE) && reg_req && !acknowledge_sync;
+  // accept opens the gate of the hold, which has no reset. The state decode would turn it on
+  // while the reset is still reaching the state flops, so a flop that the reset clears stands
+  // in for it.
+  assign accept   = idle && reg_req && !acknowledge_sync;
   assign complete = (state == PORT_BUSY) && acknowledge_sync;
 
   always_comb begin
@@ -73,10 +77,12 @@ module etowah_reg_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state   <= PORT_IDLE;
+      idle    <= 1'b0;
       request <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
       state   <= state_next;
+      idle    <= state_next == PORT_IDLE;
       request <= request_next;
       reg_ack <= reg_ack_next;
     end
@@ -116,6 +122,12 @@ module etowah_reg_port (
   logic checks_armed = 1'b0;
 
   always_ff @(negedge rst_n) checks_armed <= 1'b1;
+
+  idle_follows_state: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !idle || state == PORT_IDLE);
+
+  idle_without_acknowledge: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !idle || !acknowledge_sync);
 
   request_rises_after_acknowledge_low: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     request || !request_next || !acknowledge_sync);

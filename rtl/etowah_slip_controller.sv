@@ -210,12 +210,14 @@ module etowah_slip_controller #(
   logic [2:0]             read_depth;         // depth of entry R
   logic [8:0]             boundary;           // first entry one row deeper than R
   logic [3:0]             load_count;
+  logic [1:0]             backlog;            // valid sets in a row with r+3 due
 
   logic [MARGIN_BITS-1:0] sum_stay, sum_one, sum_two, sum_three;
   logic                   due_one, due_two, due_three;
   logic                   advance_one, advance_two;
   logic [8:0]             pointer_one, pointer_two, base_pointer;
   logic [8:0]             span_stay, span_two;
+  logic                   behind;
   logic                   check_gap, check_short, check_rate, check_long;
   logic                   fill_start, fill_now, at_base_next;
   logic                   passed, deepen, full_next;
@@ -254,9 +256,13 @@ module etowah_slip_controller #(
   assign span_two     = span - 9'd1;
 
   // Checks in priority order. The distance n-(r+1) of the short check equals the last span.
+  // With entry r+3 due, R still moves two and reads the backlog on the following sets, so a
+  // single missing cycle at a step that is not a whole number of counts is absorbed. RATE
+  // fires only when the backlog outlasts two sets.
   assign check_gap   = gap_e1;
   assign check_short = due_one && span < 9'(SHORT_LIMIT);
-  assign check_rate  = due_one && due_two && due_three;
+  assign behind      = due_one && due_two && due_three;
+  assign check_rate  = behind && backlog == 2'd2;
   assign check_long  = advance_two ? span_two >= 9'(LONG_LIMIT) :
                        advance_one ? span >= 9'(LONG_LIMIT) : span_stay >= 9'(LONG_LIMIT);
 
@@ -289,6 +295,7 @@ module etowah_slip_controller #(
       read_depth    <= '0;
       boundary      <= '0;
       load_count    <= '0;
+      backlog       <= '0;
     end else if (fill_start) begin
       margin        <= ~MARGIN_BITS'(cfg_pitch) + 1'b1;
       window_near   <= '0;
@@ -301,6 +308,7 @@ module etowah_slip_controller #(
       read_depth    <= '0;
       boundary      <= write_pointer_e1;
       load_count    <= 4'd15;
+      backlog       <= '0;
     end else begin
       margin        <= advance_two ? sum_two : advance_one ? sum_one : sum_stay;
       window_near   <= advance_two ? near[2] : advance_one ? near[1] : near[0];
@@ -311,6 +319,7 @@ module etowah_slip_controller #(
                        advance_one ? {read_slot[14:0], read_slot[15]} : read_slot;
       span          <= advance_two ? span_two : advance_one ? span : span_stay;
       at_base       <= at_base_next;
+      backlog       <= behind ? backlog + 2'd1 : 2'd0;
       if (deepen) begin
         read_depth <= read_depth + 3'd1;
         boundary   <= write_pointer_e1;
@@ -417,6 +426,9 @@ module etowah_slip_controller #(
 
   slot_follows_pointer: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     read_slot == 16'd1 << read_pointer[3:0]);
+
+  backlog_bounded: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    backlog != 2'd3);
 
   advance_on_legal_step: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(written_e1 && !fill_start && due_one) || window_near <= 8'd127);

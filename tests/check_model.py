@@ -72,12 +72,12 @@ def check_range():
     drive(model, 23, 3)
     assert model.status == tdi.SHORT and model.restarts == [0, 22]
 
-    # RATE: three cycles without sets at a window of 32 make four entries due.
-    model = machine(64)
+    # RATE: four cycles without sets at a window of 40 leave entry r+3 due at three sets in a row.
+    model = machine(80)
     _, position = drive(model, 100, 2)
-    _, position = drive(model, 3, 2, position, adc_valid=0)
-    drive(model, 1, 2, position)
-    assert model.status == tdi.RATE and model.restarts == [0, 100]
+    _, position = drive(model, 4, 2, position, adc_valid=0)
+    drive(model, 3, 2, position)
+    assert model.status == tdi.RATE and model.restarts == [0, 102], model.restarts
 
     # GAP: a step back by one count wraps to 2^32 - 1.
     model = machine(64)
@@ -109,9 +109,9 @@ class SignedStep(tdi.EtowahTdi):
     """Differences of position bytes are read as signed 8 bits, so 189 counts read as -67."""
 
     def _check(self, entry, position):
-        flag, travel, pointer = super()._check(entry, position)
+        flag, travel, pointer, backlog = super()._check(entry, position)
         if flag:
-            return flag, travel, pointer
+            return flag, travel, pointer, backlog
         previous = self.read_pointer
         base = self.entries[previous].travel
 
@@ -128,7 +128,7 @@ class SignedStep(tdi.EtowahTdi):
         if wrong != pointer:
             travel += 256
             pointer = wrong
-        return 0, travel, pointer
+        return 0, travel, pointer, backlog
 
 
 class NoLongCheck(tdi.EtowahTdi):
@@ -188,10 +188,10 @@ class DriftedTravel(tdi.EtowahTdi):
     """The travel is 64 counts off once the first 16 entries of a fill are past."""
 
     def _check(self, entry, position):
-        flag, travel, pointer = super()._check(entry, position)
+        flag, travel, pointer, backlog = super()._check(entry, position)
         if not flag and entry - self.fill_start == 16:
             travel += 64
-        return flag, travel, pointer
+        return flag, travel, pointer, backlog
 
 
 FAULTS = {
