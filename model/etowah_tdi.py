@@ -160,7 +160,7 @@ class EtowahTdi:
             return SHORT, travel, None, 0
         # Past two due entries R still moves two and reads the backlog on later sets.
         backlog = self.backlog + 1 if due(previous + 3) else 0
-        if backlog > 2:
+        if backlog and (backlog > 2 or step > self.entries[previous + 3].travel - self.entries[previous].travel + 1):
             return RATE, travel, None, 0
         if due(previous + 2):
             pointer = previous + 2

@@ -258,11 +258,12 @@ module etowah_slip_controller #(
   // Checks in priority order. The distance n-(r+1) of the short check equals the last span.
   // With entry r+3 due, R still moves two and reads the backlog on the following sets, so a
   // single missing cycle at a step that is not a whole number of counts is absorbed. RATE
-  // fires only when the backlog outlasts two sets.
+  // fires when the backlog outlasts two sets, or at once when the step is longer than entries
+  // r to r+3 span by more than a count, which takes two or more missing cycles.
   assign check_gap   = gap_e1;
   assign check_short = due_one && span < 9'(SHORT_LIMIT);
   assign behind      = due_one && due_two && due_three;
-  assign check_rate  = behind && backlog == 2'd2;
+  assign check_rate  = behind && (backlog == 2'd2 || 9'(step_e1) > window_triple + 9'd1);
   assign check_long  = advance_two ? span_two >= 9'(LONG_LIMIT) :
                        advance_one ? span >= 9'(LONG_LIMIT) : span_stay >= 9'(LONG_LIMIT);
 

@@ -72,12 +72,12 @@ def check_range():
     drive(model, 23, 3)
     assert model.status == tdi.SHORT and model.restarts == [0, 22]
 
-    # RATE: four cycles without sets at a window of 40 leave entry r+3 due at three sets in a row.
-    model = machine(80)
+    # RATE: three cycles without sets at a window of 32 make a step of 8 over entries r to r+3, which span 6.
+    model = machine(64)
     _, position = drive(model, 100, 2)
-    _, position = drive(model, 4, 2, position, adc_valid=0)
-    drive(model, 3, 2, position)
-    assert model.status == tdi.RATE and model.restarts == [0, 102], model.restarts
+    _, position = drive(model, 3, 2, position, adc_valid=0)
+    drive(model, 1, 2, position)
+    assert model.status == tdi.RATE and model.restarts == [0, 100]
 
     # GAP: a step back by one count wraps to 2^32 - 1.
     model = machine(64)

@@ -334,14 +334,12 @@ def test_slip(program):
     program.run(20, 30)
     program.status(0)
 
-    program.mark("longer gaps at step 20: adc_valid low for four cycles, then enc_valid low for four cycles")
-    program.run(80, 20)
-    program.run(4, 20, adc_valid=0)
-    program.run(40, 20)
+    program.mark("longer gaps: adc_valid low for three cycles, then enc_valid low for three cycles")
+    program.run(3, 30, adc_valid=0)
+    program.run(40, 30)
     program.status(tdi.RATE)
-    program.run(80, 20)
-    program.run(4, 20, enc_valid=0)
-    program.run(40, 20)
+    program.run(3, 30, enc_valid=0)
+    program.run(40, 30)
     program.status(tdi.RATE)
 
     program.mark("fill after an enable while the stage keeps moving")
@@ -387,11 +385,11 @@ def test_range(program):
     program.read(tdi.ADDR_STATUS)
     program.write(tdi.ADDR_STATUS, 0xF)
 
-    program.mark("RATE: four cycles without sets while the stage moves")
+    program.mark("RATE: three cycles without sets while the stage moves")
     program.configure(pitch=1000)
     program.restart()
     program.run(7 * 50 + 80, 20)
-    program.run(4, 20, adc_valid=0)
+    program.run(3, 20, adc_valid=0)
     program.run(30, 20)
     program.read(tdi.ADDR_STATUS)
 
