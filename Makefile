@@ -28,6 +28,11 @@ cases:
 bench:
 	tb/run_bench.sh
 
+# Read-data hold and front-end hold under a reset whose arrival is skewed by 2 ns, on gate-level netlists
+.PHONY: reset-order
+reset-order:
+	@tests/reset_order/run.sh . build/checks/reset_order
+
 # SIGN-OFF CHECKS THAT NEED ONLY THE SOURCES
 function-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
@@ -43,7 +48,7 @@ test: ci
 scan-inputs-ci: flow-ci
 	@$(MAKE) --no-print-directory scan-inputs test-scan-inputs SCAN_ODB=$(FLOW_OUT)/legal_ci/legal.odb
 
-CI_STEPS := model-check cases bench function-signoff flow-ci early test-check-floorplan scan-inputs-ci
+CI_STEPS := model-check cases bench reset-order function-signoff flow-ci early test-check-floorplan scan-inputs-ci
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 

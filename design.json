@@ -38,7 +38,8 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=review",
-      "+test=random"
+      "+test=random",
+      "+test=single_gap"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
+import math
+import random
 import sys
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -91,6 +94,80 @@ def check_range():
     assert model.read_pointer == 67
     drive(model, 600, 0, position)
     assert model.status == tdi.LONG and model.restarts[1] == 67 + 504
+
+
+# SINGLE MISSING CYCLES ACROSS THE OPERATING RANGE
+
+SWEEP_SEED = 0x5E7
+SWEEP_CASES = 150
+FAULT_CASES = 40
+ZEROS = [0] * tdi.LANES
+
+
+def gap_case(model_class, pitch, speed, phase, gaps):
+    """Fill at a constant speed, then run with the given (cycle after the fill, adc_valid, enc_valid) gaps.
+    A fill that never gives valid sums has restarted, which the caller sees in the model."""
+    model = model_class()
+    model.corrected = lambda samples: ZEROS
+    model.write(tdi.ADDR_PITCH, pitch)
+    model.write(tdi.ADDR_CONTROL, 1)
+    number = 0
+    valid = 0
+    while not valid and number < 8 * 512:
+        valid, _ = model.step(1, ZEROS, 1, math.floor(speed * number + phase))
+        number += 1
+    window = math.ceil(pitch / speed)
+    missing = {number + offset: (adc_valid, enc_valid) for offset, adc_valid, enc_valid in gaps}
+    for number in range(number, max(missing) + 2 * window + 8):
+        adc_valid, enc_valid = missing.get(number, (1, 1))
+        model.step(adc_valid, ZEROS, enc_valid, math.floor(speed * number + phase))
+    return model
+
+
+def sweep_gaps(model_class, cases, seed=SWEEP_SEED):
+    """Random pitch, speed and phase with two single missing cycles a window apart; return the failures
+    and the cases that met SHORT at a window of 32 entries."""
+    rng = random.Random(seed)
+    failures = []
+    shorts = []
+    for _ in range(cases):
+        # Pitches are drawn evenly over their logarithm. Short pitches allow the slow steps at which
+        # several entries share a count, and a uniform draw would almost never reach them.
+        pitch = round(math.exp(rng.uniform(math.log(32), math.log(31248))))
+        low = max(pitch / 496, 0.2)
+        high = min(63.0, pitch / 32)
+        speed = rng.uniform(low, high)
+        phase = rng.random()
+        window = math.ceil(pitch / speed)
+        first = rng.randrange(window)
+        kinds = [rng.choice(((0, 1), (1, 0))) for _ in range(2)]
+        gaps = [(first, *kinds[0]), (first + window, *kinds[1])]
+        model = gap_case(model_class, pitch, speed, phase, gaps)
+        if model.status == 0 and len(model.restarts) == 1:
+            continue
+        # An adc_valid gap shortens the window by one entry, so at a window of 32 it sets SHORT.
+        if model.status == tdi.SHORT and (0, 1) in kinds and 32 * speed > pitch - 1:
+            shorts.append((pitch, speed))
+            continue
+        failures.append(f"pitch {pitch} at {speed:.4f} counts a set, phase {phase:.3f}, gaps {gaps}: "
+                        f"STATUS {model.status:#x}, restarts {model.restarts[:4]}")
+    return failures, shorts
+
+
+def check_single_gaps():
+    start = time.monotonic()
+    failures, shorts = sweep_gaps(tdi.EtowahTdi, SWEEP_CASES)
+    assert not failures, f"{len(failures)} of {SWEEP_CASES} cases restarted, first: {failures[0]}"
+
+    # Below the range: at 0.1 counts a set ten entries share a count, so the backlog lasts three sets.
+    model = gap_case(tdi.EtowahTdi, 32, 0.1, 0.0, [(0, 1, 1)])
+    assert model.status == tdi.RATE, f"0.1 counts a set at pitch 32: STATUS {model.status:#x}, expected RATE"
+
+    # The sweep must reject RATE at the first set with entry r+3 due.
+    missed, _ = sweep_gaps(RateAtThirdDue, FAULT_CASES)
+    assert missed, "the sweep passes a model that flags RATE whenever entry r+3 is due"
+    print(f"check_single_gaps: {SWEEP_CASES} cases, {len(shorts)} SHORT at a window of 32, "
+          f"{len(missed)} of {FAULT_CASES} fail with RATE at r+3, {time.monotonic() - start:.1f} s")
 
 
 # MODEL FAULTS
@@ -194,6 +271,16 @@ class DriftedTravel(tdi.EtowahTdi):
         return flag, travel, pointer, backlog
 
 
+class RateAtThirdDue(tdi.EtowahTdi):
+    """RATE is flagged whenever entry r+3 is due, without reading the backlog on later sets."""
+
+    def _check(self, entry, position):
+        flag, travel, pointer, backlog = super()._check(entry, position)
+        if not flag and backlog:
+            return tdi.RATE, travel, None, 0
+        return flag, travel, pointer, backlog
+
+
 FAULTS = {
     "DR1": (LateFirstEntry, "review"),
     "DR2": (DriftedTravel, "review"),
@@ -203,6 +290,7 @@ FAULTS = {
     "DR15": (ValidOnViolation, "review"),
     "DR17": (PitchWithoutRestart, "review"),
     "DR18": (LongAt496, "review"),
+    "RATE at r+3": (RateAtThirdDue, "single_gap"),
 }
 
 
@@ -229,7 +317,7 @@ def check_faults():
 
 
 def main():
-    checks = [check_correction, check_registers, check_fill, check_range, check_faults]
+    checks = [check_correction, check_registers, check_fill, check_range, check_single_gaps, check_faults]
     failed = 0
     for check in checks:
         try:

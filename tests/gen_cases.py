@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import copy
+import math
 import random
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -245,6 +247,78 @@ class Program:
             lines.append(f"{word:x}\n")
         (folder / f"{self.name}.stim.hex").write_text(HEADER + "".join(lines))
         (folder / f"{self.name}.expect.hex").write_text(HEADER + "".join(f"{word:x}\n" for word in self.expected))
+
+
+class Motion:
+    """Stage at a constant speed in counts per set: cycle n of the motion is floor(speed * n) past its origin."""
+
+    def __init__(self, program, speed):
+        self.program = program
+        self.speed = Fraction(speed)
+        self.origin = program.stage
+        self.number = 0
+        self.valid = 0
+
+    def window(self):
+        return math.ceil(self.program.model.pitch / self.speed)
+
+    def position(self, number):
+        return (self.origin + math.floor(self.speed * number)) & 0xFFFFFFFF
+
+    def cycle(self, adc_valid=1, enc_valid=1):
+        step = (self.position(self.number) - self.program.stage) & 0xFFFFFFFF
+        self.valid = self.program.cycle(adc_valid, enc_valid, step)
+        self.number += 1
+
+    def counted_cycle(self):
+        """One cycle with a set; return how many entries fell due at it."""
+        model = self.program.model
+        previous = model.read_pointer
+        travels = [entry.travel for number, entry in model.entries.items() if number > previous]
+        restarts = len(model.restarts)
+        self.cycle()
+        if len(model.restarts) != restarts:
+            return 0
+        return sum(1 for travel in travels if model.last_travel - travel >= model.pitch)
+
+    def run(self, count):
+        for _ in range(count):
+            self.cycle()
+
+    def fill(self):
+        """Move until sums are valid."""
+        count = 0
+        self.valid = 0
+        while not self.valid:
+            self.cycle()
+            count += 1
+            assert count < 8 * 512, "no valid sums"
+
+    def gap(self, kind, number):
+        """Steady sets up to number, one cycle with adc_valid or enc_valid low (kind "adc" or "enc"), then the
+        set whose step spans both; return how many entries fell due at that set."""
+        self.run(number - self.number + 1)
+        self.cycle(0 if kind == "adc" else 1, 0 if kind == "enc" else 1)
+        return self.counted_cycle()
+
+    def find_gap(self, kind, due, first):
+        """First cycle at or after first after which a gap of kind brings at least due entries due at once.
+        The search runs on copies of the model."""
+        lead = copy.deepcopy(self.program.model)
+        zeros = [0] * tdi.LANES
+        for number in range(self.number, first):
+            lead.step(1, zeros, 1, self.position(number))
+        for number in range(first, first + 4 * self.window()):
+            trial = copy.deepcopy(lead)
+            trial.step(1, zeros, 1, self.position(number))
+            trial.step(0 if kind == "adc" else 1, zeros, 0 if kind == "enc" else 1, self.position(number + 1))
+            previous = trial.read_pointer
+            travels = [entry.travel for key, entry in trial.entries.items() if key > previous]
+            trial.step(1, zeros, 1, self.position(number + 2))
+            if sum(1 for travel in travels if trial.last_travel - travel >= trial.pitch) >= due:
+                return number
+            lead.step(1, zeros, 1, self.position(number))
+        raise AssertionError(f"no {kind} gap brings {due} entries due at {float(self.speed)} counts a set")
 
 
 def lanes_random(rng, low, high):
@@ -667,6 +741,80 @@ def test_random(program):
         program.write(tdi.ADDR_CONTROL, 0)
 
 
+def single_gaps(program, motion, due):
+    """One adc_valid gap and one enc_valid gap, each at a phase that brings due entries due at once."""
+    restarts = list(program.model.restarts)
+    for kind in ("adc", "enc"):
+        number = motion.find_gap(kind, due, motion.number + motion.window())
+        assert motion.gap(kind, number) == due
+        # Eight windows after each gap let a fill that restarted there become valid again, so
+        # every gap is seen on its own.
+        motion.run(8 * motion.window())
+        program.status(0)
+    assert program.model.restarts == restarts, "the fill restarted"
+
+
+def test_single_gap(program):
+    program.mark("0.6 counts a set at pitch 200: four entries due after one cycle without a set")
+    program.configure(pitch=200, enable=1)
+    motion = Motion(program, Fraction(3, 5))
+    motion.fill()
+    program.status(0)
+    restarts = list(program.model.restarts)
+    assert motion.position(3003) % 3 == 1 and motion.position(3005) == motion.position(3003) + 2
+    assert motion.gap("adc", 3003) == 4
+    motion.run(3 * motion.window())
+    program.status(0)
+    assert program.model.restarts == restarts, "the fill restarted"
+
+    program.mark("the same after a fresh fill, with enc_valid low for one cycle")
+    program.restart()
+    motion = Motion(program, Fraction(3, 5))
+    motion.fill()
+    program.status(0)
+    restarts = list(program.model.restarts)
+    number = motion.find_gap("enc", 4, motion.number + motion.window())
+    assert motion.gap("enc", number) == 4
+    motion.run(3 * motion.window())
+    program.status(0)
+    assert program.model.restarts == restarts, "the fill restarted"
+
+    for speed, pitch in ((Fraction(13, 10), 101), (Fraction(507, 10), 2079)):
+        program.mark(f"{float(speed)} counts a set at pitch {pitch}: three entries due after one cycle without a set")
+        program.configure(pitch=pitch)
+        program.restart()
+        motion = Motion(program, speed)
+        motion.fill()
+        program.status(0)
+        single_gaps(program, motion, 3)
+
+    program.mark("slower steps at pitch 32, each steady and then with one cycle of each kind missing")
+    program.configure(pitch=32)
+    program.restart()
+    motion = Motion(program, Fraction(2, 5))
+    motion.fill()
+    program.status(0)
+    for speed, due in ((Fraction(2, 5), 3), (Fraction(1, 4), 4), (Fraction(1, 5), 5)):
+        if speed != motion.speed:
+            motion = Motion(program, speed)
+        restarts = list(program.model.restarts)
+        motion.run(3 * motion.window())
+        program.status(0)
+        assert program.model.restarts == restarts, "the fill restarted"
+        single_gaps(program, motion, due)
+
+    program.mark("0.1 counts a set at pitch 32 is below the range: ten entries share a count and RATE is set")
+    motion = Motion(program, Fraction(1, 10))
+    restarts = len(program.model.restarts)
+    backlogs = []
+    while len(program.model.restarts) == restarts:
+        backlogs.append(program.model.backlog)
+        motion.cycle()
+    assert backlogs[-2:] == [1, 2], "RATE came before the backlog had lasted two sets"
+    motion.run(motion.window())
+    program.status(tdi.RATE)
+
+
 TESTS = {
     "workload": test_workload,
     "slip": test_slip,
@@ -678,6 +826,7 @@ TESTS = {
     "reset_both": test_reset_both,
     "review": test_review,
     "random": test_random,
+    "single_gap": test_single_gap,
 }
 
 
