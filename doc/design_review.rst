@@ -8,7 +8,8 @@ test or run that covers it. Where a fix never took effect, that column says
 so and the finding is open. Bench runs are named by their plusargs. A fault
 is a patch under ``tests/faults/`` that undoes the fix; sign-off's faults check
 plants it and expects the bench to fail, and each one did fail the bench when
-applied by hand (commit 36408e6). The results of each run are in ``runs/``.
+applied by hand (commit 36408e6, and the DR15 patch again at commit b49284e).
+The results of each run are in ``runs/``.
 
 First review
 ------------
@@ -80,15 +81,42 @@ DR14  high     Pitch 590, step 10, a 200-count jump restarts    Stream results a
                bytes of F-48 and F-47, which land in the slots  discards every read in flight
                of F and F+1, and the travel stays 256 counts
                off
-DR15  high     Pitch 2000, step 20, ``adc_valid`` low for three RATE check: three or more entries due at one     bench ``test=review``, fault ``dr15``,
-               cycles: four entries fall due, R moves two, and  set sets the flag, drops ``sum_valid`` and        ``test=range``
-               two misaligned sums go out marked valid          restarts the fill
+DR15  high     Pitch 2000, step 20, ``adc_valid`` low for three RATE check: entry ``r+3`` due with a step        bench ``test=review``, fault ``dr15``,
+               cycles: four entries fall due, R moves two, and  longer than entries ``r`` to ``r+3`` span by     ``test=range``, ``test=slip``
+               two misaligned sums go out marked valid          more than a count sets the flag, drops
+                                                                ``sum_valid`` and restarts the fill (since
+                                                                DR19 also a backlog that lasts three sets)
 DR16  medium   The macro power total omitted the specified      Macro power taken as about 69 mW at 75 MHz in    sign-off ``ir`` (same as DR10)
                3 mW per macro, so the grid would be undersized  the grid's sizing
 DR17  medium   A pitch write while enabled gave sums of mixed   A pitch write while enabled starts a fill; no    bench ``test=whole_sets``, ``test=review``, fault ``dr17``
                pitch for about 840 sets with no flag            valid sum mixes two pitches
 DR18  medium   Pitch 4960, step 10 (window of exactly 496): the The restart limit is 504 entries, eight past     bench ``test=review``, fault ``dr18``
                fill restarted forever and no sum was output     the 496-entry operating limit
+===== ======== ================================================ ================================================ ==================================
+
+After release 1.2
+-----------------
+
+Two faults were found in the RTL of release 1.2 by directed cases, after its
+layout was signed off. Both are mended in the RTL of release 1.3, which was laid
+out anew.
+
+===== ======== ================================================ ================================================ ==================================
+id    severity failing case                                     fix                                              covered by
+===== ======== ================================================ ================================================ ==================================
+DR19  high     Pitch 200, ``enc_pos`` = floor(0.6 n), one cycle R moves two past a third or fourth due entry     bench ``test=single_gap``, model
+               of ``adc_valid`` or ``enc_valid`` low at a set   and reads the backlog on the next sets. RATE     check ``check_single_gaps``
+               whose double step crosses two counts: four       fires only as DR15 says or when the backlog
+               entries fall due, RATE is set and the fill       lasts three sets. The step's lower limit
+               restarts (about 2,300 sets of sums lost).        becomes 0.2 counts a set
+               Single gaps restarted the fill at 20 to 36% of
+               phases at 0.6 to 0.75 counts a set
+DR20  high     ``rst_smp_n`` reaches the register file's        The gate's enable is built from flops that the   ``make reset-order``
+               acknowledge 2 ns before its request              reset clears (``ready`` beside acknowledge).
+               synchronizer during a read: the gate of the      The front end's hold gate had the same pattern
+               read-data hold opens, the hold loads PITCH's     and now opens on an ``idle`` flop cleared by
+               reset value, and the host reads 0x07D0 for       the reset, so a request is accepted one edge
+               0x1234                                           later after a register-domain reset
 ===== ======== ================================================ ================================================ ==================================
 
 Third review: the 45% outline

@@ -12,12 +12,12 @@ Ports
 Widths are given for ``COLUMNS`` = 4. Every port belongs to one interface, and
 its prefix names the interface.
 
-================== ===== ======= ========== ===============================================
+================== ===== ======= ========== =====================================================================
 port               dir   width   clock      meaning
-================== ===== ======= ========== ===============================================
-``clk_smp``        in    1                  sample clock, 75.0 MHz
+================== ===== ======= ========== =====================================================================
+``clk_smp``        in    1                  sample clock, 75.0 MHz, free-running
 ``rst_smp_n``      in    1       async      sample-domain reset, active low
-``clk_reg``        in    1                  register clock, 10 MHz, asynchronous to ``clk_smp``
+``clk_reg``        in    1                  register clock, 10 MHz, free-running, asynchronous to ``clk_smp``
 ``rst_reg_n``      in    1       async      register-domain reset, active low
 ``adc_data``       in    256     clk_smp    32 samples, row-major (below)
 ``adc_valid``      in    1       clk_smp    a sample set is present
@@ -35,7 +35,7 @@ port               dir   width   clock      meaning
 ``test_mode``      in    1                  test mode, 0 in functional mode
 ``scan_in``        in    9                  scan chain inputs (8 on ``clk_smp``, 1 on ``clk_reg``)
 ``scan_out``       out   9                  scan chain outputs
-================== ===== ======= ========== ===============================================
+================== ===== ======= ========== =====================================================================
 
 Sample ``adc_data[8*(COLUMNS*row+column) +: 8]`` is row ``row`` (0 to 7) and
 column ``column``. Row 0 sees a wafer point first. Column sum
@@ -76,7 +76,9 @@ address     name       reset    access   effect
 
 The ID's low four bits give ``COLUMNS`` (0xE713 at three columns). A STATUS
 write clears each flag whose bit is 1 in the write data. The flags are set by
-the range checks of the slip controller, described in the specification.
+the range checks of the slip controller, described in the specification. A
+flag is set at the third rising edge of ``clk_smp`` after the edge that
+captures the failing set.
 
 Register port
 -------------
@@ -94,8 +96,9 @@ The port is a four-phase handshake on ``clk_reg``:
 
 ``reg_rdata`` is loaded when ``reg_ack`` rises and holds its value until the
 next acknowledge. With ``clk_smp`` running at 75 MHz, ``reg_ack`` rises at most
-eight ``clk_reg`` cycles after ``reg_req``, and falls at most six cycles after
-``reg_req`` falls. A host must not lower ``reg_req`` before ``reg_ack`` rises.
+eight ``clk_reg`` cycles after ``reg_req``, counted from the rise of ``reg_req``,
+or from both domains leaving reset if that is later. It falls at most six
+cycles after ``reg_req`` falls. A host must not lower ``reg_req`` before ``reg_ack`` rises.
 
 The sample domain performs each access at one rising edge of ``clk_smp``, the
 access edge. A read returns the register's value before that edge. A written
@@ -153,8 +156,9 @@ The sample-domain reset alone:
 The register-domain reset alone:
 
 * ``reg_ack`` falls and ``reg_rdata`` is cleared. A request is not accepted
-  while the front end is in reset and is accepted at the first rising edge of
-  ``clk_reg`` after the front end leaves reset.
+  while the front end is in reset and is accepted at the second rising edge of
+  ``clk_reg`` after the front end leaves reset, because the flop that opens the
+  hold's gate is cleared by the reset.
 * The held address, direction and write data keep their values, so an
   interrupted write lands whole or not at all. The sample side sees the request
   fall and completes the handshake on its side.
@@ -203,13 +207,17 @@ two requests on the register port            impossible: the front end takes no 
 Operating range
 ---------------
 
-The stage must advance by ``P/496`` to the smaller of 63 and ``P/32`` counts per
-set, no more than 127 counts between consecutive valid sets, never backwards,
-and so that at most two entries become due at one set. The pitch ``P`` lies
-between 32 and 31248 counts. Outside this range the block flags the event and
-restarts its fill, as above.
+The stage must advance by the larger of ``P/496`` and 0.2 to the smaller of 63
+and ``P/32`` counts per set, no more than 127 counts between consecutive valid
+sets, never backwards, and within the specification's rate limit. The pitch
+``P`` lies between 32 and 31248 counts. The four range checks of the
+specification flag an event and restart the fill. Operation outside this range
+that passes them, such as a step of 64 to 127 counts per set or a pitch outside
+32 to 31248, is not flagged.
 
-In steady motion a single cycle with ``adc_valid`` or ``enc_valid`` low makes two
-entries due at one set, which is legal. Two such cycles less than one window
-apart can make three entries due (RATE). An ``adc_valid`` gap also shortens the
-window by one entry, so at the shortest window of 32 entries it sets SHORT.
+In steady motion within this range, a single cycle with ``adc_valid`` or
+``enc_valid`` low, at most one per window, is legal at any step. It can bring
+several entries due at one set (four at 0.6 counts per set), which the block
+reads over the next two sets, and every set keeps its valid sum. Two or more such cycles in a row while
+the stage moves can set RATE. An ``adc_valid`` gap also shortens the window by
+one entry, so at the shortest window of 32 entries it sets SHORT.

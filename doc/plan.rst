@@ -96,10 +96,18 @@ The controller advances ``R`` over due entries, by at most two per set. With
 * ``R(n) = r + 1`` if entry ``r+1`` is due and ``r+2`` is not,
 * ``R(n) = r`` otherwise.
 
+When more than two entries are due, the rest form a backlog, which the
+following sets read at up to two entries a set. Positions are whole counts, so
+at a step that is not a whole number of counts several entries share a count,
+and the double step after a single missing cycle can bring three or four
+entries due at once (four at 0.6 counts per set). A two-bit count of the valid
+sets in a row with entry ``r+3`` due tells the RATE check how long the backlog
+has lasted.
+
 The decision is made only for valid sets. The travel ``u(n) - u(R(n))`` is
-kept in a register, which is the only state of the decision besides ``R``.
-The compare, the travel update and the pointer update form one cycle and
-cannot be spread over more.
+kept in a register, which with ``R`` and the backlog count is the only state of
+the decision. The compare, the travel update and the pointer update form one
+cycle and cannot be spread over more.
 
 Fill and restart
 ~~~~~~~~~~~~~~~~
@@ -126,15 +134,20 @@ Operating range
 limit                  value
 ====================== ===================================================================
 window ``W - R``       32 to 496 entries
-step                   ``P/496`` to the smaller of 63 and ``P/32`` counts per set
+step                   the larger of ``P/496`` and 0.2 to the smaller of 63 and ``P/32``
+                       counts per set
 gap                    at most 127 counts between consecutive valid sets, never negative
-rate                   at most two entries become due at one set
+rate                   the RATE check below passes
 pitch                  32 to 31248 counts (the step and window limits together)
 ====================== ===================================================================
 
-In steady motion the rate limit allows single cycles with ``adc_valid`` or
-``enc_valid`` low, one per window. A longer gap while the stage moves makes three
-or more entries due at once.
+In steady motion at any step within the range, the rate limit allows single
+cycles with ``adc_valid`` or ``enc_valid`` low, one per window. The step after
+such a cycle is up to twice the usual, so several entries can fall due at once
+(four at 0.6 counts per set), and the backlog is read within two sets. Two or more missing cycles in a row
+while the stage moves can fail the check. The lower limit of 0.2 counts per set
+keeps a count to at most five entries, six after a missing encoder word, and a
+backlog of six clears within two sets.
 
 Each valid set of a fill except its first is checked in this order, and the
 first check that fails sets its sticky bit in ``STATUS``, drops ``sum_valid``
@@ -145,7 +158,8 @@ bit   check at set ``n``, with ``r = R(n-1)``
 ===== ================================================================================
 GAP   ``delta(n) > 127`` (this includes a position that moved back)
 SHORT entry ``r+1`` is due and ``n - (r+1) < 32``
-RATE  entry ``r+3`` is due (three or more entries due at once)
+RATE  entry ``r+3`` is due, and either ``delta(n) > u(r+3) - u(r) + 1`` or entry
+      ``r+3`` was also due at the two valid sets before in this fill
 LONG  ``n - R(n) >= 504``
 ===== ================================================================================
 
