@@ -34,6 +34,12 @@ two revisions differ only in those cells and the nets routed again around
 them, and their views in those and in the ``clk_smp`` period of the
 functional SDC.
 
+Release 1.2 was laid out from the RTL of commit e7c0d77. The RTL has changed
+since then for findings DR19 and DR20 (the RATE check and the gates of the two
+read and request holds), and no layout of the new RTL has been signed off, so
+release 1.2's views do not carry those mends. The ports, registers and pins
+are unchanged.
+
 Views
 -----
 
@@ -213,31 +219,44 @@ reach only the scan data pins of the first flops, which ignore them with
 ``scan_en`` low. Hold from ``scan_in`` is still timed. The resets have no
 input delay (see above).
 
-The read-back of the views (``make views-check`` on the base's final database
-of the run above, ``make views78-check`` on the 78 MHz database of the same run)
-gives these figures. The
-model figure is the model's clock-to-output arc at 20 fF. The netlist figure is
-OpenSTA on the netlist, SPEF and functional SDC, and is 0.2 to 0.5 ns higher.
-Most of that is the SDC's 5% late derate, which the models do not carry,
-and the rest its ``buf_2`` driver on ``clk_smp``. The chip's own derate therefore applies to the model
-arcs.
+The views were read back by ``make views-check`` on the base's final
+database and ``make views78-check`` on the 78 MHz database. Release 1.2's
+record (``runs/33``) gives these slacks of the read-back, and the sign-off
+slack of the 78 MHz revision at the slow corner:
 
-========= ============== ============== ============ ============ ==========
-corner    ``sum_valid``, ``sum_valid``, setup slack  setup slack  hold slack
-          model (ns)     netlist (ns)   base (ns)    78 MHz (ns)  (ns)
-========= ============== ============== ============ ============ ==========
-slow      8.133          8.751          0.316        0.255        0.255
-typical   4.503          4.840          1.912        1.392        0.056
-fast      2.958          3.176          2.301        1.767        0.028
-========= ============== ============== ============ ============ ==========
+=============================== ========== ===========
+figure, release 1.2             slow (ns)  fast (ns)
+=============================== ========== ===========
+setup slack, base views         +0.503
+hold slack, base views          +0.252     +0.021
+setup slack, 78 MHz sign-off    +0.154
+=============================== ========== ===========
 
-None of these worst paths passes through an SRAM. The SRAMs have only a
-typical view, which the slow and fast corners use with a 10% derate, so every
-figure of a path through an SRAM at those corners is an estimate. The closest
-of them are hold into the position SRAM's write data at the fast corner
-(+0.25 ns) and setup from ring SRAM 6's read data at the slow corner
-(+4.13 ns). Both come from ``make sram-paths``, which runs OpenSTA on the base
-views (netlist, SPEF, functional SDC) at the slow and fast corners.
+The model arcs below were measured on release 1.1's views (``runs/27``) and
+were not measured again. The model figure is the model's clock-to-output arc
+of ``sum_valid`` at 20 fF. The netlist figure is OpenSTA on the netlist, SPEF
+and functional SDC, and is 0.2 to 0.5 ns higher. Most of that is the SDC's 5%
+late derate, which the models do not carry, and the rest its ``buf_2`` driver
+on ``clk_smp``. The chip's own derate therefore applies to the model arcs.
+
+========= ================== ==================
+corner    model, release     netlist, release
+          1.1 (ns)           1.1 (ns)
+========= ================== ==================
+slow      8.133              8.751
+typical   4.503              4.840
+fast      2.958              3.176
+========= ================== ==================
+
+None of the worst paths of the views passes through an SRAM. The SRAMs have
+only a typical view, which the slow and fast corners use with a 10% derate, so
+every figure of a path through an SRAM at those corners is an estimate. On
+release 1.1's views the closest of them were hold into the position SRAM's
+write data at the fast corner (+0.25 ns) and setup from ring SRAM 6's read
+data at the slow corner (+4.13 ns), from ``make sram-paths``, which runs
+OpenSTA on the base views (netlist, SPEF, functional SDC) at the slow and fast
+corners. Release 1.2 ran ``make sram-paths`` and passed, and its record keeps
+no figure of it.
 
 Scan and test
 -------------

@@ -27,6 +27,10 @@ release records        flow inputs    layout made in   ``signoff run ... --relea
                                       ``runs/24``      on frozen and goals
 ======= ============== ============== ================ ================================
 
+The RTL changed after release 1.2 for findings DR19 and DR20 (commits
+4781953 and b49284e). Its first layout run (``runs/34``) was stopped in the
+route stage, so no release carries the mends yet.
+
 The sized outline
 -----------------
 

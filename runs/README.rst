@@ -90,6 +90,7 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 32     d32dce1  sign-off        0.485           0.023   339       0     503,340   S1: margin 20, route-stage sizing; only record failed, goals open
 32     d32dce1  sign-off        0.479           0.022   295       0     501,900   S2: with the reset tree; one net over the slew limit
 33     e7c0d77  sign-off        0.485           0.023   339       0     503,335   release 1.2: clean checkout, both revisions open on the die goal only
+34     b49284e  global route    0.131   0.000   -0.072  713                        mended RTL (DR19, DR20); stopped in the route stage
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in

@@ -15,14 +15,17 @@ position macro. A 78 MHz revision is made from the routed base by a timing ECO.
 ## Targets
 
 Each target is given against the latest measured figure, with the run and
-commit that measured it. The run records are in `runs/`.
+commit that measured it. The run records are in `runs/`. The layout figures
+are release 1.2's, whose RTL (commit e7c0d77) predates the mends of findings
+DR19 and DR20. The function figures (latency, throughput, coverage, mutants)
+are of the current RTL.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sample clock | 75.0 MHz at ss, 1.60 V, 100 C, 5% OCV; hold at ff | setup +0.485 ns, hold +0.023 ns; every setup, hold, recovery and removal item met in both modes at all corners | `make signoff`, runs/33, e7c0d77 |
 | 78.0 MHz by ECO | 12.82 ns, at most 5% of instances touched | setup +0.154 ns, hold +0.023 ns at 12.82 ns; every slack and electrical item met; 25 instances touched (0.05%); frozen check passed | runs/33, e7c0d77 |
-| latency | at most 8 cycles | 6 cycles | bench, runs/33, e7c0d77 |
-| throughput | one set per cycle | 100% | bench, runs/33, e7c0d77 |
+| latency | at most 8 cycles | 6 cycles | bench, `make function-signoff` at 018b7de (runs/34) |
+| throughput | one set per cycle | 100% | bench, `make function-signoff` at 018b7de (runs/34) |
 | cells | about 36,000 | 43,912 synthesized; 54,055 placed (sign-off's counts) | runs/33, e7c0d77 |
 | outline | near-square L, south-east fifth notched; die at most 4,930,000 um2 | core 2317.94 x 2371.84 um, notch a fifth of the box; die 2328.98 x 2382.72 um, 5,549,307 um2; **missed** | runs/33, e7c0d77; attempts in runs/17, runs/20, runs/30 |
 | utilization | 45% of the free area | 27.9% at synthesis; **missed** | `make check-floorplan`, runs/33, e7c0d77; runs/17, runs/20 |
@@ -33,8 +36,8 @@ commit that measured it. The run records are in `runs/`.
 | static IR drop | at most 3% per rail | 0.035% | runs/33, e7c0d77 |
 | power | | 112.6 mW (68.9 mW in the macros), estimate (typical-only SRAM views) | runs/33, e7c0d77 |
 | DRC, LVS | clean | clean | runs/33, e7c0d77 |
-| coverage | 90% of lines and branches | 100% lines, 99.3% branches | runs/33, e7c0d77 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; no port or bench test can see the survivors (runs/10) | runs/33, e7c0d77 |
+| coverage | 90% of lines and branches | 100% lines, 99.3% branches | `make function-signoff` at 018b7de (runs/34) |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; survivors listed under the open items | `make function-signoff` at 018b7de (runs/34) |
 | scan | eight chains on clk_smp, one on clk_reg | 9 chains over 4,954 scan flops traced; shift simulation passes through all nine chains | `make scan-shift`, runs/33, e7c0d77 |
 | scan inputs in functional mode | setup false from scan_in (constraints/func_scan.sdc) | proven on both final netlists: the nine scan inputs reach only SCD pins, which ignore them with scan_en low | `make scan-inputs` on both databases, runs/33, e7c0d77 |
 | reset state | no control output unknown after reset | passes (Icarus, all-X start, both start orders) | `make xcheck`, runs/33, e7c0d77 |
@@ -42,7 +45,12 @@ commit that measured it. The run records are in `runs/`.
 
 ## Status
 
-The block is not signed off. One target is open: the die is 5,549,307 um2
+The block is not signed off. The RTL changed after release 1.2 for findings
+DR19 and DR20 (commits 4781953 and b49284e), and no layout of the new RTL has
+been signed off yet. A clean-checkout `make signoff NUM_THREADS=12` of the new
+RTL was started (runs/34) and was stopped in its route stage, unfinished; the
+layout figures below are release 1.2's, of the RTL before the mends. In
+release 1.2 one target is open: the die is 5,549,307 um2
 against the specification's 4,930,000 um2 (utilization 27.9% against 45%).
 Its rows are in `signoff/pending`, with figure and cause, so sign-off gives
 SIGNOFF OPEN and the release bar (`--release`) fails on them alone. Every
@@ -63,11 +71,39 @@ route stage, which removes 33,989 um2 of cells. Releases 1.0 and 1.1,
 how each was built and their figures are in `doc/releases.rst`.
 
 **RTL freeze** is declared at commit 0664fe5, the first commit whose
-clean-checkout `make signoff` ran through (runs/16). The RTL has not changed
-since commit 36408e6. From here on an RTL change needs a reason from a report,
-a review finding or a failing test.
+clean-checkout `make signoff` ran through (runs/16). Since then the RTL has
+changed at commit 36408e6 and, for findings DR19 and DR20, at commits 4781953
+and b49284e: the slip controller reads a backlog of due entries instead of
+restarting the fill on a single missing cycle, and the gates of the read-data
+hold and the front end's request hold open only on flops that the reset
+clears. An RTL change needs a reason from a report, a review finding or a
+failing test.
 
 ### Open items and known weaknesses
+
+- No layout of the current RTL. Release 1.2's layout, views and sign-off
+  verdicts are of the RTL of commit e7c0d77, which restarts the fill on a
+  single missing cycle at some phases (DR19) and can reload the read-data
+  hold under a skewed sample-domain reset (DR20). The run of the new RTL
+  (runs/34, flow inputs of commit b49284e, 12 threads) reached its route
+  stage: placement 4,012 s, global route overflow 713 before repair, then
+  three detailed routes between antenna repairs (138, 153 and 219 markers
+  left) before it was stopped, ahead of any post-route timing round.
+- Since DR19, three or more missing cycles in a row while the stage moves
+  are flagged at once only when the step is longer than entries `r` to
+  `r+3` span by more than a count, which not every such gap does; otherwise
+  the backlog is read over the next two sets, and those sets' sums read
+  entries behind the last due one, marked valid. A backlog that lasts three
+  sets sets RATE. The spread of this was not measured in the tree.
+- Mutants 17 and 95 of sign-off's draw survive on the front end's accept
+  term (`!acknowledge_sync` stuck at 0 or 1). Under the interface's clock
+  and reset rules `acknowledge_sync` is low whenever the new `idle` flop is
+  high, so no bench stimulus within the interface can tell them apart; the
+  term stays as a guard. `make reset-order` drives that input freely but
+  is not part of the mutant check.
+- The latency of a request after a reset, 5 `clk_reg` cycles at most
+  against the interface's 8, was measured by a scratch simulation that is not
+  in the tree: the testbench is a locked file.
 
 - Die-area goal and utilization (`signoff/pending`). The tracks between the
   macro levels set the box, not the cells. Three layouts at the goal
@@ -100,7 +136,8 @@ a review finding or a failing test.
 
 ```
 make test        # what CI runs: model checks, bench, sign-off function checks, flow to global placement
-make bench       # the testbench on the RTL (ten runs, about 3 s)
+make bench       # the testbench on the RTL (eleven runs, about 4 s)
+make reset-order # read-data and request holds under a reset skewed by 2 ns, gate level
 make place       # synthesis, scan, floorplan, grid and placement
 make grt         # clock tree and global routing
 make gds         # detailed routing with antenna and post-route repair, marker nets routed again,
