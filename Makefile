@@ -33,6 +33,32 @@ bench:
 reset-order:
 	@tests/reset_order/run.sh . build/checks/reset_order
 
+# Acknowledge latency of the register port around resets, on the RTL with clk_smp at 75 and 78 MHz
+# and at the shift mode's clocks
+.PHONY: reg-latency test-reg-latency
+reg-latency:
+	@tests/reg_latency/run.sh . build/checks/reg_latency
+
+# The copy of the RTL has a third stage on the front end's acknowledge synchronizer, which delays
+# both the acceptance of a request and its acknowledge by one clk_reg cycle.
+REG_LATENCY_FAULT := build/checks/reg_latency_fault
+
+test-reg-latency:
+	@rm -rf $(REG_LATENCY_FAULT) && mkdir -p $(REG_LATENCY_FAULT)/source
+	@cp -r rtl $(REG_LATENCY_FAULT)/source/rtl
+	@patch -s -p1 -d $(REG_LATENCY_FAULT)/source < tests/faults/reg_latency_slow_accept.patch && \
+	  grep -q "acknowledge_sync <= acknowledge_late" $(REG_LATENCY_FAULT)/source/rtl/etowah_reg_port.sv || \
+	  { echo "test-reg-latency: FAIL, tests/faults/reg_latency_slow_accept.patch no longer applies"; exit 1; }
+	@if tests/reg_latency/run.sh $(REG_LATENCY_FAULT)/source $(REG_LATENCY_FAULT)/check > $(REG_LATENCY_FAULT)/check.log 2>&1; then \
+	  echo "test-reg-latency: FAIL, reg-latency passed the RTL with a third acknowledge stage"; exit 1; \
+	fi
+	@grep -q "^reg-latency: FAIL, reg_ack later than the limit" $(REG_LATENCY_FAULT)/check.log && \
+	  grep -q "^reg_latency: late rise" $(REG_LATENCY_FAULT)/check.log || { \
+	  tail -n 5 $(REG_LATENCY_FAULT)/check.log; echo "test-reg-latency: FAIL, reg-latency failed for another reason"; exit 1; }
+	@grep -m 1 "^reg_latency: late rise" $(REG_LATENCY_FAULT)/check.log
+	@grep -m 1 "^reg-latency: FAIL" $(REG_LATENCY_FAULT)/check.log
+	@echo "test-reg-latency: PASS, reg-latency rejects the RTL with a third acknowledge stage"
+
 # SIGN-OFF CHECKS THAT NEED ONLY THE SOURCES
 function-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
@@ -48,7 +74,7 @@ test: ci
 scan-inputs-ci: flow-ci
 	@$(MAKE) --no-print-directory scan-inputs test-scan-inputs SCAN_ODB=$(FLOW_OUT)/legal_ci/legal.odb
 
-CI_STEPS := model-check cases bench reset-order function-signoff flow-ci early test-check-floorplan scan-inputs-ci
+CI_STEPS := model-check cases bench reset-order reg-latency test-reg-latency function-signoff flow-ci early test-check-floorplan scan-inputs-ci
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 

@@ -101,9 +101,12 @@ failing test.
   high, so no bench stimulus within the interface can tell them apart; the
   term stays as a guard. `make reset-order` drives that input freely but
   is not part of the mutant check.
-- The latency of a request after a reset, 5 `clk_reg` cycles at most
-  against the interface's 8, was measured by a scratch simulation that is not
-  in the tree: the testbench is a locked file.
+- The register port's acknowledge latency is checked on the RTL by `make
+  reg-latency` (in CI): at 75 and 78 MHz `reg_ack` rose at most 7 `clk_reg`
+  cycles after `reg_req` (back-to-back requests) and 5 after both domains left
+  reset, against 8. At the shift mode's clocks (both 20 MHz), where the
+  interface states no bound, it took up to 11. `make test-reg-latency` shows
+  the check rejecting an RTL copy with a third acknowledge stage.
 
 - Die-area goal and utilization (`signoff/pending`). The tracks between the
   macro levels set the box, not the cells. Three layouts at the goal
@@ -138,6 +141,7 @@ failing test.
 make test        # what CI runs: model checks, bench, sign-off function checks, flow to global placement
 make bench       # the testbench on the RTL (eleven runs, about 4 s)
 make reset-order # read-data and request holds under a reset skewed by 2 ns, gate level
+make reg-latency # register acknowledge latency around resets, RTL at 75 and 78 MHz
 make place       # synthesis, scan, floorplan, grid and placement
 make grt         # clock tree and global routing
 make gds         # detailed routing with antenna and post-route repair, marker nets routed again,
