@@ -171,6 +171,20 @@ dict for {column spec} $ring_columns {
   }
 }
 
+# CHANNEL BLOCKAGES
+# With channel_soft_blockages set, soft placement blockages cover the channels between the
+# macro levels of each column, so that global placement keeps logic out of them.
+if {[info exists channel_soft_blockages] && $channel_soft_blockages} {
+  dict for {column spec} $ring_columns {
+    set boxes [lmap index [dict get $spec macros] {[dict get $ring_macros $index] getBBox}]
+    set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes]
+    foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+      set blockage [odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+      $blockage setSoft
+    }
+  }
+}
+
 # POSITION MACRO
 # Against the west corridor, position_drop below the notch line, so that its read port faces
 # the slip controller above it and its write port the input registers below.

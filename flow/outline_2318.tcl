@@ -23,7 +23,11 @@ set position_master sky130_sram_1kbyte_1rw1r_8x1024_8
 set core_side 2318.0
 set core_height 2372.0
 set west_gap_share 0.68
-set strip_rows {top 14 bottom 42}
+# The lower and upper strips have four rows more than release 1.2 took, from the bottom strip,
+# which did not overflow: with the mended RTL the lower strip's mouth at the east gap ran out
+# of horizontal tracks, and the global route sent its nets across ring macros 6 and 7
+# (runs/35).
+set strip_rows {top 14 bottom 34}
 set notch_fraction 0.2
 
 # Without core_side, the box would be sized for target_utilization and held to the outline goal.

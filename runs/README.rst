@@ -91,6 +91,11 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 32     d32dce1  sign-off        0.479           0.022   295       0     501,900   S2: with the reset tree; one net over the slew limit
 33     e7c0d77  sign-off        0.485           0.023   339       0     503,335   release 1.2: clean checkout, both revisions open on the die goal only
 34     b49284e  global route    0.131   0.000   -0.072  713                        mended RTL (DR19, DR20); stopped in the route stage
+35     3a6d6df  detailed route  0.131   0.000   -0.072  713       138             8 threads; as record 34; 4 nets over macro 7
+35     838435c  global route                            1,112                     east gap 79.2 um (east_gap_64.tcl)
+35     838435c  global route                            4,772                     soft blockages over the strips
+35     838435c  global route                            4,975                     both (channel_soft_gap_64.tcl)
+35     838435c  global route                            354                        strips 4 rows taller; now the default
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in

@@ -48,8 +48,11 @@ are of the current RTL.
 The block is not signed off. The RTL changed after release 1.2 for findings
 DR19 and DR20 (commits 4781953 and b49284e), and no layout of the new RTL has
 been signed off yet. A clean-checkout `make signoff NUM_THREADS=12` of the new
-RTL was started (runs/34) and was stopped in its route stage, unfinished; the
-layout figures below are release 1.2's, of the RTL before the mends. In
+RTL was started (runs/34) and was stopped in its route stage, unfinished. A
+second at 8 threads (runs/35) gave the same placement, global route and first
+detailed route, whose 138 markers all lie on four nets that the global route
+had sent across ring macro 7. Floorplan probes against that are in runs/35.
+The layout figures below are release 1.2's, of the RTL before the mends. In
 release 1.2 one target is open: the die is 5,549,307 um2
 against the specification's 4,930,000 um2 (utilization 27.9% against 45%).
 Its rows are in `signoff/pending`, with figure and cause, so sign-off gives
@@ -84,11 +87,18 @@ failing test.
 - No layout of the current RTL. Release 1.2's layout, views and sign-off
   verdicts are of the RTL of commit e7c0d77, which restarts the fill on a
   single missing cycle at some phases (DR19) and can reload the read-data
-  hold under a skewed sample-domain reset (DR20). The run of the new RTL
-  (runs/34, flow inputs of commit b49284e, 12 threads) reached its route
-  stage: placement 4,012 s, global route overflow 713 before repair, then
-  three detailed routes between antenna repairs (138, 153 and 219 markers
-  left) before it was stopped, ahead of any post-route timing round.
+  hold under a skewed sample-domain reset (DR20). With release 1.2's
+  floorplan the new RTL places and routes the same at 8 and 12 threads
+  (runs/34, runs/35): global route overflow 713, and 138 markers after the
+  first detailed route, all where the lower strip meets the east gap. The
+  global route sends two clock delay nets and two repeater nets across ring
+  macro 7 there, and the reroute stage's pin-box guide cannot take the
+  clock net round the macro. A wider east gap (1,112) and soft blockages
+  over the strips (4,772) made the overflow worse. Lower and upper strips
+  four rows taller, taken from the bottom strip, cut it to 354 with no net
+  across a macro; that floorplan is now the flow's default, judged at global
+  route only.
+
 - Since DR19, three or more missing cycles in a row while the stage moves
   are flagged at once only when the step is longer than entries `r` to
   `r+3` span by more than a count, which not every such gap does; otherwise
