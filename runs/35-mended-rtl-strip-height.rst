@@ -117,7 +117,11 @@ horizontal tracks, and the bottom strip, which gave up eight rows, had no
 overflow. Its global route overflows by 354 (met1 10, met2 7, met3 139, met4
 198), about release 1.2's 339, and its congestion report lists 41 units
 against 541, only 3 of them at zero capacity. The tree stage read -0.076 ns
-of setup (estimate, before the global-route repair). These settings are now
+of setup. After the global-route stage's repair (1,805 s in all) the estimate
+is -0.064 ns setup, -0.085 ns TNS and -0.028 ns hold, the worst path in the
+slip controller's loop (``slip_loop_slack_ns -0.064``); release 1.2 stood at
++0.099 and +0.023 ns there. The post-route rounds and the close stage have met
+larger misses, but this is not yet timing met at global route. These settings are now
 the flow's default (``flow/outline_2318.tcl``), and the three others are in
 ``flow/trials/``. The trials ran in clones of commit 838435c with the
 settings edited in, the values that the committed files hold.
@@ -125,8 +129,7 @@ settings edited in, the values that the committed files hold.
 Not done
 --------
 
-The taller strips were judged at global route only. Their global-route stage
-ran its repair after the overflow figure above; the route, reroute, close,
+The taller strips were judged at global route only. The route, reroute, close,
 final and ECO stages, both sign-off runs, the views, the pin table and the
 picture of the new RTL were not reached. The global-route probes on the tree
 database ran without timing in a scratch session and are not in the tree.

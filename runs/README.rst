@@ -95,7 +95,7 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 35     838435c  global route                            1,112                     east gap 79.2 um (east_gap_64.tcl)
 35     838435c  global route                            4,772                     soft blockages over the strips
 35     838435c  global route                            4,975                     both (channel_soft_gap_64.tcl)
-35     838435c  global route                            354                        strips 4 rows taller; now the default
+35     838435c  global route    -0.064  -0.085  -0.028  354                        strips 4 rows taller; now the default
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in

@@ -96,8 +96,9 @@ failing test.
   clock net round the macro. A wider east gap (1,112) and soft blockages
   over the strips (4,772) made the overflow worse. Lower and upper strips
   four rows taller, taken from the bottom strip, cut it to 354 with no net
-  across a macro; that floorplan is now the flow's default, judged at global
-  route only.
+  across a macro, but -0.064 ns of setup and -0.028 ns of hold remain after
+  the global-route repair (estimate). That floorplan is now the flow's
+  default, judged at global route only.
 
 - Since DR19, three or more missing cycles in a row while the stage moves
   are flagged at once only when the step is longer than entries `r` to
