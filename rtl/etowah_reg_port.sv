@@ -47,7 +47,10 @@ module etowah_reg_port (
 
   // accept opens the gate of the hold, which has no reset. The state decode would turn it on
   // while the reset is still reaching the state flops, so a flop that the reset clears stands
-  // in for it.
+  // in for it. acknowledge_sync can be high in PORT_IDLE: when a second sample-domain reset
+  // cuts an acknowledge short and the sample side repeats the access, the repeated acknowledge
+  // can reach the second synchronizer flop at the edge where PORT_WAIT ends. The term
+  // !acknowledge_sync holds the next request back until it falls.
   assign accept   = idle && reg_req && !acknowledge_sync;
   assign complete = (state == PORT_BUSY) && acknowledge_sync;
 
@@ -125,9 +128,6 @@ module etowah_reg_port (
 
   idle_follows_state: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !idle || state == PORT_IDLE);
-
-  idle_without_acknowledge: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    !idle || !acknowledge_sync);
 
   request_rises_after_acknowledge_low: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     request || !request_next || !acknowledge_sync);
