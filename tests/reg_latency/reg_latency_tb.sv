@@ -399,9 +399,104 @@ module reg_latency_tb;
     end
   endtask
 
+  // TWO SAMPLE-DOMAIN RESETS UNDER ONE READ
+  // rst_smp_n falls just before a read rises, and a second reset of minimum length falls delay
+  // ns after the first ends, so the sample side performs the read after the first reset and
+  // again after the second. Once the sample side raises the repeated access's acknowledge, the
+  // host lowers reg_req at the next falling edge of clk_reg if it sees reg_ack high there, and
+  // otherwise waits for reg_ack as usual. A second read follows on seeing reg_ack low. The
+  // sequence is reached when reg_req falls before the rising edge of clk_reg after that
+  // acknowledge: the front end then leaves PORT_WAIT while the repeated acknowledge is still in
+  // its synchronizer, and must hold the next request back until acknowledge_sync falls. The
+  // delays step the acknowledge's phase against clk_reg, and a run with the limits fails when no
+  // case reaches the sequence. At the shift mode's clocks the two clocks keep one phase for the
+  // whole sweep, so there the count is only reported.
+
+  int      double_cases = 0;
+  int      double_reached = 0;
+  realtime last_reg_rise = 0.0;
+  bit      second_reset_over = 1'b0;
+
+  always @(posedge clk_reg) last_reg_rise = $realtime;
+
+  task automatic double_reset_case(input real delay);
+    realtime acknowledge_rise;
+    bit      dropped;
+    case_name = $sformatf("%s %s: read held through two rst_smp_n of minimum length, the second %0.1f ns after the first",
+                          run_name, clocks(), delay);
+    case_kind = SMP_ALONE;
+    case_start = $realtime;
+    second_reset_over = 1'b0;
+    double_cases++;
+    fork
+      begin
+        repeat (2) @(negedge clk_reg);
+        request_name = "read held through both resets";
+        reg_we = 1'b0;
+        reg_addr = ADDRESS_ID;
+        reg_req = 1'b1;
+        requests++;
+        wait (second_reset_over);
+        wait (dut.u_reg_file.acknowledge === 1'b1);
+        acknowledge_rise = $realtime;
+        @(negedge clk_reg);
+        dropped = 1'b0;
+        if (reg_ack === 1'b1) begin
+          if (reg_rdata !== ID_VALUE) error($sformatf("read of ID acknowledged with reg_rdata %h", reg_rdata));
+          if (last_reg_rise < acknowledge_rise) double_reached++;
+          host_idle();
+          dropped = 1'b1;
+        end
+        if (!dropped) begin
+          while (reg_ack !== 1'b1) begin
+            @(negedge clk_reg);
+            if (reg_ack !== 1'b1 && waited_too_long()) begin
+              error($sformatf("lost request: no reg_ack %0d clk_reg cycles after the later of the rise of reg_req and both domains leaving reset",
+                              LOST_CYCLES));
+              break;
+            end
+          end
+          if (reg_ack === 1'b1 && reg_rdata !== ID_VALUE)
+            error($sformatf("read of ID acknowledged with reg_rdata %h", reg_rdata));
+          host_idle();
+        end
+        while (reg_ack !== 1'b0) begin
+          @(negedge clk_reg);
+          if (reg_ack !== 1'b0 && cycles_since(req_fall) > LOST_CYCLES) begin
+            error($sformatf("reg_ack still high %0d clk_reg cycles after reg_req fell", LOST_CYCLES));
+            break;
+          end
+        end
+        request_name = "second request, raised on seeing reg_ack low";
+        access(1'b0, 0);
+      end
+      begin
+        @(negedge clk_reg);
+        #(reg_ns - 7.0);
+        apply_reset(SMP_ALONE, 1'b0, 0.0, 0.0);
+        #(delay);
+        apply_reset(SMP_ALONE, 1'b0, 0.0, 0.0);
+        second_reset_over = 1'b1;
+      end
+    join
+
+    while (smp_free == NEVER || reg_free == NEVER) @(negedge clk_reg);
+    repeat (12) @(negedge clk_reg);
+  endtask
+
+  task automatic double_reset_sweep();
+    for (real delay = 0.0; delay <= 4.0 * reg_ns + 8.0 * smp_ns; delay += 0.173 * reg_ns) begin
+      double_reset_case(delay);
+      if (errors > MAX_ERRORS) finish();
+    end
+  endtask
+
   task automatic finish();
     string rise_limit, fall_limit;
     if (rises == 0 || falls == 0) error("no acknowledge was measured");
+    if (judged && double_reached == 0) error("no case lowered reg_req between a repeated acknowledge and the next clk_reg edge");
+    $display("reg_latency: %s: two-reset cases %0d, reg_req lowered before the clk_reg edge after the repeated acknowledge in %0d",
+             run_name, double_cases, double_reached);
     $display("reg_latency: %s: worst rise %0d cycles, first in case %s", run_name, worst_rise, worst_rise_case);
     $display("reg_latency: %s: worst rise counted from both domains leaving reset %0d cycles, first in case %s",
              run_name, worst_reset_rise, worst_reset_case);
@@ -448,6 +543,7 @@ module reg_latency_tb;
       sweep(BOTH, 1'b0, gap_ns[gap]);
       if (gap != 0) sweep(BOTH, 1'b1, gap_ns[gap]);
     end
+    double_reset_sweep();
     finish();
   end
 
