@@ -107,17 +107,26 @@ failing test.
   entries behind the last due one, marked valid. A backlog that lasts three
   sets sets RATE. The spread of this was not measured in the tree.
 - Mutants 17 and 95 of sign-off's draw survive on the front end's accept
-  term (`!acknowledge_sync` stuck at 0 or 1). Under the interface's clock
-  and reset rules `acknowledge_sync` is low whenever the new `idle` flop is
-  high, so no bench stimulus within the interface can tell them apart; the
-  term stays as a guard. `make reset-order` drives that input freely but
-  is not part of the mutant check.
+  term (`!acknowledge_sync` always true), because the bench does not drive
+  the one sequence that reaches the term: a read held through two
+  sample-domain resets of minimum length in a row, with `reg_req` lowered
+  just after the repeated access's acknowledge rises, which leaves
+  `acknowledge_sync` high in `PORT_IDLE`. `make reg-latency` drives that
+  sequence (11 of 30 cases at 75 MHz, 9 of 30 at 78 MHz, `make
+  reg-latency` at a27eaf4). On an RTL copy with the term always true, the
+  same target fails on the assertion `request_rises_after_acknowledge_low`.
+  A scratch run of its bench on that copy with that assertion removed
+  passed at 75 and 78 MHz and at the shift clocks: no port output differed,
+  since the sample side had already lowered its acknowledge when the early
+  request reached it. The mutant check runs only the bench, so it still
+  counts both as survivors.
 - The register port's acknowledge latency is checked on the RTL by `make
-  reg-latency` (in CI): at 75 and 78 MHz `reg_ack` rose at most 7 `clk_reg`
-  cycles after `reg_req` (back-to-back requests) and 5 after both domains left
-  reset, against 8. At the shift mode's clocks (both 20 MHz), where the
-  interface states no bound, it took up to 11. `make test-reg-latency` shows
-  the check rejecting an RTL copy with a third acknowledge stage.
+  reg-latency` (in CI; figures from a27eaf4): at 75 and 78 MHz `reg_ack` rose
+  at most 7 `clk_reg` cycles after `reg_req` (back-to-back requests) and 5
+  after both domains left reset, against 8. At the shift mode's clocks (both
+  20 MHz), where the interface states no bound, it took up to 11. `make
+  test-reg-latency` shows the check rejecting an RTL copy with a third
+  acknowledge stage.
 
 - Die-area goal and utilization (`signoff/pending`). The tracks between the
   macro levels set the box, not the cells. Three layouts at the goal
