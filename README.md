@@ -79,8 +79,9 @@ changed at commit 36408e6 and, for findings DR19 and DR20, at commits 4781953
 and b49284e: the slip controller reads a backlog of due entries instead of
 restarting the fill on a single missing cycle, and the gates of the read-data
 hold and the front end's request hold open only on flops that the reset
-clears. An RTL change needs a reason from a report, a review finding or a
-failing test.
+clears. Commit a5f14c3 removed an assertion of the front end that fails in
+a legal sequence (no netlist change). An RTL change needs a reason from a
+report, a review finding or a failing test.
 
 ### Open items and known weaknesses
 
