@@ -2,14 +2,105 @@
 # route on a routed database stopped on a register pin without access (DRT-1231) and on wires
 # that it read back as diagonal (DRT-1010).
 proc route_with_antennas {tag} {
+  guide_round_macros $tag
   detailed_route -output_drc $::env(STAGE_DIR)/drc_$tag.rpt -droute_end_iter 20 -verbose 1
   # The SRAM inputs state a gate area of their own (run-time LEF copies), at the end of wires
   # that cross a column of macros, so most violations are theirs. Each round leaves about a
   # tenth of the nets before it (719, 78, then 4).
   for {set round 1} {$round <= 6 && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 10
+    guide_round_macros ${tag}_antenna$round
     detailed_route -output_drc $::env(STAGE_DIR)/drc_$tag.rpt -droute_end_iter 20 -verbose 1
   }
+}
+
+# MACRO CROSSINGS IN THE GUIDES
+# The incremental global routes after a repair run with -allow_congestion, and in a crowded
+# strip they put new nets through a ring macro, whose obstructions cover every signal layer; the
+# detailed router keeps to its guides and leaves shorts there (two hold-buffer nets over ring
+# macro 8, 87 markers after the second detailed route of runs/36). Before each detailed route,
+# a signal or clock net with a guide at least 5 um inside a macro that it does not connect to
+# gets its wires removed and one guide on every signal layer: the box of its pins, 10 um wider
+# on each side, joined with each crossed macro's box grown by macro_guide_margin um, so that a
+# way round the macro lies inside it. The margin of 30 um keeps the box inside the channels
+# beside a ring macro, which are 66 um wide or more. A net that still has the guides of an earlier call is
+# left alone. Returns the number of nets guided anew.
+proc guide_round_macros {tag} {
+  global signal_layers macro_guided
+  set macro_guide_margin 30.0
+  if {![info exists macro_guided]} { set macro_guided {} }
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set depth [expr {5 * $dbu}]
+  set die [$block getDieArea]
+  set layers [lmap name $signal_layers {$tech findLayer $name}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [list $inst [$inst getBBox]] }
+  }
+  if {![llength $macros]} { error "guide_round_macros: no macro in the block" }
+  set listing [open $::env(STAGE_DIR)/macro_guides_$tag.txt w]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set guides [$net getGuides]
+    if {![llength $guides]} continue
+    if {[dict exists $macro_guided [$net getName]]} {
+      set kept 1
+      foreach guide $guides {
+        set box [$guide getBox]
+        if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [dict get $macro_guided [$net getName]]} { set kept 0 }
+      }
+      if {$kept} continue
+    }
+    set own {}
+    foreach iterm [$net getITerms] { lappend own [[$iterm getInst] getName] }
+    set crossed {}
+    foreach guide $guides {
+      if {[$guide getLayer] ni $layers} continue
+      set box [$guide getBox]
+      foreach entry $macros {
+        lassign $entry inst mbox
+        if {[$inst getName] in $own || [$inst getName] in [lmap c $crossed {lindex $c 0}]} continue
+        if {min([$box xMax], [$mbox xMax] - $depth) > max([$box xMin], [$mbox xMin] + $depth) &&
+            min([$box yMax], [$mbox yMax] - $depth) > max([$box yMin], [$mbox yMin] + $depth)} {
+          lappend crossed [list [$inst getName] $mbox]
+        }
+      }
+    }
+    if {![llength $crossed]} continue
+    set margin [expr {10 * $dbu}]
+    set x0 [$die xMax]; set y0 [$die yMax]; set x1 [$die xMin]; set y1 [$die yMin]
+    set boxes {}
+    foreach iterm [$net getITerms] { lappend boxes [list [[$iterm getInst] getBBox] $margin] }
+    foreach bterm [$net getBTerms] { foreach bpin [$bterm getBPins] { lappend boxes [list [$bpin getBBox] $margin] } }
+    foreach entry $crossed { lappend boxes [list [lindex $entry 1] [expr {round($macro_guide_margin * $dbu)}]] }
+    foreach entry $boxes {
+      lassign $entry box grow
+      set x0 [expr {min($x0, [$box xMin] - $grow)}]
+      set y0 [expr {min($y0, [$box yMin] - $grow)}]
+      set x1 [expr {max($x1, [$box xMax] + $grow)}]
+      set y1 [expr {max($y1, [$box yMax] + $grow)}]
+    }
+    set x0 [expr {max($x0, [$die xMin])}]
+    set y0 [expr {max($y0, [$die yMin])}]
+    set x1 [expr {min($x1, [$die xMax])}]
+    set y1 [expr {min($y1, [$die yMax])}]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    foreach guide $guides { odb::dbGuide_destroy $guide }
+    dict set macro_guided [$net getName] [list $x0 $y0 $x1 $y1]
+    foreach layer $layers {
+      odb::dbGuide_create $net $layer $layer [odb::Rect guide_box $x0 $y0 $x1 $y1] 0
+    }
+    puts $listing [format "%s crosses %s; guided in %.2f %.2f %.2f %.2f" [$net getName] \
+      [join [lmap c $crossed {lindex $c 0}] ", "] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+      [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+    incr count
+  }
+  close $listing
+  puts "route: $count nets guided round macros before detailed route $tag"
+  return $count
 }
 
 # Extraction rewrites the wires that it reads and drops the router's patches (3,559 RECT shapes
