@@ -30,7 +30,9 @@ release records        flow inputs    layout made in   ``signoff run ... --relea
 The RTL changed after release 1.2 for findings DR19 and DR20 (commits
 4781953 and b49284e). Its layout runs (``runs/34``, ``runs/35``) were stopped
 in the route stage, since the global route sent nets across ring macro 7, so
-no release carries the mends yet.
+no release carries the mends yet. At the taller strips of ``runs/35`` the
+route stage was stopped too (``runs/36``), with two hold-buffer nets across
+ring macro 8.
 
 The sized outline
 -----------------

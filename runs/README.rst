@@ -96,6 +96,7 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 35     838435c  global route                            4,772                     soft blockages over the strips
 35     838435c  global route                            4,975                     both (channel_soft_gap_64.tcl)
 35     838435c  global route    -0.064  -0.085  -0.028  354                        strips 4 rows taller; now the default
+36     a5f14c3  detailed route  -0.064  -0.085  -0.028  354       100             stopped; two hold nets over macro 8
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in

@@ -52,6 +52,10 @@ RTL was started (runs/34) and was stopped in its route stage, unfinished. A
 second at 8 threads (runs/35) gave the same placement, global route and first
 detailed route, whose 138 markers all lie on four nets that the global route
 had sent across ring macro 7. Floorplan probes against that are in runs/35.
+A third run at the taller strips of runs/35 (commit a5f14c3, runs/36) was
+stopped in its route stage, unfinished: its detailed routes ended with 56 and
+100 markers, 87 of the 100 on two hold-buffer nets that the global-route
+stage's incremental route had sent across ring macro 8.
 The layout figures below are release 1.2's, of the RTL before the mends. In
 release 1.2 one target is open: the die is 5,549,307 um2
 against the specification's 4,930,000 um2 (utilization 27.9% against 45%).
@@ -99,7 +103,16 @@ report, a review finding or a failing test.
   four rows taller, taken from the bottom strip, cut it to 354 with no net
   across a macro, but -0.064 ns of setup and -0.028 ns of hold remain after
   the global-route repair (estimate). That floorplan is now the flow's
-  default, judged at global route only.
+  default. Its route stage (runs/36) was stopped in the third detailed
+  route: 100 markers after the second, 87 of them on two nets of a
+  hold-buffer chain that the repair at global route inserted and its
+  incremental global route sent across ring macro 8; 8 nets in all have
+  guides inside a macro. The pin-box guide of the reroute stage, tried on
+  that database in a scratch session, leaves a way round the macro for
+  seven of them but not for a third net of the same chain, whose pins lie
+  below and above macro 8 (runs/36). The route stage now gives each such
+  net a guide that takes in the channels round the crossed macro (commit
+  d5b226a); its detailed route is not finished yet.
 
 - Since DR19, three or more missing cycles in a row while the stage moves
   are flagged at once only when the step is longer than entries `r` to
