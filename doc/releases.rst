@@ -32,7 +32,9 @@ The RTL changed after release 1.2 for findings DR19 and DR20 (commits
 in the route stage, since the global route sent nets across ring macro 7, so
 no release carries the mends yet. At the taller strips of ``runs/35`` the
 route stage was stopped too (``runs/36``), with two hold-buffer nets across
-ring macro 8.
+ring macro 8. With guides round the ring macros that leave the macros out,
+the first detailed route ended with no marker; that run was stopped in its
+second detailed route (``runs/37``).
 
 The sized outline
 -----------------

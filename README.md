@@ -55,7 +55,13 @@ had sent across ring macro 7. Floorplan probes against that are in runs/35.
 A third run at the taller strips of runs/35 (commit a5f14c3, runs/36) was
 stopped in its route stage, unfinished: its detailed routes ended with 56 and
 100 markers, 87 of the 100 on two hold-buffer nets that the global-route
-stage's incremental route had sent across ring macro 8.
+stage's incremental route had sent across ring macro 8. A fourth (runs/37)
+gave those nets guides round the crossed macro. A guide that took in the
+macro left three of them through macro 8 (95 markers after the first
+detailed route); guides that leave the macros out (commit 6754d84) ended the
+first detailed route with no marker, and the four after antenna rounds with
+one or two local markers each. That run was stopped in the route stage's
+fifth detailed route when the session's time ran out.
 The layout figures below are release 1.2's, of the RTL before the mends. In
 release 1.2 one target is open: the die is 5,549,307 um2
 against the specification's 4,930,000 um2 (utilization 27.9% against 45%).
@@ -111,8 +117,12 @@ report, a review finding or a failing test.
   that database in a scratch session, leaves a way round the macro for
   seven of them but not for a third net of the same chain, whose pins lie
   below and above macro 8 (runs/36). The route stage now gives each such
-  net a guide that takes in the channels round the crossed macro (commit
-  d5b226a); its detailed route is not finished yet.
+  net guides of the channels round the crossed macro, less the boxes of
+  the macros that it does not connect to, and so does the reroute stage
+  for its marker nets (commit 6754d84). The first detailed route then
+  ended with no marker, where a guide that took in the macro had left 95
+  (runs/37); the rest of that route stage, and every later stage, were not
+  run.
 
 - Since DR19, three or more missing cycles in a row while the stage moves
   are flagged at once only when the step is longer than entries `r` to
