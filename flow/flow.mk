@@ -2,6 +2,11 @@
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 NUM_THREADS ?= 8
+# The stages from detailed routing on (route, reroute, close, eco78) may run at a thread count of
+# their own: their detailed routes are most of a release run's time (a detailed route of the
+# route stage took 54 to 83 minutes at 8 threads, runs/36 and runs/37), and the stages before
+# keep their results when only this count changes. A run repeats exactly at fixed counts.
+ROUTE_THREADS ?= $(NUM_THREADS)
 DESIGN_JSON ?= design.json
 CLK_SMP_PERIOD ?= 13.333
 FLOW_OUT ?= build/flow
@@ -31,8 +36,10 @@ export SLOW_LIB FAST_LIB MACRO_LEFS MACRO_LIBS MACRO_LIBS_FAST
 YOSYS ?= yosys
 OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS)
+ROUTE_RUN = env NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 STAGE = $(FLOW_DIR)/stage.sh
 SETTINGS = NUM_THREADS=$(NUM_THREADS) CLK_SMP_PERIOD=$(CLK_SMP_PERIOD) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
+ROUTE_SETTINGS = $(SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS)
 COMMON_TCL := $(FLOW_DIR)/load.tcl $(FLOW_SETTINGS)
 
 .PHONY: synth scan floorplan pdn place cts grt route reroute finish gds views close eco78 eco78-gds flow-ci check-floorplan test-check-floorplan flow-clean picture
@@ -113,14 +120,14 @@ grt: cts
 	@grep -A6 "^Layer" $(FLOW_OUT)/grt/log | tail -7
 
 route: grt
-	@GRT_ODB=$(FLOW_OUT)/grt/grt.odb STAGE_TIMEOUT=$(ROUTE_TIMEOUT) $(STAGE) route $(FLOW_OUT)/grt.stamp "$(FLOW_DIR)/route.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/repeaters.py $(FLOW_DIR)/extract.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func_scan.sdc constraints/func.sdc $(COMMON_TCL)" "$(SETTINGS)" \
-	  $(OPENROAD_RUN) $(FLOW_DIR)/route.tcl
+	@GRT_ODB=$(FLOW_OUT)/grt/grt.odb STAGE_TIMEOUT=$(ROUTE_TIMEOUT) $(STAGE) route $(FLOW_OUT)/grt.stamp "$(FLOW_DIR)/route.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/repeaters.py $(FLOW_DIR)/extract.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func_scan.sdc constraints/func.sdc $(COMMON_TCL)" "$(ROUTE_SETTINGS)" \
+	  $(ROUTE_RUN) $(FLOW_DIR)/route.tcl
 
 # Nets that the route stage leaves with router markers get new guides and are routed again in a
 # session of their own; without markers the database passes unchanged.
 reroute: route
-	@ROUTE_ODB=$(FLOW_OUT)/route/route.odb ROUTE_DRC=$(FLOW_OUT)/route/drc.rpt STAGE_TIMEOUT=$(REROUTE_TIMEOUT) $(STAGE) reroute $(FLOW_OUT)/route.stamp "$(FLOW_DIR)/reroute.tcl eco/route.tcl eco/route_retry.tcl $(FLOW_DIR)/routing.tcl $(COMMON_TCL)" "$(SETTINGS)" \
-	  $(OPENROAD_RUN) $(FLOW_DIR)/reroute.tcl
+	@ROUTE_ODB=$(FLOW_OUT)/route/route.odb ROUTE_DRC=$(FLOW_OUT)/route/drc.rpt STAGE_TIMEOUT=$(REROUTE_TIMEOUT) $(STAGE) reroute $(FLOW_OUT)/route.stamp "$(FLOW_DIR)/reroute.tcl eco/route.tcl eco/route_retry.tcl $(FLOW_DIR)/routing.tcl $(COMMON_TCL)" "$(ROUTE_SETTINGS)" \
+	  $(ROUTE_RUN) $(FLOW_DIR)/reroute.tcl
 
 # CLOSE
 # Sign-off's timing, slew, capacitance and port-register clock arrivals on the routed base,
@@ -138,8 +145,8 @@ ECO_INPUTS = eco/rounds.tcl eco/repair.tcl eco/electrical.tcl eco/port_registers
   $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/extract.tcl $(COMMON_TCL) constraints/flow_hold.sdc constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc
 close: reroute
 	@BASE_ODB=$(FLOW_OUT)/reroute/routed.odb $(CLOSE_SETTINGS) \
-	  STAGE_TIMEOUT=$(CLOSE_TIMEOUT) $(STAGE) close $(FLOW_OUT)/reroute.stamp "$(ECO_INPUTS)" "$(SETTINGS) $(CLOSE_SETTINGS)" \
-	  $(OPENROAD_RUN) eco/rounds.tcl
+	  STAGE_TIMEOUT=$(CLOSE_TIMEOUT) $(STAGE) close $(FLOW_OUT)/reroute.stamp "$(ECO_INPUTS)" "$(ROUTE_SETTINGS) $(CLOSE_SETTINGS)" \
+	  $(ROUTE_RUN) eco/rounds.tcl
 	@cat $(FLOW_OUT)/close/rounds.rpt
 
 finish: close
@@ -172,8 +179,8 @@ ECO_SETUP_MARGIN ?= 0.30
 ECO78_SETTINGS = ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ELECTRICAL=1 ECO_CLOCK_CELLS=0 ECO_PORT_SKEW_NS=0.4 ECO_SKEW_TARGET=0 ECO_SKEW_CELL_DELAY=0 ECO_TOUCH_LIMIT=0.05 ECO_REQUIRE_MET=1
 eco78: gds
 	@FLOW_OUT=$(dir $(ECO_OUT)) BASE_ODB=$(FLOW_OUT)/final/final.odb CLK_SMP_PERIOD=12.82 $(ECO78_SETTINGS) \
-	  STAGE_TIMEOUT=$(ECO78_TIMEOUT) $(STAGE) $(notdir $(ECO_OUT)) $(FLOW_OUT)/gds.stamp "$(ECO_INPUTS)" "$(SETTINGS) $(ECO78_SETTINGS)" \
-	  $(OPENROAD_RUN) eco/rounds.tcl
+	  STAGE_TIMEOUT=$(ECO78_TIMEOUT) $(STAGE) $(notdir $(ECO_OUT)) $(FLOW_OUT)/gds.stamp "$(ECO_INPUTS)" "$(ROUTE_SETTINGS) $(ECO78_SETTINGS)" \
+	  $(ROUTE_RUN) eco/rounds.tcl
 	@cat $(ECO_OUT)/rounds.rpt
 
 eco78-gds: eco78 $(FLOW_OUT)/gds/klayout.lyt

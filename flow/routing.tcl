@@ -5,10 +5,12 @@ proc route_with_antennas {tag} {
   guide_round_macros $tag
   detailed_route -output_drc $::env(STAGE_DIR)/drc_$tag.rpt -droute_end_iter 20 -verbose 1
   # The SRAM inputs state a gate area of their own (run-time LEF copies), at the end of wires
-  # that cross a column of macros, so most violations are theirs. Each round leaves about a
-  # tenth of the nets before it (719, 78, then 4).
+  # that cross a column of macros, so most violations are theirs. Each round costs a detailed
+  # route of its own, nearly as long as the first. At a ratio margin of 10, each round left
+  # about a tenth of the nets before it (719, 78, 4 in runs/33; 701, 51, 8, 5 in runs/37), so
+  # the repair aims 30% under the limit.
   for {set round 1} {$round <= 6 && [check_antennas]} {incr round} {
-    repair_antennas -ratio_margin 10
+    repair_antennas -ratio_margin 30
     guide_round_macros ${tag}_antenna$round
     detailed_route -output_drc $::env(STAGE_DIR)/drc_$tag.rpt -droute_end_iter 20 -verbose 1
   }
