@@ -28,13 +28,10 @@ release records        flow inputs    layout made in   ``signoff run ... --relea
 ======= ============== ============== ================ ================================
 
 The RTL changed after release 1.2 for findings DR19 and DR20 (commits
-4781953 and b49284e). Its layout runs (``runs/34``, ``runs/35``) were stopped
-in the route stage, since the global route sent nets across ring macro 7, so
-no release carries the mends yet. At the taller strips of ``runs/35`` the
-route stage was stopped too (``runs/36``), with two hold-buffer nets across
-ring macro 8. With guides round the ring macros that leave the macros out,
-the first detailed route ended with no marker; that run was stopped in its
-second detailed route (``runs/37``).
+4781953 and b49284e). No release carries the mends: no layout run of the
+mended RTL has reached the end of its route stage (``runs/34`` to
+``runs/37``; ``runs/37`` was stopped in its route stage's fifth detailed
+route).
 
 The sized outline
 -----------------

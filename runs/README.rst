@@ -98,7 +98,7 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 35     838435c  global route    -0.064  -0.085  -0.028  354                        strips 4 rows taller; now the default
 36     a5f14c3  detailed route  -0.064  -0.085  -0.028  354       100             stopped; two hold nets over macro 8
 37     d5b226a  detailed route  -0.064  -0.085  -0.028  354       95              stopped; guides took in macro 8
-37     6754d84  detailed route  -0.064  -0.085  -0.028  354       0               first route clean; stopped in second
+37     6754d84  detailed route  -0.064  -0.085  -0.028  354       0               first route clean; stopped in fifth 
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in
