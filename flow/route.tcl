@@ -8,14 +8,6 @@ set block [ord::get_db_block]
 
 source $::env(FLOW_DIR)/routing.tcl
 
-# ANTENNAS ON THE GLOBAL ROUTE
-# Diodes go in on the global route's wires before the first detailed route, so that fewer nets
-# are left to the rounds after it, each of which costs a detailed route of its own. The global
-# route leaves its overflow to the detailed router, so the repair's own incremental route may
-# leave some too.
-repair_antennas -ratio_margin 30 -iterations 5 -allow_congestion
-check_placement -verbose
-
 # DETAILED ROUTE
 route_with_antennas first
 set last_route first
