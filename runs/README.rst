@@ -99,6 +99,8 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 36     a5f14c3  detailed route  -0.064  -0.085  -0.028  354       100             stopped; two hold nets over macro 8
 37     d5b226a  detailed route  -0.064  -0.085  -0.028  354       95              stopped; guides took in macro 8
 37     6754d84  detailed route  -0.064  -0.085  -0.028  354       0               first route clean; stopped in fifth 
+38     782d039  detailed route  -0.064  -0.085  -0.028  354                       stopped; 3,075 markers at iteration 8
+38     6020345  detailed route  -0.064  -0.085  -0.028  354       0               first route clean; stopped in second
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in

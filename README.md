@@ -46,24 +46,14 @@ are of the current RTL.
 ## Status
 
 The block is not signed off. The RTL changed after release 1.2 for findings
-DR19 and DR20 (commits 4781953 and b49284e), and no layout of the new RTL has
-been signed off yet. A clean-checkout `make signoff NUM_THREADS=12` of the new
-RTL was started (runs/34) and was stopped in its route stage, unfinished. A
-second at 8 threads (runs/35) gave the same placement, global route and first
-detailed route, whose 138 markers all lie on four nets that the global route
-had sent across ring macro 7. Floorplan probes against that are in runs/35.
-A third run at the taller strips of runs/35 (commit a5f14c3, runs/36) was
-stopped in its route stage, unfinished: its detailed routes ended with 56 and
-100 markers, 87 of the 100 on two hold-buffer nets that the global-route
-stage's incremental route had sent across ring macro 8. A fourth (runs/37)
-gave those nets guides round the crossed macro. A guide that took in the
-macro left three of them through macro 8 (95 markers after the first
-detailed route); guides that leave the macros out (commit 6754d84) ended the
-first detailed route with no marker, and the four after antenna rounds with
-one or two local markers each. That run was stopped in the route stage's
-fifth detailed route when the session's time ran out.
-The layout figures below are release 1.2's, of the RTL before the mends. In
-release 1.2 one target is open: the die is 5,549,307 um2
+DR19 and DR20 (commits 4781953 and b49284e), and no layout of the mended RTL
+has finished: the last run (runs/38, commit 6020345) ended its route
+stage's first detailed route with no marker and was stopped in the second,
+which follows the first antenna round. The last finished and signed-off layout is
+release 1.2's, of the RTL of commit e7c0d77 before the mends; the layout
+figures on this page are its.
+
+In release 1.2 one target is open: the die is 5,549,307 um2
 against the specification's 4,930,000 um2 (utilization 27.9% against 45%).
 Its rows are in `signoff/pending`, with figure and cause, so sign-off gives
 SIGNOFF OPEN and the release bar (`--release`) fails on them alone. Every
@@ -95,34 +85,18 @@ report, a review finding or a failing test.
 
 ### Open items and known weaknesses
 
-- No layout of the current RTL. Release 1.2's layout, views and sign-off
-  verdicts are of the RTL of commit e7c0d77, which restarts the fill on a
-  single missing cycle at some phases (DR19) and can reload the read-data
-  hold under a skewed sample-domain reset (DR20). With release 1.2's
-  floorplan the new RTL places and routes the same at 8 and 12 threads
-  (runs/34, runs/35): global route overflow 713, and 138 markers after the
-  first detailed route, all where the lower strip meets the east gap. The
-  global route sends two clock delay nets and two repeater nets across ring
-  macro 7 there, and the reroute stage's pin-box guide cannot take the
-  clock net round the macro. A wider east gap (1,112) and soft blockages
-  over the strips (4,772) made the overflow worse. Lower and upper strips
-  four rows taller, taken from the bottom strip, cut it to 354 with no net
-  across a macro, but -0.064 ns of setup and -0.028 ns of hold remain after
-  the global-route repair (estimate). That floorplan is now the flow's
-  default. Its route stage (runs/36) was stopped in the third detailed
-  route: 100 markers after the second, 87 of them on two nets of a
-  hold-buffer chain that the repair at global route inserted and its
-  incremental global route sent across ring macro 8; 8 nets in all have
-  guides inside a macro. The pin-box guide of the reroute stage, tried on
-  that database in a scratch session, leaves a way round the macro for
-  seven of them but not for a third net of the same chain, whose pins lie
-  below and above macro 8 (runs/36). The route stage now gives each such
-  net guides of the channels round the crossed macro, less the boxes of
-  the macros that it does not connect to, and so does the reroute stage
-  for its marker nets (commit 6754d84). The first detailed route then
-  ended with no marker, where a guide that took in the macro had left 95
-  (runs/37); the rest of that route stage, and every later stage, were not
-  run.
+- No finished layout of the current RTL. Release 1.2's layout, views and
+  sign-off verdicts are of the RTL of commit e7c0d77, which restarts the
+  fill on a single missing cycle at some phases (DR19) and can reload the
+  read-data hold under a skewed sample-domain reset (DR20). With the mended
+  RTL, the flow's floorplan has lower and upper strips four rows taller than
+  release 1.2's; its global route overflows by 354 before repair, and the
+  repair at global route leaves -0.064 ns of setup and -0.028 ns of hold
+  (estimate) for the route stage to close. The route stage's first detailed route
+  ends with no marker (38 minutes at 14 threads, runs/38), but each antenna
+  round after it routes the whole design again, as long as the first or
+  longer, and no run has yet reached the post-route repair. The layout runs of
+  the mended RTL are recorded in runs/34 to runs/38.
 
 - Since DR19, three or more missing cycles in a row while the stage moves
   are flagged at once only when the step is longer than entries `r` to
@@ -200,6 +174,10 @@ make clock-spread CLOCK_ODB=...   # the sample clock's arrival spread at its sin
 make route-repeat REPEAT_ODB=...  # incremental global routes of a routed database, which must repeat
 make signoff     # every stage to GDS, our own checks, then the sign-off command
 ```
+
+`NUM_THREADS` sets the thread count of every stage, and `ROUTE_THREADS` that
+of the stages from detailed routing on (route, reroute, close, eco78; by
+default `NUM_THREADS`). A run repeats exactly at fixed counts.
 
 CI runs `.ci/run`, which calls `make test`. Build output goes to `build/`.
 Each flow stage reruns only when the content of its inputs changes. The flow
