@@ -2,7 +2,7 @@
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 NUM_THREADS ?= 8
-# The stages from detailed routing on (route, reroute, close, eco78) may run at a thread count of
+# The stages from detailed routing on (droute, route, reroute, close, eco78) may run at a thread count of
 # their own: their detailed routes are most of a release run's time (a detailed route of the
 # route stage took 54 to 83 minutes at 8 threads, runs/36 and runs/37), and the stages before
 # keep their results when only this count changes. A run repeats exactly at fixed counts.
@@ -42,7 +42,7 @@ SETTINGS = NUM_THREADS=$(NUM_THREADS) CLK_SMP_PERIOD=$(CLK_SMP_PERIOD) PDK_ROOT=
 ROUTE_SETTINGS = $(SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS)
 COMMON_TCL := $(FLOW_DIR)/load.tcl $(FLOW_SETTINGS)
 
-.PHONY: synth scan floorplan pdn place cts grt route reroute finish gds views close eco78 eco78-gds flow-ci check-floorplan test-check-floorplan flow-clean picture
+.PHONY: synth scan floorplan pdn place cts grt droute route reroute finish gds views close eco78 eco78-gds flow-ci check-floorplan test-check-floorplan flow-clean picture
 
 # SRAM VIEWS
 # The run-time Liberty copies drop the 0.04 ns pin limit that no cell meets at the slow corner.
@@ -72,7 +72,8 @@ PDN_TIMEOUT := 600         # not recorded (seconds)
 PLACE_TIMEOUT := 11100     # 3,672 s, runs/30 (4 threads)
 CTS_TIMEOUT := 600         # 162 s, runs/26
 GRT_TIMEOUT := 13800       # 4,574 s, runs/29
-ROUTE_TIMEOUT := 30000     # 9,967 s, runs/32 (7 threads)
+DROUTE_TIMEOUT := 10800    # 3,240 s at 8 threads, runs/38 (first detailed route)
+ROUTE_TIMEOUT := 30000     # 9,967 s, runs/32 (7 threads), with the first detailed route
 REROUTE_TIMEOUT := 3600    # 1,088 s, runs/26
 CLOSE_TIMEOUT := 6600      # 2,166 s, runs/26
 FINISH_TIMEOUT := 600      # 11 s with the GDS, runs/27
@@ -119,14 +120,20 @@ grt: cts
 	  $(OPENROAD_RUN) $(FLOW_DIR)/grt.tcl
 	@grep -A6 "^Layer" $(FLOW_OUT)/grt/log | tail -7
 
-route: grt
-	@GRT_ODB=$(FLOW_OUT)/grt/grt.odb STAGE_TIMEOUT=$(ROUTE_TIMEOUT) $(STAGE) route $(FLOW_OUT)/grt.stamp "$(FLOW_DIR)/route.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/repeaters.py $(FLOW_DIR)/extract.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func_scan.sdc constraints/func.sdc $(COMMON_TCL)" "$(ROUTE_SETTINGS)" \
+# The first detailed route is a stage of its own, so that a change to the repairs after it
+# starts from its database.
+droute: grt
+	@GRT_ODB=$(FLOW_OUT)/grt/grt.odb STAGE_TIMEOUT=$(DROUTE_TIMEOUT) $(STAGE) droute $(FLOW_OUT)/grt.stamp "$(FLOW_DIR)/droute.tcl $(FLOW_DIR)/macro_guides.tcl $(COMMON_TCL)" "$(ROUTE_SETTINGS)" \
+	  $(ROUTE_RUN) $(FLOW_DIR)/droute.tcl
+
+route: droute
+	@DROUTE_ODB=$(FLOW_OUT)/droute/droute.odb DROUTE_DRC=$(FLOW_OUT)/droute/drc_first.rpt STAGE_TIMEOUT=$(ROUTE_TIMEOUT) $(STAGE) route $(FLOW_OUT)/droute.stamp "$(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_session.tcl $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/macro_guides.tcl $(FLOW_DIR)/repeaters.py $(FLOW_DIR)/extract.tcl constraints/flow.sdc constraints/flow_hold.sdc constraints/func_scan.sdc constraints/func.sdc $(COMMON_TCL)" "$(ROUTE_SETTINGS)" \
 	  $(ROUTE_RUN) $(FLOW_DIR)/route.tcl
 
 # Nets that the route stage leaves with router markers get new guides and are routed again in a
 # session of their own; without markers the database passes unchanged.
 reroute: route
-	@ROUTE_ODB=$(FLOW_OUT)/route/route.odb ROUTE_DRC=$(FLOW_OUT)/route/drc.rpt STAGE_TIMEOUT=$(REROUTE_TIMEOUT) $(STAGE) reroute $(FLOW_OUT)/route.stamp "$(FLOW_DIR)/reroute.tcl eco/route.tcl eco/route_retry.tcl $(FLOW_DIR)/routing.tcl $(COMMON_TCL)" "$(ROUTE_SETTINGS)" \
+	@ROUTE_ODB=$(FLOW_OUT)/route/route.odb ROUTE_DRC=$(FLOW_OUT)/route/drc.rpt STAGE_TIMEOUT=$(REROUTE_TIMEOUT) $(STAGE) reroute $(FLOW_OUT)/route.stamp "$(FLOW_DIR)/reroute.tcl eco/route.tcl eco/route_retry.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/macro_guides.tcl $(COMMON_TCL)" "$(ROUTE_SETTINGS)" \
 	  $(ROUTE_RUN) $(FLOW_DIR)/reroute.tcl
 
 # CLOSE
@@ -142,7 +149,7 @@ CLOSE_ROUNDS ?= 6
 CLOSE_SKEW_CELL_DELAY := 0.80
 CLOSE_SETTINGS = ECO_ROUNDS=$(CLOSE_ROUNDS) ECO_SETUP_MARGIN=0.02 ECO_ELECTRICAL=1 ECO_CLOCK_CELLS=1 ECO_PORT_SKEW_NS=0.4 ECO_SKEW_TARGET=0.6 ECO_SKEW_CELL_DELAY=$(CLOSE_SKEW_CELL_DELAY) ECO_TOUCH_LIMIT=0 ECO_REQUIRE_MET=0
 ECO_INPUTS = eco/rounds.tcl eco/repair.tcl eco/electrical.tcl eco/port_registers.tcl eco/guides.tcl eco/route.tcl eco/timing.tcl \
-  $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/extract.tcl $(COMMON_TCL) constraints/flow_hold.sdc constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc
+  $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/macro_guides.tcl $(FLOW_DIR)/extract.tcl $(COMMON_TCL) constraints/flow_hold.sdc constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc
 close: reroute
 	@BASE_ODB=$(FLOW_OUT)/reroute/routed.odb $(CLOSE_SETTINGS) \
 	  STAGE_TIMEOUT=$(CLOSE_TIMEOUT) $(STAGE) close $(FLOW_OUT)/reroute.stamp "$(ECO_INPUTS)" "$(ROUTE_SETTINGS) $(CLOSE_SETTINGS)" \
