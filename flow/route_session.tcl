@@ -17,13 +17,11 @@ source $::env(FLOW_DIR)/routing.tcl
 set block [ord::get_db_block]
 set tag $::env(ROUTE_TAG)
 
-# The global router is loaded from the saved guides, with the grt stage's layers and
-# adjustments, so that the antenna repair can route its diodes' nets.
+# The antenna repair reads the detailed routes. No global route is loaded into the session:
+# after global_route -start_incremental and -end_incremental, the repair's own reroute stopped
+# on GRT-0183 (heap underflow in 3D maze routing) on a net between two hold cells, in a trial
+# on the global-route database.
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock met3-[lindex $signal_layers end]
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
 
 if {$::env(ROUTE_DR)} {
   set pins {}
@@ -33,10 +31,6 @@ if {$::env(ROUTE_DR)} {
     close $listing
   }
   clear_pin_neighbourhoods $pins
-}
-global_route -start_incremental
-global_route -end_incremental -allow_congestion
-if {$::env(ROUTE_DR)} {
   guide_round_macros $tag
   detailed_route -output_drc $::env(STAGE_DIR)/drc_$tag.rpt -droute_end_iter 20 -verbose 1
 }
@@ -45,17 +39,27 @@ if {$::env(ROUTE_DR)} {
 # The SRAM inputs state a gate area of their own (run-time LEF copies), at the end of wires that
 # cross a column of macros, so most violations are theirs. At a ratio margin of 10, each round
 # left about a tenth of the nets before it (719, 78, 4 in runs/33; 701, 51, 8, 5 in runs/37), so
-# the repair aims 30% under the limit. Each net whose pins were added or moved by the repair
-# loses its wires, and the next session's detailed route routes it again: a detailed route
-# in the same session after the repair routed the whole design again (34,400 markers in its
-# first iteration, runs/38).
+# the repair aims 30% under the limit. Every placed cell is locked during the repair, so that
+# only the diodes are placed: in a trial on the global-route database, the repair's legalizer
+# moved 2,753 cells by up to 11 um, whose 6,047 nets would have lost their wires (the detailed
+# route after the repair in the same session of runs/38 began again from 34,400 markers).
+# Diodes only, so that every net that the repair changes has a new pin: such a net loses its
+# wires, and the next session's detailed route routes it again.
 set violations [check_antennas]
 set repaired 0
 if {$violations && $::env(ROUTE_REPAIR)} {
   set before [net_signatures]
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   if {$hold_cell_padding} { set_placement_padding -masters sky130_fd_sc_hd__dlygate4sd3_1 -left 1 -right 1 }
-  repair_antennas -ratio_margin 30
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  repair_antennas -ratio_margin 30 -diode_only
+  foreach inst $held { $inst setPlacementStatus PLACED }
   set after [net_signatures]
   dict for {name pins} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
