@@ -100,7 +100,7 @@ After release 1.2
 Two faults were found in the RTL of release 1.2 by directed cases, after its
 layout was signed off. Both are mended in the RTL (commits 4781953 and
 b49284e). No layout of the mended RTL has been signed off yet (``runs/34`` to
-``runs/38``).
+``runs/39``).
 
 ===== ======== ================================================ ================================================ ==================================
 id    severity failing case                                     fix                                              covered by

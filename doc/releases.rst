@@ -28,9 +28,8 @@ release records        flow inputs    layout made in   ``signoff run ... --relea
 ======= ============== ============== ================ ================================
 
 The RTL changed after release 1.2 for findings DR19 and DR20 (commits
-4781953 and b49284e). No release carries the mends: no layout run of the
-mended RTL has reached the end of its route stage (``runs/34`` to
-``runs/38``).
+4781953 and b49284e). No release carries the mends: no layout of the
+mended RTL has reached sign-off (``runs/34`` to ``runs/39``).
 
 The sized outline
 -----------------

@@ -101,6 +101,7 @@ record commit   stage reached   WNS     TNS     hold    overflow  DRC   area um2
 37     6754d84  detailed route  -0.064  -0.085  -0.028  354       0               first route clean; stopped in fifth 
 38     782d039  detailed route  -0.064  -0.085  -0.028  354                       stopped; 3,075 markers at iteration 8
 38     6020345  detailed route  -0.064  -0.085  -0.028  354       0               first route clean; stopped in second
+39     5d5f21d  route stage     -3.436  -3.440  0.025   354       1               route unmet after 3 rounds; stopped
 ====== ======== =============== ======= ======= ======= ========= ===== ========= ====================================
 
 ``layout.png`` is the routed layout of the base revision's final database in

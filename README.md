@@ -47,11 +47,11 @@ are of the current RTL.
 
 The block is not signed off. The RTL changed after release 1.2 for findings
 DR19 and DR20 (commits 4781953 and b49284e), and no layout of the mended RTL
-has finished: the last run (runs/38, commit 6020345) ended its route
-stage's first detailed route with no marker and was stopped in the second,
-which follows the first antenna round. The last finished and signed-off layout is
-release 1.2's, of the RTL of commit e7c0d77 before the mends; the layout
-figures on this page are its.
+has been signed off: the last run (runs/39, flow of commit 5d5f21d)
+ended its route stage at -3.436 ns of setup with 60 pins over the slew limit
+at the slow corner, and was stopped in the close stage's first round.
+The last finished and signed-off layout is release 1.2's, of the RTL of
+commit e7c0d77 before the mends; the layout figures on this page are its.
 
 In release 1.2 one target is open: the die is 5,549,307 um2
 against the specification's 4,930,000 um2 (utilization 27.9% against 45%).
@@ -92,12 +92,24 @@ report, a review finding or a failing test.
   RTL, the flow's floorplan has lower and upper strips four rows taller than
   release 1.2's; its global route overflows by 354 before repair, and the
   repair at global route leaves -0.064 ns of setup and -0.028 ns of hold
-  (estimate) for the route stage to close. The route stage's first detailed route
-  ends with no marker (38 minutes at 14 threads, runs/38), but each antenna
-  round after it routes the whole design again, as long as the first or
-  longer, and no run has yet reached the post-route repair. The layout runs of
-  the mended RTL are recorded in runs/34 to runs/38.
-
+  (estimate). Each detailed route after the first now runs in a session of
+  its own, on a database where only the nets that the repair before it
+  changed have lost their wires: in
+  runs/39 the antenna rounds took 701 nets to none in 70 minutes after a
+  first detailed route of 23 minutes, at 14 threads. Its post-route repair met
+  each round's own estimate, but each round's routed result read worse, and
+  the stage ended after three rounds at -3.436 ns of setup, +0.025 ns of
+  hold and 60 pins over 0.75 ns at the slow corner, most of them in the slip
+  controller beside the position macro. Sign-off's timing in the close stage's round 0 read
+  the same setup, and a port register 1.483 ns from the mean clock arrival;
+  the run was stopped in its round 1. The layout
+  runs of the mended RTL are recorded in runs/34 to runs/39.
+- The route stage's repair rounds do not guard against detours of the
+  incremental global route. In runs/39 round 1 sized a repair buffer whose
+  two pins lie 340 by 258 um apart, and its net was routed again over the
+  core's whole width, about 6.2 mm (6.641 ns of slew at the load in round
+  2). The ECO rounds give such nets the box of their pins as guides
+  (`detour_guides` in `eco/guides.tcl`); the route stage does not.
 - Since DR19, three or more missing cycles in a row while the stage moves
   are flagged at once only when the step is longer than entries `r` to
   `r+3` span by more than a count, which not every such gap does; otherwise
@@ -140,9 +152,9 @@ report, a review finding or a failing test.
   (`doc/design_review.rst`): the released outline is built without placement
   regions, and global placement with several bound regions did not converge
   in two of three runs (runs/30, runs/32).
-- The route stage is not exactly repeatable at the same inputs and thread
+- The route stage was not exactly repeatable at the same inputs and thread
   count: runs/26 parted from runs/24 and runs/28 by one route guide in round
-  2 of the post-route repair. Four sessions of an incremental global route on release 1.2's routed database, read from disk, wrote the same guides (`make route-repeat`, runs/33), so the split lies in the state that the detailed router leaves in the route stage's own session, or in the router itself; it was not traced further.
+  2 of the post-route repair. Four sessions of an incremental global route on release 1.2's routed database, read from disk, wrote the same guides (`make route-repeat`, runs/33), so the split lay in the state that the detailed router left in the route stage's own session, or in the router itself; it was not traced further. Since commit 247ffb5 each detailed route and each repair round runs in a session of its own from a written database; whether the stage now repeats was not tested.
 - The 78 MHz ECO does not reach its 0.3 ns aim (+0.154 ns at 12.82 ns, 25 instances touched). The worst path of both revisions is the recovery check of `u_ring.sum_data[43]` behind about 40 large repeaters on the sample-domain reset (129 in all on `smp_rst_n`); the ECO's sizing gains 0.18 ns there and no more (runs/33).
 - The close stage's legalizer can carry a freed neighbour far (124 um in
   trial B, runs/24, finding F16).
@@ -162,7 +174,7 @@ make reset-order # read-data and request holds under a reset skewed by 2 ns, gat
 make reg-latency # register acknowledge latency around resets, RTL at 75 and 78 MHz
 make place       # synthesis, scan, floorplan, grid and placement
 make grt         # clock tree and global routing
-make gds         # detailed routing with antenna and post-route repair, marker nets routed again,
+make gds         # detailed routing, antenna and post-route repair, marker nets routed again,
                  # the close stage (sign-off's timing, slew, capacitance and port-register clocks
                  # repaired in rounds), fill and GDS
 make views       # abstract, timing models and parasitics per corner, netlist and SDC (views78 for 78 MHz)
@@ -176,8 +188,12 @@ make signoff     # every stage to GDS, our own checks, then the sign-off command
 ```
 
 `NUM_THREADS` sets the thread count of every stage, and `ROUTE_THREADS` that
-of the stages from detailed routing on (route, reroute, close, eco78; by
-default `NUM_THREADS`). A run repeats exactly at fixed counts.
+of the stages from detailed routing on (droute, route, reroute, close, eco78;
+by default `NUM_THREADS`). A run repeats exactly at fixed counts. The droute
+stage is the first detailed route; the route stage then alternates antenna
+and post-route repair with detailed routes, each detailed route in an
+OpenROAD session of its own, on a database where only the nets whose pins the
+repair before it changed have lost their wires.
 
 CI runs `.ci/run`, which calls `make test`. Build output goes to `build/`.
 Each flow stage reruns only when the content of its inputs changes. The flow
